@@ -1,0 +1,305 @@
+.. ============================================================================
+.. interface.rst  Ports, registers and ordering of the coalescer
+.. ============================================================================
+
+=====================================
+Partial-write coalescer: interface
+=====================================
+
+1 Overview
+==========
+
+The coalescer ``pwc`` sits west of the data pipeline of one L2 slice. It
+accepts partial render-target writes from the ROP port, holds them per
+256-byte block, merges each block with its old contents where it is only
+partly covered, compresses it and writes it back to the slice. A probe from
+the tag pipeline asks whether a block is held, and a hit flushes it. APB3
+registers on their own clock set the enables and the age threshold, issue a
+flush of everything held and read the counters.
+
+A block holds 64 RGBA8 pixels in 16 beats of 128 bits. Pixel ``p`` lies in
+beat ``p / 4`` at bytes ``4 (p mod 4)`` to ``4 (p mod 4) + 3``, channel ``c``
+(R, G, B, A for 0 to 3) at byte ``4 (p mod 4) + c``. Byte lane ``L`` of a beat
+is bits ``8L + 7`` to ``8L``. The block address is 27 bits and the beat
+address 31 bits, beat address ``[30:4]`` being the block and ``[3:0]`` the
+beat.
+
+2 Ports
+=======
+
+All ports of the west edge and the probe are synchronous to ``clk_core``, the
+APB ports to ``clk_apb``. The table lists every port.
+
+.. table:: Ports
+
+   ===================  ====  =====  ========  ==================================================
+   Port                 Dir   Width  Clock     Meaning
+   ===================  ====  =====  ========  ==================================================
+   clk_core             in    1      ..        Core clock, 1.0 GHz
+   clk_apb              in    1      ..        Register clock, 100 MHz, asynchronous to clk_core
+   rst_core_n           in    1      async     Core domain reset, active low
+   rst_apb_n            in    1      async     Register domain reset, active low
+   wr_valid             in    1      clk_core  Write beat offered
+   wr_ready             out   1      clk_core  Write beat taken
+   wr_addr              in    31     clk_core  Beat address
+   wr_data              in    128    clk_core  Beat data, lane L in bits 8L+7:8L
+   wr_mask              in    16     clk_core  Byte enables, bit L for lane L
+   fill_req_valid       out   1      clk_core  Fill request offered
+   fill_req_ready       in    1      clk_core  Fill request taken
+   fill_req_addr        out   27     clk_core  Block address, or line address with [3:0] zero
+   fill_req_kind        out   1      clk_core  0 block (16 beats back), 1 metadata line (1 beat)
+   fill_valid           in    1      clk_core  Fill beat offered
+   fill_ready           out   1      clk_core  Fill beat taken
+   fill_data            in    128    clk_core  Fill beat, decompressed block data or a line
+   fill_last            in    1      clk_core  Last beat of a fill
+   wb_valid             out   1      clk_core  Writeback beat offered
+   wb_ready             in    1      clk_core  Writeback beat taken
+   wb_addr              out   27     clk_core  Block address, or line address with [3:0] zero
+   wb_kind              out   1      clk_core  0 block, 1 metadata line
+   wb_code              out   4      clk_core  Compression code of the block, 0 for a line
+   wb_data              out   128    clk_core  Writeback beat
+   wb_last              out   1      clk_core  Last beat of a packet
+   probe_valid          in    1      clk_core  Probe offered
+   probe_ready          out   1      clk_core  Probe taken
+   probe_addr           in    27     clk_core  Probed block address
+   probe_rsp_valid      out   1      clk_core  Probe response, one cycle per probe
+   probe_rsp_hit        out   1      clk_core  The probed block is held
+   apb_psel             in    1      clk_apb   APB3 select
+   apb_penable          in    1      clk_apb   APB3 enable
+   apb_pwrite           in    1      clk_apb   APB3 write
+   apb_paddr            in    12     clk_apb   Byte address
+   apb_pwdata           in    32     clk_apb   Write data
+   apb_prdata           out   32     clk_apb   Read data
+   apb_pready           out   1      clk_apb   Transfer ends
+   apb_pslverr          out   1      clk_apb   Transfer error, valid with apb_pready
+   scan_en              in    1      both      Scan shift enable, 0 in functional mode
+   scan_mode            in    1      both      Scan mode, 0 in functional mode
+   scan_in              in    8      both      Scan chain inputs
+   scan_out             out   8      both      Scan chain outputs
+   ===================  ====  =====  ========  ==================================================
+
+Every valid/ready link transfers on a rising edge at which both are high.
+Valid, once high, stays high with stable payload until the transfer. Every
+ready output of the coalescer is registered, and every input of the
+coalescer is registered at the port, so the receiving side of each link
+keeps room for two more transfers after it lowers ready. ``wb_ready`` and
+``fill_req_ready`` load the output registers of their links directly.
+
+3 Write intake
+==============
+
+A beat is accepted on ``wr_*`` at most once a cycle. Each accepted beat
+writes the bytes that its mask enables into the block named by
+``wr_addr[30:4]`` at beat ``wr_addr[3:0]``. Beats apply in the order of
+acceptance, so a later beat to the same byte wins. A beat with a zero mask
+changes no byte, but is otherwise handled like any other beat.
+
+The coalescer takes one beat a cycle when consecutive beats fall in
+different banks, the bank being ``wr_addr[1:0]``, and one beat every two
+cycles when they fall in the same bank. ``wr_ready`` falls only when the
+8-entry queue has fewer than three free slots, which happens when the
+tracker is full and its oldest block has not yet left, or when flushes hold
+the banks longer than the bound of section 6.
+
+4 Blocks and flushes
+====================
+
+A held block leaves as one writeback packet. The coalescer flushes a block
+for the reasons below, in falling priority, and the oldest block first
+within one reason.
+
+.. table:: Flush reasons
+
+   ==================  ===================================================================
+   Reason              Condition
+   ==================  ===================================================================
+   Probe hit           A probe matches the block (section 5)
+   Flush command       The FLUSH register was written (section 8)
+   Tracker full        A beat of a new block waits and every tracker entry is taken
+   Age                 CTRL.AGE_EN is 1 and the block has collected for at least AGE.THRESHOLD x 16 cycles
+   Full cover          CTRL.FULL_EN is 1 and every byte of the block has been written
+   ==================  ===================================================================
+
+A block that is flushing takes no more writes. A later beat to the same
+block starts a new copy of the block in the tracker, and the two leave in
+the order of their first beats. When a block is not fully covered, its old
+contents are fetched with a fill request of kind 0, and the bytes that no
+beat wrote are taken from the fill data.
+
+Without contention, which means no intake traffic, no other flush, wb_ready
+high and fill data beginning 4 cycles after the fill request is taken and
+continuing one beat a cycle, the last beat of the writeback packet is
+accepted at most 48 cycles after the flush is requested. The request is the
+edge at which the probe response's P2 stage is loaded for a probe hit, the
+edge that makes the block fully covered for a full-cover flush, and the edge
+at which the core takes the command for a flush command.
+
+5 Probes
+========
+
+``probe_ready`` is high whenever the core domain is out of reset, so a probe
+is never held. A probe accepted at edge ``t`` is answered by
+``probe_rsp_valid`` high for exactly the cycle that ends at edge ``t + 4``,
+one response per probe, in probe order. ``probe_rsp_hit`` is 1 exactly when,
+at edge ``t``, the coalescer holds a beat of the block whose writeback packet
+has not had its last beat accepted. This counts beats in the write queue,
+in the write lookup stages and in the tracker, whether the block is
+collecting or flushing.
+
+A hit flushes every copy of the block that is still collecting and every
+queued beat of the block, so that each of those beats leaves in a writeback
+packet. A probe miss means that every beat of the block accepted before
+edge ``t`` is already in memory. The slice must not read a block that was
+hit until it has accepted the last beat of the writebacks of that block.
+
+6 Fill and writeback
+====================
+
+The coalescer has at most one fill request outstanding. A fill of kind 0
+returns 16 beats of the block, beat 0 first, with ``fill_last`` on the
+sixteenth. A fill of kind 1 returns one beat holding the metadata line in
+bits 63:0, with ``fill_last`` high. Fill data is decompressed.
+
+A writeback packet of kind 0 is one block with ``wb_code`` giving its format
+(section 7), 16, 8 or 4 beats long. A packet of kind 1 is one metadata line
+in one beat, ``wb_data[63:0]`` holding the line and ``wb_data[127:64]`` zero.
+Address, kind and code are constant across a packet, and ``wb_last`` marks
+its last beat. Packets do not interleave.
+
+A fill request of a block, or of a metadata line, is never issued while a
+writeback packet of the same address has been started and its last beat has
+not been accepted. The slice returns, for a fill accepted after that beat,
+the data written.
+
+Flushes may hold a bank for up to eight consecutive refusals of the intake,
+after which the intake yields one cycle to the flush. A flush access is
+never placed between the read and the write of a read-merge-write.
+
+7 Compression
+=============
+
+The block is written back in one of three formats. For each channel ``c``
+the minimum ``min_c`` and maximum ``max_c`` over the 64 pixels are formed,
+and the range is the largest ``max_c - min_c`` over the four channels.
+
+.. table:: Codes
+
+   ====  ============  =========  ========  ======================================
+   Code  Format        Bytes      Beats     Condition
+   ====  ============  =========  ========  ======================================
+   0     Raw           256        16        Range over 7, or CTRL.COMPRESS_EN is 0
+   1     Delta, 1 bit  64         4         Range at most 1
+   2     Delta, 3 bit  128        8         Range from 2 to 7
+   ====  ============  =========  ========  ======================================
+
+A raw packet carries beat ``b`` of the block as its beat ``b``. A packed
+packet is a bit stream ``S`` of 512 or 1,024 bits, whose bit ``i`` is
+``wb_data[i mod 128]`` of beat ``i / 128``. Bits ``8c + 7`` to ``8c`` of
+``S`` hold ``min_c``. For pixel ``p`` and channel ``c`` the delta
+``v(p, c) - min_c`` occupies ``w`` bits, least significant first, starting
+at bit ``32 + (4p + c) w``, where ``w`` is 1 or 3. The remaining bits, 224
+for code 1 and 224 for code 2, are zero.
+
+8 Registers
+===========
+
+The registers are 32 bits wide at byte addresses on ``apb_paddr``. Bits that
+a register does not define read 0 and ignore writes. An access to any other
+address ends with ``apb_pslverr`` high, and a read of it returns 0.
+
+.. table:: Register map
+
+   =======  ==========  ======  =====  ========  =====================================================
+   Address  Name        Access  Bits   Reset     Meaning
+   =======  ==========  ======  =====  ========  =====================================================
+   0x000    CTRL        RW      0      1         COMPRESS_EN, packed formats allowed
+   ..       ..          ..      1      1         FULL_EN, flush a block when fully covered
+   ..       ..          ..      2      0         AGE_EN, flush a block by age
+   0x004    AGE         RW      7:0    0x10      THRESHOLD, in units of 16 clk_core cycles
+   0x008    FLUSH       WO      0      ..        Write 1 to flush every held block and metadata line
+   0x00C    STATUS      RO      0      0         BUSY, a flush command is in progress
+   ..       ..          ..      1      ..        CORE_RESET, the core domain is in reset
+   ..       ..          ..      2      0         ABORTED, the last flush command ended in a core reset
+   0x010    BEATS       RO      31:0   0         Write beats accepted
+   0x014    BLOCKS      RO      31:0   0         Block writeback packets completed
+   0x018    PROBES      RO      31:0   0         Probes accepted
+   0x01C    PROBE_HITS  RO      31:0   0         Probes answered with a hit
+   0x020    FILLS       RO      31:0   0         Block fill requests accepted
+   0x024    META_MISS   RO      31:0   0         Metadata cache misses
+   0x028    META_EVICT  RO      31:0   0         Metadata line writebacks
+   =======  ==========  ======  =====  ========  =====================================================
+
+CTRL, AGE and STATUS end in the access phase's first cycle. Their values are
+held on the APB side and sent to the core after every write and after
+either reset ends, so a read returns what was written. The core uses a new
+value at most 8 clk_core cycles plus 3 clk_apb cycles after the write.
+
+The counters are 32 bits, wrap, count in the core domain and are cleared by
+a core reset only. A counter read holds ``apb_pready`` low while a snapshot
+of all counters is taken in the core, which takes at most 8 clk_apb cycles.
+The value returned is the count at some edge between the start and the end
+of the access.
+
+A write of 1 to FLUSH issues the flush command and sets BUSY in the same
+edge that ends the access, so a STATUS read in the next transfer shows BUSY.
+The command covers every beat accepted on ``wr_*`` before the core takes
+it, and so every beat accepted before the FLUSH access ends. Each such beat
+is written back, then every dirty metadata line is written back, and BUSY
+clears after the last beat of these writebacks is accepted. A FLUSH write
+while BUSY is 1 ends with ``apb_pslverr`` and issues nothing. A write of 0
+to FLUSH does nothing.
+
+9 Resets
+========
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer in its own domain. Either reset must be held low for at least
+50 ns, which covers the other domain's synchronizer (3 clk_apb periods at
+most) with margin, and both may be asserted in any order and overlap.
+
+.. table:: Reset of one domain alone
+
+   ===========  =======================================================================================
+   Reset        Effect
+   ===========  =======================================================================================
+   rst_core_n   Discards every held beat, block, fill and writeback in progress, the metadata cache and
+                the counters. wr_ready, fill_ready and probe_ready fall and fill_req_valid, wb_valid and
+                probe_rsp_valid fall while the reset is low and until the core is running again, at most 8
+                clk_core cycles after release. The metadata tags are cleared over 256 cycles after release,
+                and code updates wait for that. On the APB side, STATUS.CORE_RESET reads 1, a counter read
+                or FLUSH write ends with apb_pslverr, a flush command in progress ends with BUSY cleared and
+                ABORTED set, and CTRL and AGE are sent again once the core is running.
+   rst_apb_n    CTRL, AGE and STATUS return to their reset values and apb_pready falls while the reset is low.
+                The core returns to the reset values of CTRL and AGE, finishes the flushes it has started but
+                reports no completion for a command in progress, and keeps its blocks and counters.
+   ===========  =======================================================================================
+
+The slice resets its ends of the ``clk_core`` links with ``rst_core_n``, so
+fill beats and writeback beats owed at a core reset are dropped at both
+ends. After either reset the first access in any cycle is handled normally:
+the port simply does not accept it until its ready rises.
+
+10 Meeting requests
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. table:: Outcomes of meeting requests
+
+   ===============================================  =================================================================
+   Case                                             Outcome
+   ===============================================  =================================================================
+   Write and probe of one block at one edge         The write is ordered after the probe and is not counted for its hit
+   Write to a block that is flushing                A new copy of the block is started, leaving after the first
+   Probe hit on a flushing block                    Hit, and every collecting copy of the block is flushed as well
+   Probe of a block whose only beat is queued       Hit, and the block is flushed once the beat is in the tracker
+   Fill and writeback of one block                  The fill request waits until the writeback's last beat is taken
+   Metadata line fill against its dirty victim      The line fill waits until the victim's writeback beat is taken
+   Code update of a line that is being filled       The update waits for the fill and applies to the filled line
+   APB access during a core reset                   CTRL, AGE, STATUS end normally, counters and FLUSH with pslverr
+   FLUSH write during a core reset                  Ends with pslverr and issues nothing
+   Two flush reasons on one block                   One writeback, the highest reason counts
+   Probe and flush command at one edge              Both hold, the block is written back once
+   Order of packets of different blocks             Free, except that copies of one block leave in order
+   ===============================================  =================================================================

@@ -1,0 +1,365 @@
+.. ============================================================================
+.. plan.rst  Specification of the partial-write coalescer
+.. ============================================================================
+
+==============================================
+Partial-write coalescer: specification
+==============================================
+
+1 Design
+========
+
+The coalescer ``pwc`` collects partial render-target writes of one L2 slice,
+holds them per 256-byte block, merges a partly covered block with its old
+contents, compresses the block and writes it back to the slice. It is one
+flat level on ASAP7 at 1.0 GHz, with 18 SRAM macros and about 50,000
+standard-cell instances. Its ports, registers and the order of meeting
+requests are given in the companion document *Partial-write coalescer:
+interface*, which the testbench is written from. This document gives the
+units, pipelines, memories, clocks, floorplan and budgets.
+
+The sizing parameter ``ENTRIES`` is the number of tracker entries. It may
+lie from 32 to 64, and the staging and mask memories hold 64 entries in
+every case. It is 48 at the first synthesis, and section 9 records the
+value chosen from the placed instance count.
+
+2 Units
+=======
+
+The units follow the data from the west edge through staging to the encoder
+and back to the west edge. Each is one module with its own clock gate.
+
+.. table:: Units
+
+   ===========  ===============  ===================================================================
+   Unit         Module           Contents
+   ===========  ===============  ===================================================================
+   Intake       pwc_intake       Port registers, 8-entry beat queue, queue compare for probes
+   Tracker      pwc_tracker      ENTRIES tags, states, beat flags, ages, write and probe lookups,
+                                 age order, flush selection
+   Staging      pwc_staging      Bank controller, 8 data and 4 mask macros, read muxes, byte merge,
+                                 merged-row registers
+   Flush        pwc_flush        Three-block flush engine, fill request, pass 1 and pass 2
+   Encoder      pwc_encoder      Channel minimum and maximum, code choice, deltas, packing shifter
+   Metadata     pwc_meta         4-way 256-set code cache, tag sweep, code updates, line fills,
+                                 victim and clean writebacks
+   Writeback    pwc_wb           Writeback port, block and line packets, two-entry skid buffer
+   Registers    pwc_apb          APB3 slave, CTRL, AGE, FLUSH, STATUS
+   Crossings    pwc_cdc          Configuration, command and counter crossings, counters
+   Wrappers     pwc_sram_256x64  fakeram_256x64
+   ..           pwc_sram_64x64m  fakeregfile_64x64, one read and one masked write port
+   ..           pwc_sram_256x34  fakeram7_256x34
+   ..           pwc_icg          ICG cell, test enable on scan_en
+   ..           pwc_sync         Two-stage synchronizer
+   ..           pwc_reset_sync   Reset synchronizer, asynchronous assert, bypassed by scan_mode
+   ===========  ===============  ===================================================================
+
+3 Pipelines
+===========
+
+3.1 Write path
+--------------
+
+The write path has four stages. I0 takes a beat from the queue head. I1
+compares its block address with every collecting entry and with the
+allocation in I2, and registers the hit vector. I2 encodes the hit or
+allocates the lowest free entry, computes the bank (beat ``[1:0]``) and the
+row (entry, beat ``[3:2]``), and issues the bank access at the edge that
+ends I2. In I3 the macro read, the bank mux and the byte merge reach the
+merged-row register, and the merged row is the bank's write data at the
+edge that ends I3. A read-merge-write holds its bank on these two
+consecutive edges, so the next read of that bank is at the edge after.
+
+A beat that has not been written since its entry was allocated, or whose
+mask is full, needs no read and takes a single edge. The mask macro of the
+bank is read with the data, the beat's mask bits are written at the edge
+that ends I3, and the merged mask gives the beat's full flag, which returns
+to the tracker. The tracker keeps a touched and a full flag for each beat
+of each entry.
+
+The queue's two last free slots serve as the skid buffer of the registered
+``wr_ready``. Every accepted beat therefore lies in one of the eight compared
+queue slots, in I1 or I2, or in an entry.
+
+3.2 Probe path
+--------------
+
+P0 registers the probe at the port. P1 compares its address with every
+valid entry, with the eight queue slots and with the beats in I1 and I2, and
+registers the match vectors. P2 reduces them to the hit, raises the probe
+flush request of every matching collecting entry, and marks every matching
+beat that has no entry yet, so that its entry is flushed once the beat is
+written. P3 drives ``probe_rsp_valid`` and ``probe_rsp_hit`` from registers.
+
+3.3 Entry states
+----------------
+
+An entry is free, collecting or flushing. It is allocated collecting, takes
+writes, and turns flushing when the flush engine selects it. It returns to
+free when the last beat of its writeback packet is accepted at the port, so
+a probe hits it until then. Each collecting entry has a flush request flag
+for each reason, and an age counter that counts 16-cycle ticks and stops at
+255. The tracker keeps the age order of the entries as a matrix.
+
+The flush command marks every valid entry and every beat in the queue, I1
+and I2 at the edge at which the core takes it. When every marked block has
+been written back and the metadata cache has applied its code updates, the
+metadata cache writes back every dirty line and marks it clean, and the
+command ends.
+
+3.4 Flush engine
+----------------
+
+The engine holds three blocks: one in pass 1, one choosing its code, and one
+in pass 2, so each pass can start a new block every 16 cycles. Selection
+takes the highest-priority requested collecting entry, oldest first, while
+the previous block is still in pass 1. Pass 1 of an entry starts only when
+no write to that entry is left in I2 or I3.
+
+Pass 1 reads the 16 beats with their masks. For a block that is not fully
+covered it first issues the fill request, only when no writeback of that
+block is open and the fill beats can be taken, and merges each fill beat
+under the inverse of the stored mask into every beat that is not full, then
+writes the beat back. An untouched beat counts as having an empty mask.
+Pass 1 accumulates each channel's minimum and maximum. A fully covered
+block takes its beats in any bank order, a filled block in beat order.
+
+The code is chosen from the range in two cycles, and the code update is
+handed to the metadata cache. Pass 2 reads the 16 beats in order, subtracts
+the minimums, and the packing shifter emits 4, 8 or 16 beats to the
+writeback unit.
+
+3.5 Bank arbitration
+--------------------
+
+The four banks each take one access an edge. The intake has priority, but
+never between the read and the write of a flush read-merge-write, and a
+flush access is never placed between those of an intake read-merge-write.
+A flush access refused on eight consecutive edges stalls the intake at I2
+for one edge at which its bank is not in the middle of a read-merge-write.
+Pass 2 comes before pass 1 among flush accesses.
+
+3.6 Metadata cache
+------------------
+
+Block address bits ``[26:12]`` form the tag, ``[11:4]`` the set and
+``[3:0]`` the slot of the 4-bit code in the 64-bit line. Each way's codes
+lie in one fakeram_256x64, and each fakeram7_256x34 holds two ways' valid,
+dirty and tag bits (17 bits a way, way 0 low). Replacement is tree
+pseudo-LRU in registers. A code update that misses takes a free way or the
+pseudo-LRU victim, writes a dirty victim back as one beat, requests the
+line, and applies the update to the filled line. The line fill waits until
+the victim's beat is accepted at the port. After the core reset the unit
+clears every tag in 256 cycles, and updates wait until then.
+
+4 Unit boundaries
+=================
+
+The core units talk to the metadata cache and the crossings over the
+signals below. All are synchronous to ``clk_core``, and a valid/ready pair
+transfers at an edge where both are high.
+
+.. table:: Metadata cache boundary
+
+   ================  ====  =====  ========================================================
+   Signal            Dir   Width  Meaning
+   ================  ====  =====  ========================================================
+   upd_valid         in    1      Code update offered
+   upd_ready         out   1      Code update taken
+   upd_addr          in    27     Block address
+   upd_code          in    4      New code
+   line_req_valid    out   1      Line fill request offered
+   line_req_ready    in    1      Line fill request taken by the fill request port
+   line_req_addr     out   23     Line address, block address bits 26:4
+   line_fill_valid   in    1      Line fill beat, never held
+   line_fill_data    in    64     Line
+   victim_valid      out   1      Dirty line offered for writeback
+   victim_ready      in    1      Taken by the writeback unit
+   victim_addr       out   23     Line address
+   victim_data       out   64     Line
+   victim_done       in    1      The line's beat was accepted at the writeback port
+   clean_start       in    1      Pulse: write back every dirty line after pending updates
+   clean_busy        out   1      High from clean_start until the last line is accepted
+   sweep_busy        out   1      Tag sweep after reset in progress
+   count_miss        out   1      Pulse for each miss
+   count_evict       out   1      Pulse for each line written back
+   ================  ====  =====  ========================================================
+
+The crossings unit presents the configuration and the flush command in the
+core domain, and takes the command's end and the counter increments.
+
+.. table:: Crossings boundary, core side
+
+   ===================  ====  =====  ======================================================
+   Signal               Dir   Width  Meaning
+   ===================  ====  =====  ======================================================
+   cfg_compress_en      out   1      CTRL.COMPRESS_EN
+   cfg_full_en          out   1      CTRL.FULL_EN
+   cfg_age_en           out   1      CTRL.AGE_EN
+   cfg_age_threshold    out   8      AGE.THRESHOLD
+   cmd_flush            out   1      Pulse: the flush command reached the core
+   cmd_done             in    1      Pulse: the command's last writeback beat was accepted
+   count_beat           in    1      Pulse: write beat accepted
+   count_block          in    1      Pulse: block packet's last beat accepted
+   count_probe          in    1      Pulse: probe accepted
+   count_probe_hit      in    1      Pulse: probe answered hit
+   count_fill           in    1      Pulse: block fill request accepted
+   count_meta_miss      in    1      Pulse: metadata miss
+   count_meta_evict     in    1      Pulse: metadata line written back
+   ===================  ====  =====  ======================================================
+
+The crossings unit drops a ``cmd_done`` that comes while no command is open,
+which is how a command in progress at an APB reset ends unreported.
+
+The register unit and the crossings unit meet in the ``clk_apb`` domain
+over the signals below.
+
+.. table:: Crossings boundary, APB side
+
+   ===================  ====  =====  ======================================================
+   Signal               Dir   Width  Meaning (direction seen from pwc_cdc)
+   ===================  ====  =====  ======================================================
+   apb_ctrl             in    3      CTRL as held in pwc_apb
+   apb_age              in    8      AGE.THRESHOLD as held in pwc_apb
+   apb_cfg_write        in    1      Pulse: CTRL or AGE was written
+   apb_flush            in    1      Pulse: a FLUSH write issued the command
+   apb_flush_done       out   1      Pulse: the command ended in the core
+   apb_flush_abort      out   1      Pulse: a core reset ended the open command
+   apb_core_running     out   1      The core domain is out of reset, as seen on clk_apb
+   apb_count_req        in    1      Pulse: a counter read starts
+   apb_count_ack        out   1      Pulse: the snapshot is held and may be read
+   apb_count_err        out   1      Pulse: a core reset ended the pending read
+   apb_count_data       out   224    Snapshot, counter i in bits 32i+31:32i, in the
+                                     order BEATS, BLOCKS, PROBES, PROBE_HITS, FILLS,
+                                     META_MISS, META_EVICT
+   ===================  ====  =====  ======================================================
+
+5 Memories
+==========
+
+The 18 macros are the kit's fake memories, each behind a wrapper with a
+behavioural model written here from the macro's pins, because the kit's
+fakeregfile model has the wrong ports and its fakeram model ORs a write
+into the old word.
+
+.. table:: Memories
+
+   ============================  =================  =====  ================  ============
+   Use                           Macro              Count  Row               Size (um)
+   ============================  =================  =====  ================  ============
+   Staging data, lanes 0 to 7    fakeram_256x64     4      entry, beat[3:2]  16.72 x 42.0
+   Staging data, lanes 8 to 15   fakeram_256x64     4      entry, beat[3:2]  16.72 x 42.0
+   Byte masks, 4 beats x 16      fakeregfile_64x64  4      entry             8.36 x 28.0
+   Metadata codes, one way each  fakeram_256x64     4      set               16.72 x 42.0
+   Metadata tags, two ways each  fakeram7_256x34    2      set               8.93 x 42.0
+   ============================  =================  =====  ================  ============
+
+Bank ``k`` holds beats ``k``, ``k + 4``, ``k + 8`` and ``k + 12`` of every
+entry. The mask macro of bank ``k`` holds, at row ``entry``, the masks of
+those four beats, beat ``4j + k`` at bits ``16j + 15`` to ``16j``. The
+macros total 10,113 um2. Their Liberty views are single-corner, so timing
+derates them by 10%, and every figure resting on them is an estimate. The
+256x128 shape is removed from the run-time copy of the platform, and an own
+check fails on any reference to it in a netlist or placed design.
+
+6 Clocks, resets and modes
+==========================
+
+``clk_core`` runs at 1.0 GHz and ``clk_apb`` at 100 MHz, asynchronous to
+each other. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is
+signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV. The modes
+are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
+``scan_en`` and ``scan_mode`` are 1, and each of the eight chains holds
+flops of one clock, chains 0 to 6 of ``clk_core`` and chain 7 of
+``clk_apb``.
+
+Each reset asserts asynchronously and releases through a two-stage
+synchronizer, which ``scan_mode`` bypasses. Every other flop resets
+synchronously from a reset register of its unit, because no ASAP7 scan flop
+has an asynchronous reset, and datapath registers have no reset. Every
+handshake output is gated after its register by the synchronizer's output,
+so a port stops accepting in the cycle the reset asserts.
+
+Every crossing is reset at both ends when either domain resets, each domain
+taking the other's reset through its own synchronizer. After either reset
+ends the APB side sends CTRL and AGE again. The minimum reset length of
+50 ns covers three clk_apb periods for the other domain's synchronizer, one
+for the reset registers and one of margin.
+
+There is a clock gate for each staging bank and one for each unit, built on
+the kit's ICG cell with ``scan_en`` as test enable.
+
+7 Floorplan
+===========
+
+The outline is a rectangle 1.6 times as tall as it is wide, with the long
+edge west. The west edge carries every wide bus in the slice's pin order on
+M4 and M6: addresses and handshakes at the north end, then byte lanes 0 to
+15 from north to south, each lane grouping its write data, mask, fill data
+and writeback bits. The south edge carries APB, scan, clocks and resets.
+Signals route on M1 to M7, and M8 and M9 carry only power.
+
+The staging macros of lanes 0 to 7 stand in the north half next to the west
+port band, those of lanes 8 to 15 in the south half, so each lane reaches
+its macro in all four banks within its half. The mask macros and the bank
+controller lie between the halves, the flush engine and encoder east of
+staging, and the metadata macros in a column against the east edge with
+their pins facing west. Macros are placed R0 or mirrored about the x axis,
+never rotated, so their M4 pins stay on horizontal tracks.
+
+8 Budgets
+=========
+
+The staging read-merge-write is the critical path: macro clock to
+``rd_out`` (218 ps, 240 ps derated), bank select, byte merge and the same
+bank's ``wd_in`` setup. Of the 1,000 ps cycle, 30 ps go to uncertainty,
+240 ps to the access, 55 ps to the derated ``wd_in`` setup and about 25 ps to
+OCV on the clock branches, which leaves about 650 ps for wires and logic.
+The macros' inputs need 50 ps of hold at every corner.
+
+Every data input is registered and every output driven by a register, each
+near its pin, so the 400 ps and 500 ps budgets leave about 500 ps for the
+pin wire.
+
+The flush latency budget is 48 cycles without contention: 1 cycle of
+selection, 2 draining writes in flight, 1 for the fill request, 4 waiting
+for fill data, 16 in pass 1, 2 choosing the code and 16 in pass 2 with 3 of
+pipeline, 45 cycles in all.
+
+Four single-port banks give four accesses a cycle. A stream of new fully
+covered blocks at one beat a cycle takes one write a beat and two flush
+reads a beat, three of the four accesses. Beats written twice, each second
+write a read-merge-write, take three accesses for two beats at the intake.
+
+9 Sizes
+=======
+
+This section records the instance count of the first synthesis and the
+``ENTRIES`` value chosen from it.
+
+10 Verification
+===============
+
+The self-checking testbench drives the ports from a transaction-level
+reference model of the slice's memory. It applies every accepted beat to a
+golden image of memory, decodes every writeback packet into the slice's
+memory, and holds the two equal for every block after each flush command.
+The model also encodes the decoded block again and checks the packet bit
+for bit, checks the code of every block against the metadata written back,
+and checks each probe answer against the blocks held.
+
+The sustained workload run prints the figures below, which the locked
+limits hold as goals.
+
+.. table:: Workload figures
+
+   ==================================  =========  ===============================================
+   Figure                              Bound      Measured over
+   ==================================  =========  ===============================================
+   interleaved_beats_per_kcycle        >= 1000    beats in different banks, rotating and
+                                                  alternating, over overdrawn blocks and new fully
+                                                  covered blocks, with no condition on the tracker
+   same_bank_beats_per_kcycle          >= 500     beats in one bank, the same row among them
+   probe_latency_cycles                <= 4       every probe of the run
+   flush_latency_cycles                <= 48      every flush made without contention
+   ==================================  =========  ===============================================
