@@ -1,0 +1,70 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the plan and their fixes
+.. ============================================================================
+
+=========================================
+Partial-write coalescer: design review
+=========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before the RTL was written,
+by working concrete cases through it. A second reading of the plan added
+cases 13 to 17. Each serious finding has a testbench case (run and case
+name, as the testbench prints them) that fails on the unfixed design. The
+table lists every finding, its fix and what covers it.
+
+.. table:: Findings
+
+   ===  ==========================================================  ========  ===========================================================  ==========================================
+   No.  Failing case                                                Severity  Fix                                                          Covered by
+   ===  ==========================================================  ========  ===========================================================  ==========================================
+   1    A read-merge-write that wrote two edges after its read       serious   The merged row is written at the edge after the read, so     workload: rmw_alternating,
+        gave 667 beats per kcycle on banks 0,1,0,1 and 333 in one              the bank is held on two consecutive edges; a write with      rmw_same_bank_row and the
+        bank, and an earlier next read saw the row before the                  no read takes one edge                                       throughput figures
+        older write
+   2    A probe compared only tracker entries, so a beat waiting in  serious   P1 also compares the eight queue slots and I1 and I2, and    probe: probe_queued, probe_in_lookup
+        the queue or in I1 and I2 was missed                                   a match marks the beat so its entry is flushed once written
+   3    A probe matching a flushing and a collecting copy of one     serious   P2 raises the flush request of every matching collecting     probe: probe_flushing_and_collecting
+        block flushed only the flushing one                                    entry
+   4    A second copy of a block fetched old data while the first    serious   A fill request, block or line, waits while a writeback of    backpressure: fill_after_writeback,
+        copy's writeback was unfinished, and a line fill overtook              the same address is unfinished                               meta: meta_fill_after_victim, the
+        its dirty victim                                                                                                                    message model
+   5    A write that hit in I1 landed after pass 1 had read the      serious   Pass 1 of an entry starts only when no write to it is left   flush: full_flush_during_overdraw,
+        beat, so the block was packed without it                               in I2 or I3                                                  the pipeline model
+   6    The busy bit came back through a synchronizer, so a status   serious   BUSY is set by the FLUSH write and cleared by the core's     apb: status_after_flush_write
+        read right after the flush write showed idle                           done report for that command
+   7    Crossings reset at one end left the core on defaults while   serious   Both ends of every crossing reset with either domain, the    reset_core: reset_core_config_parity,
+        APB read programmed values, and a stale counter snapshot               APB side resends CTRL and AGE after either reset, a pending  reset_apb: reset_apb_config_parity
+        or phantom flush could follow                                          counter read ends with pslverr, resets last 50 ns
+   8    Handshake outputs stayed high for the two edges that the     serious   Every handshake output is gated after its register by the    reset_core: reset_core_mid_fill_wb
+        synchronized reset needs, and owed fill beats merged into              asynchronously asserted reset, and the slice drops owed
+        a new fill                                                             beats at a core reset
+   9    A flush engine retiring a block per 34 cycles filled the     serious   The engine holds three blocks (case 13), and the figures     workload: full_block_stream
+        tracker within 1,450 cycles of new fully covered blocks                carry no condition on the tracker
+   10   Intake priority starved a flush for as long as a same-bank   serious   A flush access refused on eight edges takes the bank at the  backpressure: probe_hit_same_bank_stream,
+        write stream lasted, with fill data arriving unbuffered                next edge free of a read-merge-write; the fill request is    fill_ready_toggle
+                                                                               issued only when pass 1 can take the beats
+   11   A registered wb_ready halved the writeback rate and took     serious   wb_ready and fill_req_ready drive their output registers'    backpressure: raw_writeback_wb_stall
+        the flush latency to 58 cycles                                         enables behind two-entry skid buffers
+   12   A 50 ps macro clock lead set at SS shrinks to about 27 ps    minor     Set the lead at FF, or budget one hold buffer on each macro  first routed hold run at FF (open)
+        at FF, short of the macros' 50 ps hold                                 input fed straight from a register
+   13   Two blocks in the flush engine retire one block per 17 to    serious   Three blocks in the engine, one in each of pass 1, code      workload: full_block_stream
+        20 cycles, so the tracker fills after about 3,800 cycles               choice and pass 2
+        of new fully covered blocks
+   14   A beat accepted into the skid buffer behind a full queue     serious   The queue's two last free slots are the skid, so every       tracker_full: probe_skid_full_tracker
+        was not compared by a probe                                            accepted beat is in a compared slot
+   15   The flush command left queued beats and dirty metadata       serious   The command marks every entry and queued beat, then writes   flush: flush_covers_queue_and_meta
+        lines inside when it reported done                                     back every dirty line, and ends after the last beat
+   16   A forced flush turn between the read and write of a          serious   A read-merge-write is never split, and a flush is forced     workload: overdraw_bank_pairs
+        read-merge-write lost bytes or an intake cycle                         only after eight refusals
+   17   A reset of one domain during a flush command left BUSY set   serious   A core reset clears BUSY and sets ABORTED, an APB reset      reset_core: reset_core_during_flush,
+        for ever, or cleared it on the wrong command                           cancels the core's report of the open command                reset_apb: reset_apb_during_flush
+   ===  ==========================================================  ========  ===========================================================  ==========================================
+
+The review found sound, by its own recomputation, the outline of about 146
+by 234 um, the 532 west pins against the M4 tracks, the probe compare and
+reduction in P1 and P2, the packed formats of 288 and 800 bits, the address
+split of the metadata cache and the crossing schemes. It did not judge IR
+drop, because the plan gave no strap pitch.
