@@ -141,16 +141,17 @@ at which the core takes the command for a flush command.
 is never held. A probe accepted at edge ``t`` is answered by
 ``probe_rsp_valid`` high for exactly the cycle that ends at edge ``t + 4``,
 one response per probe, in probe order. ``probe_rsp_hit`` is 1 exactly when,
-at edge ``t``, the coalescer holds a beat of the block whose writeback packet
-has not had its last beat accepted. This counts beats in the write queue,
-in the write lookup stages and in the tracker, whether the block is
-collecting or flushing.
+after edge ``t``, the coalescer holds a beat of the block whose writeback
+packet has not had its last beat accepted. This counts beats in the write
+queue, in the write lookup stages and in the tracker, whether the block is
+collecting or flushing, and it counts a beat accepted at edge ``t`` itself.
 
 A hit flushes every copy of the block that is still collecting and every
 queued beat of the block, so that each of those beats leaves in a writeback
-packet. A probe miss means that every beat of the block accepted before
-edge ``t`` is already in memory. The slice must not read a block that was
-hit until it has accepted the last beat of the writebacks of that block.
+packet. A probe miss means that every beat of the block accepted at or before
+edge ``t`` is already in memory. A hit block may leave as more than one
+packet, one for each copy, so the slice reads a block that was hit only
+after a later probe of it misses.
 
 6 Fill and writeback
 ====================
@@ -166,10 +167,11 @@ in one beat, ``wb_data[63:0]`` holding the line and ``wb_data[127:64]`` zero.
 Address, kind and code are constant across a packet, and ``wb_last`` marks
 its last beat. Packets do not interleave.
 
-A fill request of a block, or of a metadata line, is never issued while a
-writeback packet of the same address has been started and its last beat has
-not been accepted. The slice returns, for a fill accepted after that beat,
-the data written.
+A fill request of a block is issued only after every older copy of the
+block has had the last beat of its writeback packet accepted, and a fill
+request of a metadata line only after the writeback beat of any dirty copy
+of that line has been accepted. The slice returns, for a fill accepted after
+that beat, the data written, decompressed with the code of that packet.
 
 Flushes may hold a bank for up to eight consecutive refusals of the intake,
 after which the intake yields one cycle to the flush. A flush access is
@@ -290,11 +292,11 @@ resource.
    ===============================================  =================================================================
    Case                                             Outcome
    ===============================================  =================================================================
-   Write and probe of one block at one edge         The write is ordered after the probe and is not counted for its hit
+   Write and probe of one block at one edge         The write counts for the hit and is flushed by it
    Write to a block that is flushing                A new copy of the block is started, leaving after the first
    Probe hit on a flushing block                    Hit, and every collecting copy of the block is flushed as well
    Probe of a block whose only beat is queued       Hit, and the block is flushed once the beat is in the tracker
-   Fill and writeback of one block                  The fill request waits until the writeback's last beat is taken
+   Fill and writeback of one block                  The fill waits until every older copy's last beat is taken
    Metadata line fill against its dirty victim      The line fill waits until the victim's writeback beat is taken
    Code update of a line that is being filled       The update waits for the fill and applies to the filled line
    APB access during a core reset                   CTRL, AGE, STATUS end normally, counters and FLUSH with pslverr

@@ -363,3 +363,64 @@ limits hold as goals.
    probe_latency_cycles                <= 4       every probe of the run
    flush_latency_cycles                <= 48      every flush made without contention
    ==================================  =========  ===============================================
+
+11 Protocol models
+==================
+
+The tracker's protocol is model-checked in two Murphi models kept in
+``model/``, a message model of the ports and the slice's memory and a cycle
+model of the write lookup, the probe pipeline and the flush engine. ``make
+model`` runs them outside CI. The models settled the rules below, which the
+interface also states where they are seen at the ports. The counterexample
+named with each rule is a directed test of the testbench.
+
+11.1 Fills and copies of one block
+----------------------------------
+
+A block fill request waits until every older copy of the same block has had
+the last beat of its writeback packet accepted. Waiting only for a packet
+that has started is not enough, because a copy that has finished pass 1 may
+wait for the writeback port behind another packet, and a fill accepted then
+returns the block without that copy's bytes (murphi_fill_before_packet_start).
+
+The slice decompresses a block fill with the code of the packet that last
+wrote the block. A metadata line fill waits until the writeback beat of its
+victim has been accepted, as section 3.6 states.
+
+11.2 Probe hit
+--------------
+
+The hit of a probe accepted at edge ``t`` is taken from the state after that
+edge, as P1 sees it. A beat accepted at edge ``t`` therefore counts for the
+hit and is flushed by it, and a beat accepted after edge ``t`` does not
+count (murphi_probe_same_edge_write).
+
+A P1 match of the beat in I2 becomes, at P2, the flush request of the entry
+that the beat hit or allocated at the edge that ends P1, because that entry
+is not in the P1 match vector and the beat has left the stages that P2
+marks (murphi_probe_during_allocation). A mark set by P2 on the beat in I2
+at the edge at which the beat is written is applied to its entry at that
+edge.
+
+A hit tells the slice only that the block is held. The slice reads a block
+that was hit after a later probe of it misses, since a hit block may leave
+as more than one packet, one copy for each entry and queued beat
+(murphi_read_after_first_packet).
+
+11.3 Flush engine
+-----------------
+
+A write miss with every entry taken requests the oldest collecting entry.
+When every entry is flushing, the beat waits in I2 without a request. The
+wait of pass 1 for writes in I2 and I3 is tested in the cycles after the
+selection edge, and a write already in I2 or I3 keeps its bank ahead of any
+flush access (murphi_pass1_overtakes_write).
+
+A beat needs a read-merge-write when its beat has been written since its
+entry was allocated and the incoming mask is not full.
+
+Code updates that reach the metadata cache while the flush command writes
+back the dirty lines wait until that ends. The command ends when every beat
+it covers has been written back, the code updates of those blocks have been
+applied, and every line dirty at that point has had its writeback beat
+accepted.
