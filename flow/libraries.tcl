@@ -1,0 +1,42 @@
+# ============================================================================
+# libraries.tcl  Corners, Liberty and wire values for every stage
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir  $platform/lib/NLDM
+set memories {fakeram_256x64 fakeregfile_64x64 fakeram7_256x34}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Setup closes at SS, hold is also judged at FF. The memories have a single
+# typical view, which serves both corners under the SDC's 10% derate.
+define_corners ss ff
+
+foreach {corner kit_corner} {ss SS ff FF} {
+    foreach vt {LVT RVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    }
+    foreach memory $memories {
+        read_liberty -corner $corner $lib_dir/$memory.lib
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Cells the layout may add
+# ----------------------------------------------------------------------------
+# Scan flops enter only by the scan swap, and DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+source $platform/setRC.tcl
+
+# Clock nets route on M4 and above, where M5 has well under half the
+# platform's averaged clock resistance.
+set_wire_rc -clock -layer M5

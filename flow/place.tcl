@@ -1,0 +1,83 @@
+# ============================================================================
+# place.tcl  Timing-driven placement and repair of pwc
+# ============================================================================
+
+read_db $::env(IN_DB)
+source [file join [file dirname [info script]] libraries.tcl]
+read_sdc $::env(SDC_FILE)
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Each switching port gets its own buffer next to the pin, between the slice's
+# wire and the port registers.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# A density of 0.6 leaves a third of each bin for the clock tree, hold
+# buffers and timing repair.
+global_placement -timing_driven -density 0.60
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup only: hold waits for the clock tree, which moves every clock arrival.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+puts "place: setup at ss"
+report_wns -max
+report_tns -max
+puts "place: hold at ff, ideal clocks"
+report_worst_slack -min
+
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} \
+    > $report_dir/place_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 > $report_dir/place_hold_ff.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/place_electrical.rpt
+report_design_area
+
+# Cells of the function, without taps, fill and decap
+set counted 0
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+        continue
+    }
+    incr counted
+    regexp {_ASAP7_75t_(\w+)$} $name -> flavour
+    dict incr flavours $flavour
+}
+puts "place: $counted standard cells without taps, fill and decap"
+dict for {flavour count} $flavours {
+    puts [format "place: flavour %-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $counted}]]
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
