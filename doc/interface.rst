@@ -141,15 +141,16 @@ at which the core takes the command for a flush command.
 is never held. A probe accepted at edge ``t`` is answered by
 ``probe_rsp_valid`` high for exactly the cycle that ends at edge ``t + 4``,
 one response per probe, in probe order. ``probe_rsp_hit`` is 1 exactly when,
-after edge ``t``, the coalescer holds a beat of the block whose writeback
+before edge ``t``, the coalescer holds a beat of the block whose writeback
 packet has not had its last beat accepted. This counts beats in the write
 queue, in the write lookup stages and in the tracker, whether the block is
-collecting or flushing, and it counts a beat accepted at edge ``t`` itself.
+collecting or flushing. A beat accepted at edge ``t`` itself is ordered
+after the probe and does not count.
 
 A hit flushes every copy of the block that is still collecting and every
 queued beat of the block, so that each of those beats leaves in a writeback
-packet. A probe miss means that every beat of the block accepted at or before
-edge ``t`` is already in memory. A hit block may leave as more than one
+packet. A probe miss means that every beat of the block accepted before edge
+``t`` is already in memory. A hit block may leave as more than one
 packet, one for each copy, so the slice reads a block that was hit only
 after a later probe of it misses.
 
@@ -292,7 +293,7 @@ resource.
    ===============================================  =================================================================
    Case                                             Outcome
    ===============================================  =================================================================
-   Write and probe of one block at one edge         The write counts for the hit and is flushed by it
+   Write and probe of one block at one edge         The write is ordered after the probe and is not counted for its hit
    Write to a block that is flushing                A new copy of the block is started, leaving after the first
    Probe hit on a flushing block                    Hit, and every collecting copy of the block is flushed as well
    Probe of a block whose only beat is queued       Hit, and the block is flushed once the beat is in the tracker

@@ -334,8 +334,29 @@ write a read-merge-write, take three accesses for two beats at the intake.
 9 Sizes
 =======
 
-This section records the instance count of the first synthesis and the
-``ENTRIES`` value chosen from it.
+The first synthesis of the whole RTL was counted at several values of
+``ENTRIES``, synthesized at SS and taken through the placement flow with
+scan flops, taps and timing repair. The table gives the counts, tap, fill
+and decap cells excluded.
+
+.. table:: Instance counts of the first synthesis
+
+   =======  ================  ================
+   ENTRIES  Synthesis cells   Placed instances
+   =======  ================  ================
+   32       43,681            ..
+   34       44,974            49,441
+   35       45,571            50,183
+   36       45,996            50,997
+   40       49,703            ..
+   48       56,580            60,490
+   64       68,083            ..
+   =======  ================  ================
+
+Each entry adds about 780 placed instances, most of them in the tags,
+compare arrays, beat flags, age counters and age matrix of the tracker.
+``ENTRIES`` is set to 35, whose 50,183 placed instances come nearest the
+planned 50,000. The memories still hold 64 entries.
 
 10 Verification
 ===============

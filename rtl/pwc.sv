@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pwc #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 35
 ) (
   input  logic         clk_core,
   input  logic         clk_apb,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pwc_tracker #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 35
 ) (
   input  logic         clk,
   input  logic         rst_n,
