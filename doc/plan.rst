@@ -349,7 +349,7 @@ and decap cells excluded.
    35       45,571            50,183
    36       45,996            50,997
    40       49,703            ..
-   48       56,580            60,490
+   48       56,580            ..
    64       68,083            ..
    =======  ================  ================
 
