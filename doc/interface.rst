@@ -140,12 +140,13 @@ at which the core takes the command for a flush command.
 ``probe_ready`` is high whenever the core domain is out of reset, so a probe
 is never held. A probe accepted at edge ``t`` is answered by
 ``probe_rsp_valid`` high for exactly the cycle that ends at edge ``t + 4``,
-one response per probe, in probe order. ``probe_rsp_hit`` is 1 exactly when,
-before edge ``t``, the coalescer holds a beat of the block whose writeback
-packet has not had its last beat accepted. This counts beats in the write
-queue, in the write lookup stages and in the tracker, whether the block is
-collecting or flushing. A beat accepted at edge ``t`` itself is ordered
-after the probe and does not count.
+one response per probe, in probe order. ``probe_rsp_hit`` is 1 exactly when
+the coalescer holds a beat of the block that was accepted before edge ``t``
+and whose writeback packet has not had its last beat accepted at or before
+edge ``t``. This counts beats in the write queue, in the write lookup
+stages and in the tracker, whether the block is collecting or flushing. A
+beat accepted at edge ``t`` itself is ordered after the probe and does not
+count.
 
 A hit flushes every copy of the block that is still collecting and every
 queued beat of the block, so that each of those beats leaves in a writeback

@@ -77,9 +77,11 @@ that ends I3, and the merged mask gives the beat's full flag, which returns
 to the tracker. The tracker keeps a touched and a full flag for each beat
 of each entry.
 
-The queue's two last free slots serve as the skid buffer of the registered
-``wr_ready``. Every accepted beat therefore lies in one of the eight compared
-queue slots, in I1 or I2, or in an entry.
+An accepted beat waits one cycle in the port register and then takes a
+queue slot, which it keeps until I2 writes it. The queue's two last free
+slots serve as the skid buffer of the registered ``wr_ready``. Every beat
+accepted before a probe's edge therefore lies in one of the eight compared
+queue slots or in an entry.
 
 3.2 Probe path
 --------------
@@ -412,9 +414,15 @@ victim has been accepted, as section 3.6 states.
 --------------
 
 The hit of a probe accepted at edge ``t`` is taken from the state after that
-edge, as P1 sees it. A beat accepted at edge ``t`` therefore counts for the
-hit and is flushed by it, and a beat accepted after edge ``t`` does not
-count (murphi_probe_same_edge_write).
+edge, as P1 sees it. A beat accepted at edge ``t`` waits in the write port
+register until edge ``t + 1``, and P1 does not compare that register. The
+beat is therefore ordered after the probe and does not count for the hit,
+so a write and a probe of one block at one edge answer miss when nothing
+else of the block is held, and a later flush writes the beat back. A beat
+accepted at edge ``t - 1`` is in the queue when P1 compares and counts. The
+first version of the cycle model had no port register and put the beat into
+the queue at its acceptance edge, where P1 found it and answered hit. That
+is the hazard the rule depends on (murphi_probe_same_edge_write).
 
 A P1 match of the beat in I2 becomes, at P2, the flush request of the entry
 that the beat hit or allocated at the edge that ends P1, because that entry

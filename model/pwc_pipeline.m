@@ -11,6 +11,7 @@ const
   BEATS   : 2;      -- beat k lies in bank k
   ENTRIES : 2;
   QUEUE   : 2;
+  SLOTS   : QUEUE + 2;   -- wr_ready budget, a slot is held until I2 writes its beat
   WRITES  : 3;
   PROBES  : 1;
   TURN    : 2;      -- refusals before the intake yields a bank to a flush
@@ -20,7 +21,11 @@ const
   I2_MATCH_FOLLOWS : true;
 
   -- A beat accepted at the probe's own edge counts for the hit.
-  SAME_EDGE_COUNTS : true;
+  SAME_EDGE_COUNTS : false;
+
+  -- An accepted beat waits one edge in the port register, which the probe
+  -- does not compare, before it enters the queue.
+  PORT_REGISTER : true;
 
 type
   Block   : 0..BLOCKS-1;
@@ -86,6 +91,8 @@ var
   writes   : 0..WRITES;
   probes   : 0..PROBES;
 
+  ready    : boolean;              -- wr_ready
+  port     : Flow;
   queue    : array [Slot] of Flow;
   queued   : 0..QUEUE;
   i1       : Flow;
@@ -110,6 +117,7 @@ var
 
 function held(b : Block) : boolean;
 begin
+  if port.valid & port.block = b then return true; endif;
   for i : Slot do
     if i < queued & queue[i].block = b then return true; endif;
   endfor;
@@ -120,6 +128,17 @@ begin
     if entry[e].state != E_FREE & entry[e].block = b then return true; endif;
   endfor;
   return false;
+end;
+
+-- queue slots taken, each held until I2 writes its beat
+function occupancy() : 0..SLOTS + 2;
+var
+  count : 0..SLOTS + 2;
+begin
+  count := queued;
+  if i1.valid then count := count + 1; endif;
+  if i2.valid then count := count + 1; endif;
+  return count;
 end;
 
 function writes_pending(e : EntryId) : boolean;
@@ -175,7 +194,7 @@ begin
   for e : EntryId do
     if entry[e].state != E_FREE then return false; endif;
   endfor;
-  return queued = 0 & !i1.valid & !i2.valid & !i3.valid & pass1.phase = S_IDLE
+  return !port.valid & queued = 0 & !i1.valid & !i2.valid & !i3.valid & pass1.phase = S_IDLE
        & !code.valid & !pass2.valid & !p1.valid & !p2.valid & !p3.valid;
 end;
 
@@ -217,6 +236,8 @@ begin
   endfor;
   writes := 0;
   probes := 0;
+  ready := false;
+  clear_flow(port);
   undefine queue;
   queued := 0;
   clear_flow(i1);
@@ -253,7 +274,7 @@ end;
 ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill : boolean;
         age : boolean do
   rule "edge"
-    (write = 0 | (writes < WRITES & queued < QUEUE))
+    (write = 0 | (writes < WRITES & ready))
     & (!age | (writes = WRITES & oldest_collecting() != ENTRIES))
     & (probe = 0 | probes < PROBES)
     & (!wb_ready | (pass2.valid & pass2.beat = BEATS))
@@ -273,7 +294,20 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
     new_block   : Block;
     new_beat    : Beat;
     i1_hit      : NoEntry;
+    occupied    : 0..SLOTS + 2;
+    accepted    : Flow;
   begin
+    -- ------------------------------------------------------------------
+    -- wr_ready, on the state before the edge
+    -- ------------------------------------------------------------------
+
+    -- The register counts a beat that may be taken in this cycle, so the
+    -- beat in the port register and the one behind it always find a slot.
+    occupied := occupancy();
+    if port.valid then occupied := occupied + 1; endif;
+    if ready then occupied := occupied + 1; endif;
+    ready := occupied < SLOTS;
+
     -- ------------------------------------------------------------------
     -- Probe pipeline, on the state before the edge
     -- ------------------------------------------------------------------
@@ -589,6 +623,14 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
       clear_flow(i1);
     endif;
 
+    -- port register to the queue tail
+    if port.valid then
+      assert occupancy() < SLOTS & queued < QUEUE "port beat finds no free queue slot";
+      queue[queued] := port;
+      queued := queued + 1;
+      clear_flow(port);
+    endif;
+
     -- ------------------------------------------------------------------
     -- Port inputs
     -- ------------------------------------------------------------------
@@ -611,16 +653,22 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
       new_block := ((write - 1) / BEATS) % BLOCKS;
       new_beat := (write - 1) % BEATS;
       writes := writes + 1;
-      queue[queued].valid := true;
-      queue[queued].block := new_block;
-      queue[queued].beat := new_beat;
-      queue[queued].id := writes;
-      queue[queued].matched := false;
-      queue[queued].probed := false;
-      queue[queued].full := write > BLOCKS * BEATS;
-      queue[queued].hit := ENTRIES;
-      queue[queued].rmw := false;
-      queued := queued + 1;
+      accepted.valid := true;
+      accepted.block := new_block;
+      accepted.beat := new_beat;
+      accepted.id := writes;
+      accepted.matched := false;
+      accepted.probed := false;
+      accepted.full := write > BLOCKS * BEATS;
+      accepted.hit := ENTRIES;
+      accepted.rmw := false;
+      if PORT_REGISTER then
+        port := accepted;
+      else
+        assert queued < QUEUE "beat finds no free queue slot";
+        queue[queued] := accepted;
+        queued := queued + 1;
+      endif;
       golden[new_block][new_beat] := writes;
     endif;
 
@@ -675,6 +723,7 @@ invariant "no write lost"
   forall b : Block do
     forall k : Beat do
       memory[b][k] = golden[b][k]
+      | (port.valid & port.block = b & port.beat = k & port.id = golden[b][k])
       | (exists i : Slot do i < queued & queue[i].block = b & queue[i].beat = k & queue[i].id = golden[b][k] end)
       | (i1.valid & i1.block = b & i1.beat = k & i1.id = golden[b][k])
       | (i2.valid & i2.block = b & i2.beat = k & i2.id = golden[b][k])
