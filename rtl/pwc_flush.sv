@@ -194,18 +194,6 @@ module pwc_flush (
     end
   end
 
-  // A fill waits for every older copy of the block that has not left
-  function automatic logic older_copy(input logic [26:0] addr, input logic [5:0] own_entry);
-    logic found;
-    found = (c_valid_q && c_addr_q == addr) || (d_valid_q && d_addr_q == addr);
-    for (int slot = 0; slot < 2; slot++) begin
-      if (queue_valid_q[slot] && queue_entry_q[slot] != own_entry && queue_addr_q[slot] == addr) begin
-        found = 1'b1;
-      end
-    end
-    return found;
-  endfunction
-
   // ==========================================================================
   // Pass 1
   // ==========================================================================
@@ -236,9 +224,26 @@ module pwc_flush (
                  && (queue_count - 2'(queue_pop)) <= 2'd1;
   assign sel_take = a_load;
 
+  // A fill waits for every older copy of the block that has not left
+  logic sel_older_copy;
+  logic a_older_copy;
+
+  always_comb begin
+    sel_older_copy = (c_valid_q && c_addr_q == sel_addr) || (d_valid_q && d_addr_q == sel_addr);
+    a_older_copy   = (c_valid_q && c_addr_q == a_addr_q) || (d_valid_q && d_addr_q == a_addr_q);
+    for (int slot = 0; slot < 2; slot++) begin
+      if (queue_valid_q[slot] && queue_entry_q[slot] != sel_entry && queue_addr_q[slot] == sel_addr) begin
+        sel_older_copy = 1'b1;
+      end
+      if (queue_valid_q[slot] && queue_entry_q[slot] != a_entry_q && queue_addr_q[slot] == a_addr_q) begin
+        a_older_copy = 1'b1;
+      end
+    end
+  end
+
   assign block_fill_issue = !fill_busy_q && !fill_req_valid_q
-                         && ((a_load && sel_needs_fill && !older_copy(sel_addr, sel_entry))
-                          || (a_valid_q && a_fill_q && !a_requested_q && !older_copy(a_addr_q, a_entry_q)));
+                         && ((a_load && sel_needs_fill && !sel_older_copy)
+                          || (a_valid_q && a_fill_q && !a_requested_q && !a_older_copy));
 
   // Candidate beats, the lowest remaining one of each bank or the next in order
   always_comb begin
@@ -381,6 +386,7 @@ module pwc_flush (
       fill_req_valid_q <= 1'b0;
       fill_busy_q      <= 1'b0;
       fill_kind_q      <= 1'b0;
+      fill_req_kind_q  <= 1'b0;
       count_fill       <= 1'b0;
     end else begin
       count_fill <= fill_req_valid && fill_req_ready && !fill_req_kind_q;
@@ -388,6 +394,7 @@ module pwc_flush (
         fill_req_valid_q <= 1'b1;
         fill_busy_q      <= 1'b1;
         fill_kind_q      <= line_issue;
+        fill_req_kind_q  <= !block_fill_issue;
       end else begin
         if (fill_req_valid && fill_req_ready) begin
           fill_req_valid_q <= 1'b0;
@@ -402,10 +409,8 @@ module pwc_flush (
   always_ff @(posedge clk) begin
     if (block_fill_issue) begin
       fill_req_addr_q <= a_load ? sel_addr : a_addr_q;
-      fill_req_kind_q <= 1'b0;
     end else if (line_issue) begin
       fill_req_addr_q <= {line_req_addr, 4'd0};
-      fill_req_kind_q <= 1'b1;
     end
   end
 
