@@ -152,11 +152,14 @@ module pwc_apb (
   // Read data
   // ==========================================================================
 
-  logic [31:0] status_word;
-  logic [31:0] counter_word;
+  logic [31:0]  status_word;
+  logic [31:0]  counter_word;
+  logic [255:0] counter_words;
 
-  assign status_word  = {29'd0, aborted_q, !apb_core_running, busy_q};
-  assign counter_word = apb_count_data[32 * counter_index_q +: 32];
+  // Padded to eight words so that no index reads past the snapshot
+  assign counter_words = {32'd0, apb_count_data};
+  assign status_word   = {29'd0, aborted_q, !apb_core_running, busy_q};
+  assign counter_word  = counter_words[32 * counter_index_q +: 32];
 
   // The counter snapshot is held in the core domain until the next request,
   // and apb_count_ack comes from its synchronizer, so it is sampled here.

@@ -490,14 +490,25 @@ module pwc_meta (
   logic [63:0] merged_line;
   logic [33:0] owned_word;
 
+  // Slot and way are decoded rather than used as a part-select base. Synthesis
+  // turns a write at a variable base into a shift by a negative amount, which
+  // the two-state netlist simulation reads as no shift at all.
   always_comb begin
     merged_line = line_word;
-    merged_line[4 * work_slot +: 4] = work_code;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (work_slot == 4'(slot)) begin
+        merged_line[4 * slot +: 4] = work_code;
+      end
+    end
   end
 
   always_comb begin
     owned_word = tag_word[chosen_way[1]];
-    owned_word[17 * chosen_way[0] +: 17] = {2'b11, work_tag};
+    if (chosen_way[0]) begin
+      owned_word[33:17] = {2'b11, work_tag};
+    end else begin
+      owned_word[16:0] = {2'b11, work_tag};
+    end
   end
 
   always_ff @(posedge gated_clk) begin
