@@ -116,13 +116,16 @@ within one reason.
    Probe hit           A probe matches the block (section 5)
    Flush command       The FLUSH register was written (section 8)
    Tracker full        A beat of a new block waits and every tracker entry is taken
+   Capacity            More than 30 of the 35 tracker entries hold blocks that are not flushing
    Age                 CTRL.AGE_EN is 1 and the block has collected for at least AGE.THRESHOLD x 16 cycles
    Full cover          CTRL.FULL_EN is 1 and every byte of the block has been written
    ==================  ===================================================================
 
 A block that is flushing takes no more writes. A later beat to the same
 block starts a new copy of the block in the tracker, and the two leave in
-the order of their first beats. When a block is not fully covered, its old
+the order of their first beats. The capacity reason keeps tracker entries
+free ahead of new blocks, so a partly covered block may be written back
+while no other reason holds. When a block is not fully covered, its old
 contents are fetched with a fill request of kind 0, and the bytes that no
 beat wrote are taken from the fill data.
 

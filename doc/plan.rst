@@ -103,6 +103,12 @@ a probe hits it until then. Each collecting entry has a flush request flag
 for each reason, and an age counter that counts 16-cycle ticks and stops at
 255. The tracker keeps the age order of the entries as a matrix.
 
+The tracker also counts its collecting entries. While more than
+``ENTRIES - 5`` are collecting, it requests the oldest collecting entry for
+capacity, so that five entries stay free or flushing and a new block finds a
+free entry without waiting for a flush to start. The request is registered
+from the count of the next edge, and section 8 derives the five.
+
 The flush command marks every valid entry and every beat in the queue, I1
 and I2 at the edge at which the core takes it. When every marked block has
 been written back and the metadata cache has applied its code updates, the
@@ -119,12 +125,22 @@ the previous block is still in pass 1. Pass 1 of an entry starts only when
 no write to that entry is left in I2 or I3.
 
 Pass 1 reads the 16 beats with their masks. For a block that is not fully
-covered it first issues the fill request, only when no writeback of that
-block is open and the fill beats can be taken, and merges each fill beat
-under the inverse of the stored mask into every beat that is not full, then
-writes the beat back. An untouched beat counts as having an empty mask.
-Pass 1 accumulates each channel's minimum and maximum. A fully covered
-block takes its beats in any bank order, a filled block in beat order.
+covered it needs the fill, whose request is held while an older copy of the
+block has not left. The request is issued when pass 1 takes the block, or
+earlier, while the previous block is still in pass 1, once that block's own
+fill has been requested and answered in full, no other block waits for
+pass 2 and no metadata line fill waits. The fill of the next block then
+overlaps the end of the previous pass 1, and its beats are certain to be
+taken because that pass 1 depends only on the banks.
+
+Fill beats wait in four slots, one for each bank, behind the fill port
+register. Pass 1 merges each fill beat under the inverse of the stored mask
+into a beat that is not full, then writes the beat back, and writes an
+untouched beat straight from the fill data. It takes the oldest waiting
+beat whose bank is free, so a filled block is merged in the order that the
+banks allow rather than in beat order. Pass 1 accumulates each channel's
+minimum and maximum. A fully covered block takes its beats in any bank
+order.
 
 The code is chosen from the range in two cycles, and the code update is
 handed to the metadata cache. Pass 2 reads the 16 beats in order, subtracts
@@ -140,6 +156,11 @@ flush access is never placed between those of an intake read-merge-write.
 A flush access refused on eight consecutive edges stalls the intake at I2
 for one edge at which its bank is not in the middle of a read-merge-write.
 Pass 2 comes before pass 1 among flush accesses.
+
+A pass 1 read-merge-write holds its bank on the next edge too, so it is
+not started in the bank of the beat in I2 or of the beat in I1 that follows
+it, except when a refused flush makes the intake yield. Without this rule a
+stream of overdrawn blocks lost one write cycle for each filled block.
 
 3.6 Metadata cache
 ------------------
@@ -332,6 +353,34 @@ Four single-port banks give four accesses a cycle. A stream of new fully
 covered blocks at one beat a cycle takes one write a beat and two flush
 reads a beat, three of the four accesses. Beats written twice, each second
 write a read-merge-write, take three accesses for two beats at the intake.
+An overdrawn block that needs a fill takes 48 intake accesses (16 writes and
+16 read-merge-writes) and 48 flush accesses (16 fill merges and 16 pass 2
+reads) in its 32 cycles, three of the four accesses.
+
+The capacity request keeps ``S`` entries free or flushing. A block stays
+flushing from its selection until its last writeback beat is accepted, which
+is ``L`` cycles. While new blocks arrive every ``A`` cycles, ``L / A``
+rounded up are flushing at once, and one more entry must be free when the
+next block reaches I2, so ``S`` is ``L / A`` rounded up, plus one. The table
+gives the two streams that set ``S``, with ``L`` the longest measured in a
+simulation of each stream over 200 blocks or more.
+
+.. table:: Capacity spare entries
+
+   ===================================  ===  ===  =========  ====
+   Stream                               A    L    Flushing   S
+   ===================================  ===  ===  =========  ====
+   Overdrawn blocks needing a fill      32   75   3          4
+   New fully covered blocks, FULL_EN 0  16   57   4          5
+   ===================================  ===  ===  =========  ====
+
+``S`` is 5, which does not depend on ``ENTRIES``. With FULL_EN at 1, full
+blocks are flushed when covered and the count stays far below the
+threshold. A stream of partly covered blocks therefore keeps at most
+``ENTRIES - 5`` of them collecting, 30 at 35 entries. With FULL_EN at 0 the
+stream of new fully covered blocks was measured at 979 beats per kcycle,
+because every block then waits for a capacity flush and pass 1 of a fully
+covered block has no edge to spare (16 reads in 16 cycles).
 
 9 Sizes
 =======

@@ -129,6 +129,11 @@ module pwc #(
   logic [3:0]   i2_beat;
   logic         i2_read;
   logic         i2_grant;
+  logic [3:0]   i2_next_banks;
+  logic [3:0]   bank_reserved;
+  logic [3:0]   p1_merge;
+  logic [3:0]   p1_banks;
+  logic         p2_pending;
   logic         full_valid;
   logic [5:0]   full_entry;
   logic [3:0]   full_beat;
@@ -264,6 +269,7 @@ module pwc #(
     .i2_beat              (i2_beat),
     .i2_read              (i2_read),
     .i2_grant             (i2_grant),
+    .i2_next_banks        (i2_next_banks),
     .full_valid           (full_valid),
     .full_entry           (full_entry),
     .full_beat            (full_beat),
@@ -303,6 +309,7 @@ module pwc #(
     .i2_data       (release_data),
     .i2_mask       (release_mask),
     .i2_grant      (i2_grant),
+    .i2_next_banks (i2_next_banks),
     .full_valid    (full_valid),
     .full_entry    (full_entry),
     .full_beat     (full_beat),
@@ -312,13 +319,17 @@ module pwc #(
     .p1_entry      (p1_entry),
     .p1_slot       (p1_slot),
     .p1_mode       (p1_mode),
+    .p1_merge      (p1_merge),
+    .p1_banks      (p1_banks),
     .p1_tag        (p1_tag),
     .p1_fill_data  (p1_fill_data),
     .p1_grant      (p1_grant),
+    .bank_reserved (bank_reserved),
     .p1_row_valid  (p1_row_valid),
     .p1_row_tag    (p1_row_tag),
     .p1_row_data   (p1_row_data),
     .p2_request    (p2_request),
+    .p2_pending    (p2_pending),
     .p2_bank       (p2_bank),
     .p2_row        (p2_row),
     .p2_tag        (p2_tag),
@@ -348,12 +359,17 @@ module pwc #(
     .p1_entry        (p1_entry),
     .p1_slot         (p1_slot),
     .p1_mode         (p1_mode),
+    .p1_merge        (p1_merge),
+    .p1_banks        (p1_banks),
     .p1_tag          (p1_tag),
     .p1_fill_data    (p1_fill_data),
     .p1_grant        (p1_grant),
+    .bank_reserved   (bank_reserved),
+    .i2_next_banks   (i2_next_banks),
     .p1_row_valid    (p1_row_valid),
     .p1_row_last     (p1_row_tag[1]),
     .p2_request      (p2_request),
+    .p2_pending      (p2_pending),
     .p2_bank         (p2_bank),
     .p2_row          (p2_row),
     .p2_tag          (p2_tag),

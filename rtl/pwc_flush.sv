@@ -22,14 +22,19 @@ module pwc_flush (
   output logic [5:0]        p1_entry,
   output logic [3:0][1:0]   p1_slot,
   output logic [1:0]        p1_mode,
+  output logic [3:0]        p1_merge,
+  output logic [3:0]        p1_banks,
   output logic [1:0]        p1_tag,
   output logic [127:0]      p1_fill_data,
   input  logic [3:0]        p1_grant,
+  input  logic [3:0]        bank_reserved,
+  input  logic [3:0]        i2_next_banks,
   input  logic              p1_row_valid,
   input  logic              p1_row_last,
 
   // Pass 2 at the banks
   output logic              p2_request,
+  output logic              p2_pending,
   output logic [1:0]        p2_bank,
   output logic [7:0]        p2_row,
   output logic [1:0]        p2_tag,
@@ -150,6 +155,9 @@ module pwc_flush (
     end
   end
 
+  // The next pass 2 read without the room and update checks
+  assign p2_pending = c_valid_q ? !c_done_q : finals_q != 2'd0;
+
   assign queue_pop = p2_grant && !c_valid_q;
   assign code_load = queue_pop;
 
@@ -206,16 +214,15 @@ module pwc_flush (
   logic        a_fill_q;
   logic        a_requested_q;
   logic [15:0] a_done_q;
-  logic [3:0]  a_next_q;
   logic [3:0]  a_count_q;
   logic        a_load;
   logic        a_last_grant;
   logic        sel_needs_fill;
-  logic        fill_head_valid;
   logic        fill_pop;
   logic        fill_busy_q;
   logic        fill_req_valid_q;
   logic        block_fill_issue;
+  logic        next_requested_q;
 
   assign sel_needs_fill = !(&sel_full);
   assign a_last_grant   = a_valid_q && a_count_q == 4'd15 && |p1_grant;
@@ -241,33 +248,100 @@ module pwc_flush (
     end
   end
 
-  assign block_fill_issue = !fill_busy_q && !fill_req_valid_q
-                         && ((a_load && sel_needs_fill && !sel_older_copy)
-                          || (a_valid_q && a_fill_q && !a_requested_q && !a_older_copy));
+  // The selected block's fill is requested ahead of its pass 1 while the
+  // block in pass 1 has its own fill requested and is the only block short
+  // of pass 2, so that its beats are taken without waiting for pass 2.
+  logic fill_free;
+  logic early_window;
+  logic sel_fill_issue;
+  logic a_fill_issue;
 
-  // Candidate beats, the lowest remaining one of each bank or the next in order
+  assign fill_free      = !fill_busy_q && !fill_req_valid_q;
+  assign early_window   = a_valid_q && (!a_fill_q || a_requested_q) && queue_count == 2'd1 && !line_req_valid;
+  assign sel_fill_issue = sel_valid && sel_needs_fill && !sel_older_copy && !next_requested_q && (a_load || early_window);
+  assign a_fill_issue   = a_valid_q && a_fill_q && !a_requested_q && !a_older_copy;
+
+  assign block_fill_issue = fill_free && (sel_fill_issue || a_fill_issue);
+
+  // Fill beats wait in one slot a bank, so a filled block can take its beats
+  // out of order within the beats held
+  logic [3:0]        slot_valid_q;
+  logic [3:0][1:0]   slot_row_q;
+  logic [3:0][127:0] slot_data_q;
+  logic              port_block;
+  logic [3:0]        port_beat_q;
+  logic [3:0]        fill_count_q;
+  logic [3:0]        offer;
+  logic [3:0]        offer_port;
+  logic [3:0][3:0]   offer_beat;
+  logic [3:0][1:0]   offer_mode;
+  logic [3:0]        offer_clear;
+  logic [3:0]        offer_set;
+  logic [1:0]        pick_start;
+  logic [7:0]        pick_twice;
+  logic              pick_found;
+  logic [1:0]        pick_bank;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      offer_port[bank] = !slot_valid_q[bank] && port_block && port_beat_q[1:0] == 2'(bank);
+      offer_beat[bank] = slot_valid_q[bank] ? {slot_row_q[bank], 2'(bank)} : port_beat_q;
+      offer[bank]      = a_valid_q && a_fill_q && a_requested_q && (slot_valid_q[bank] || offer_port[bank])
+                      && !a_done_q[offer_beat[bank]];
+      if (a_full_q[offer_beat[bank]]) begin
+        offer_mode[bank] = MODE_READ;
+      end else if (a_touched_q[offer_beat[bank]]) begin
+        offer_mode[bank] = MODE_MERGE;
+      end else begin
+        offer_mode[bank] = MODE_WRITE;
+      end
+      // Clear of held writes and pass 2, and for a read-merge-write, of the
+      // intake's next beat, since the merge also holds the next edge
+      offer_clear[bank] = !bank_reserved[bank] && !(c_valid_q && !c_done_q && c_next_q[1:0] == 2'(bank))
+                       && !(offer_mode[bank] == MODE_MERGE && i2_next_banks[bank]);
+    end
+  end
+
+  // Oldest beat among those whose bank is clear, else the oldest. Beats
+  // arrive in order, so age runs from the bank of the next beat to arrive.
+  assign offer_set  = |(offer & offer_clear) ? (offer & offer_clear) : offer;
+  assign pick_start = port_block ? port_beat_q[1:0] : fill_count_q[1:0];
+  assign pick_twice = {offer_set, offer_set} >> pick_start;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_bank  = 2'd0;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (pick_twice[offset]) begin
+        pick_found = 1'b1;
+        pick_bank  = pick_start + 2'(offset);
+      end
+    end
+  end
+
+  // Candidate beats, the lowest remaining one of each bank or one fill beat
   always_comb begin
     p1_request = '0;
     p1_slot    = '0;
     p1_mode    = MODE_READ;
+    p1_merge   = '0;
+    p1_banks   = offer;
     if (a_valid_q && !a_fill_q) begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int slot = 3; slot >= 0; slot--) begin
           if (!a_done_q[4 * slot + bank]) begin
             p1_request[bank] = 1'b1;
+            p1_banks[bank]   = 1'b1;
             p1_slot[bank]    = 2'(slot);
           end
         end
       end
-    end else if (a_valid_q && a_requested_q && fill_head_valid) begin
-      p1_request[a_next_q[1:0]] = 1'b1;
-      p1_slot[a_next_q[1:0]]    = a_next_q[3:2];
-      if (a_full_q[a_next_q]) begin
-        p1_mode = MODE_READ;
-      end else if (a_touched_q[a_next_q]) begin
-        p1_mode = MODE_MERGE;
-      end else begin
-        p1_mode = MODE_WRITE;
+    end else if (pick_found) begin
+      p1_request[pick_bank] = 1'b1;
+      p1_slot[pick_bank]    = offer_beat[pick_bank][3:2];
+      p1_mode               = offer_mode[pick_bank];
+      for (int bank = 0; bank < 4; bank++) begin
+        p1_merge[bank] = offer_mode[bank] == MODE_MERGE;
       end
     end
   end
@@ -312,15 +386,25 @@ module pwc_flush (
     end else begin
       if (a_load) begin
         a_valid_q     <= 1'b1;
-        a_requested_q <= block_fill_issue || !sel_needs_fill;
+        a_requested_q <= (fill_free && sel_fill_issue) || next_requested_q || !sel_needs_fill;
       end else begin
         if (a_last_grant) begin
           a_valid_q <= 1'b0;
         end
-        if (block_fill_issue) begin
+        if (fill_free && a_fill_issue) begin
           a_requested_q <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      next_requested_q <= 1'b0;
+    end else if (a_load) begin
+      next_requested_q <= 1'b0;
+    end else if (fill_free && sel_fill_issue) begin
+      next_requested_q <= 1'b1;
     end
   end
 
@@ -332,11 +416,9 @@ module pwc_flush (
       a_full_q    <= sel_full;
       a_fill_q    <= sel_needs_fill;
       a_done_q    <= '0;
-      a_next_q    <= '0;
       a_count_q   <= '0;
     end else if (|p1_grant) begin
       a_done_q[grant_beat] <= 1'b1;
-      a_next_q             <= a_next_q + 4'd1;
       a_count_q            <= a_count_q + 4'd1;
     end
   end
@@ -408,7 +490,7 @@ module pwc_flush (
 
   always_ff @(posedge clk) begin
     if (block_fill_issue) begin
-      fill_req_addr_q <= a_load ? sel_addr : a_addr_q;
+      fill_req_addr_q <= sel_fill_issue ? sel_addr : a_addr_q;
     end else if (line_issue) begin
       fill_req_addr_q <= {line_req_addr, 4'd0};
     end
@@ -427,29 +509,47 @@ module pwc_flush (
   logic         port_valid_q;
   logic         port_kind_q;
   logic [127:0] port_data_q;
-  logic [1:0][127:0] skid_data_q;
-  logic [1:0]   skid_count_q;
-  logic         skid_head_q;
-  logic         port_block;
-  logic         skid_push;
-  logic         skid_pop;
+  logic         port_pop;
   logic         port_move;
   logic         port_hold;
-  logic         skid_clk;
+  logic [3:0]   slot_push;
+  logic [3:0]   slot_pop;
+  logic [3:0]   slot_busy;
+  logic         port_next_block;
+  logic [1:0]   port_next_beat;
+  logic         slot_clk;
 
   assign fill_ready  = fill_ready_q && rst_n;
   assign fill_accept = fill_valid && fill_ready;
   assign fill_end    = fill_accept && fill_last;
 
-  assign port_block      = port_valid_q && !port_kind_q;
-  assign fill_head_valid = skid_count_q != 2'd0 || port_block;
-  assign p1_fill_data    = skid_count_q != 2'd0 ? skid_data_q[skid_head_q] : port_data_q;
+  assign port_block   = port_valid_q && !port_kind_q;
+  assign p1_fill_data = slot_valid_q[pick_bank] ? slot_data_q[pick_bank] : port_data_q;
 
-  // The port register holds its beat while the skid is full
-  assign skid_pop  = fill_pop && skid_count_q != 2'd0;
-  assign port_move = port_block && !(fill_pop && skid_count_q == 2'd0);
-  assign skid_push = port_move && (skid_count_q != 2'd2 || skid_pop);
-  assign port_hold = port_move && !skid_push;
+  // The port register moves its beat to the bank's slot, or holds it while
+  // the slot is taken
+  always_comb begin
+    slot_pop = '0;
+    port_pop = 1'b0;
+    if (fill_pop) begin
+      slot_pop[pick_bank] = slot_valid_q[pick_bank];
+      port_pop            = !slot_valid_q[pick_bank];
+    end
+  end
+
+  assign port_move = port_block && !port_pop && !slot_valid_q[port_beat_q[1:0]];
+  assign port_hold = port_block && !port_pop && slot_valid_q[port_beat_q[1:0]];
+
+  always_comb begin
+    slot_push = '0;
+    slot_push[port_beat_q[1:0]] = port_move;
+  end
+
+  // Ready only if the port can pass on its next beat, counting every slot
+  // that is taken now as still taken then
+  assign slot_busy       = slot_valid_q | slot_push;
+  assign port_next_block = (fill_accept && !fill_kind_q) || port_hold;
+  assign port_next_beat  = fill_accept ? fill_count_q[1:0] : port_beat_q[1:0];
 
   // A metadata line beat goes straight to the cache
   assign line_fill_valid = port_valid_q && port_kind_q;
@@ -458,39 +558,45 @@ module pwc_flush (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       fill_ready_q <= 1'b0;
+      fill_count_q <= '0;
       port_valid_q <= 1'b0;
       port_kind_q  <= 1'b0;
-      skid_count_q <= '0;
-      skid_head_q  <= 1'b0;
+      slot_valid_q <= '0;
     end else begin
-      fill_ready_q <= 3'(skid_count_q) + 3'(port_valid_q) + 3'(fill_ready) < 3'd3;
+      fill_ready_q <= !(port_next_block && slot_busy[port_next_beat]);
+      if (block_fill_issue) begin
+        fill_count_q <= '0;
+      end else if (fill_accept) begin
+        fill_count_q <= fill_count_q + 4'd1;
+      end
       port_valid_q <= fill_accept || port_hold;
       if (fill_accept) begin
         port_kind_q <= fill_kind_q;
       end
-      skid_count_q <= skid_count_q + 2'(skid_push) - 2'(skid_pop);
-      if (skid_pop) begin
-        skid_head_q <= !skid_head_q;
-      end
+      slot_valid_q <= (slot_valid_q & ~slot_pop) | slot_push;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_accept) begin
       port_data_q <= fill_data;
+      port_beat_q <= fill_count_q;
     end
   end
 
   pwc_icg u_icg (
     .clk         (clk),
-    .enable      (skid_push),
+    .enable      (port_move),
     .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+    .gated_clk   (slot_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    if (skid_push) begin
-      skid_data_q[skid_head_q ^ skid_count_q[0]] <= port_data_q;
+  always_ff @(posedge slot_clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (slot_push[bank]) begin
+        slot_data_q[bank] <= port_data_q;
+        slot_row_q[bank]  <= port_beat_q[3:2];
+      end
     end
   end
 

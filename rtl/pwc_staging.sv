@@ -16,6 +16,7 @@ module pwc_staging (
   input  logic [127:0]         i2_data,
   input  logic [15:0]          i2_mask,
   output logic                 i2_grant,
+  input  logic [3:0]           i2_next_banks,
 
   // Full flag of the beat written in I3
   output logic                 full_valid,
@@ -29,15 +30,19 @@ module pwc_staging (
   input  logic [5:0]           p1_entry,
   input  logic [3:0][1:0]      p1_slot,
   input  logic [1:0]           p1_mode,
+  input  logic [3:0]           p1_merge,
+  input  logic [3:0]           p1_banks,
   input  logic [1:0]           p1_tag,
   input  logic [127:0]         p1_fill_data,
   output logic [3:0]           p1_grant,
+  output logic [3:0]           bank_reserved,
   output logic                 p1_row_valid,
   output logic [1:0]           p1_row_tag,
   output logic [127:0]         p1_row_data,
 
   // Pass 2 read
   input  logic                 p2_request,
+  input  logic                 p2_pending,
   input  logic [1:0]           p2_bank,
   input  logic [7:0]           p2_row,
   input  logic [1:0]           p2_tag,
@@ -79,14 +84,17 @@ module pwc_staging (
   logic [3:0]  p2_use;
   logic [3:0]  p1_free;
 
-  assign reserved = intake_reserved_q | flush_reserved_q;
+  assign reserved      = intake_reserved_q | flush_reserved_q;
+  assign bank_reserved = reserved;
 
   // A flush that was refused eight times takes the next edge at which one of
-  // its banks is not held by the write of a read-merge-write.
+  // its banks is not held by the write of a read-merge-write. The flush
+  // banks come from registers, so that neither the pass 1 choice nor the
+  // writeback room reaches the intake's grant.
   always_comb begin
     force_bank_free = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      force_bank_free[bank] = !reserved[bank] && ((p2_request && p2_bank == 2'(bank)) || p1_request[bank]);
+      force_bank_free[bank] = !reserved[bank] && ((p2_pending && p2_bank == 2'(bank)) || p1_banks[bank]);
     end
   end
 
@@ -110,10 +118,14 @@ module pwc_staging (
 
   assign p2_grant = |p2_use;
 
-  // Pass 1 takes a preferred bank left over, else any
+  // Pass 1 takes a preferred bank left over, else any. Its read-merge-write
+  // also holds the next edge, so it leaves alone a bank that the intake can
+  // claim then, unless a refused flush forces the intake to yield.
   logic [3:0] p1_choice;
+  logic [3:0] p1_held;
 
-  assign p1_free   = p1_request & ~reserved & ~intake_use & ~p2_use;
+  assign p1_held   = force_q ? '0 : (p1_merge & i2_next_banks);
+  assign p1_free   = p1_request & ~reserved & ~intake_use & ~p2_use & ~p1_held;
   assign p1_choice = |(p1_free & p1_prefer) ? (p1_free & p1_prefer) : p1_free;
   assign p1_grant  = p1_choice & (~p1_choice + 4'd1);
 

@@ -32,6 +32,7 @@ module pwc_tracker #(
   output logic [3:0]   i2_beat,
   output logic         i2_read,
   input  logic         i2_grant,
+  output logic [3:0]   i2_next_banks,
 
   // Full flag after I3
   input  logic         full_valid,
@@ -73,6 +74,10 @@ module pwc_tracker #(
 );
 
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  // Entries kept free or flushing ahead of allocation
+  localparam int SPARE      = 5;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   // Bit of the age matrix that holds "i is older than j", for i < j
   function automatic int pair_index(input int i, input int j);
@@ -169,7 +174,24 @@ module pwc_tracker #(
   assign release_beat = i2_fire;
 
   assign i1_advance = i1_valid_q && (!i2_valid_q || i2_fire);
+
   assign head_take  = head_valid && (!i1_valid_q || i1_advance);
+
+  // Banks that the intake can claim at the next edge, from registers only.
+  // A beat that waited for a free entry in the last cycle is left out.
+  logic i2_active;
+
+  assign i2_active = i2_valid_q && !full_wait_q;
+
+  always_comb begin
+    i2_next_banks = '0;
+    if (i2_active) begin
+      i2_next_banks[i2_addr_q[1:0]] = 1'b1;
+    end
+    if (i1_valid_q && (i2_active || !i2_valid_q)) begin
+      i2_next_banks[i1_addr_q[1:0]] = 1'b1;
+    end
+  end
 
   // I1 compares collecting entries and the entry that I2 allocates now
   always_comb begin
@@ -284,6 +306,7 @@ module pwc_tracker #(
   logic [ENTRIES-1:0] candidates;
   logic [ENTRIES-1:0] oldest;
   logic               sel_load;
+  logic               capacity_q;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -292,13 +315,13 @@ module pwc_tracker #(
     end
   end
 
-  // Highest reason first: probe, command, tracker full, age, full cover
+  // Reasons by priority: probe, command, full, capacity, age, cover
   always_comb begin
     if (|(collecting & probe_request_q)) begin
       candidates = collecting & probe_request_q;
     end else if (|(collecting & command_request_q)) begin
       candidates = collecting & command_request_q;
-    end else if (full_wait_q) begin
+    end else if (full_wait_q || capacity_q) begin
       candidates = collecting;
     end else if (|(collecting & age_reached)) begin
       candidates = collecting & age_reached;
@@ -450,6 +473,37 @@ module pwc_tracker #(
         if (tick_q == 4'd15 && collecting[entry] && age_q[entry] != 8'd255) begin
           age_q[entry] <= age_q[entry] + 8'd1;
         end
+      end
+    end
+  end
+
+  // Capacity request
+  logic [COUNT_BITS-1:0] collecting_count_q;
+  logic                  allocate_any;
+  logic                  capacity_hold;
+  logic                  capacity_rise;
+  logic                  capacity_fall;
+
+  assign allocate_any = i2_fire && i2_miss;
+
+  // The flag is that of the next count, chosen by the selection edge from
+  // three compares of the present count, so the selection path gains a mux.
+  assign capacity_hold = collecting_count_q > COUNT_BITS'(ENTRIES - SPARE);
+  assign capacity_rise = collecting_count_q >= COUNT_BITS'(ENTRIES - SPARE);
+  assign capacity_fall = collecting_count_q > COUNT_BITS'(ENTRIES - SPARE + 1);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      collecting_count_q <= '0;
+      capacity_q         <= 1'b0;
+    end else begin
+      collecting_count_q <= collecting_count_q + COUNT_BITS'(allocate_any) - COUNT_BITS'(sel_load);
+      if (allocate_any && !sel_load) begin
+        capacity_q <= capacity_rise;
+      end else if (sel_load && !allocate_any) begin
+        capacity_q <= capacity_fall;
+      end else begin
+        capacity_q <= capacity_hold;
       end
     end
   end
