@@ -86,6 +86,35 @@
     write_beat(block, beat, random_beat(), mask, 0, stream);
   endtask
 
+  // Two partial writes of a beat that both leave one lane out, so that the
+  // beat never becomes full and its block needs a fill
+  mask_t overdraw_hole [int unsigned];
+
+  task automatic overdraw_partial_beat(bit [26:0] block, int beat, int pass, beat_t data, int stream);
+    mask_t hole;
+    mask_t mask;
+    if (pass == 0) begin
+      hole = 16'h0001 << random_range(0, 15);
+      overdraw_hole[{block, beat[3:0]}] = hole;
+    end else begin
+      hole = overdraw_hole[{block, beat[3:0]}];
+    end
+    mask = partial_mask(60) & ~hole;
+    if (mask == 16'h0000)
+      mask = {hole[14:0], hole[15]};
+    write_beat(block, beat, data, mask, 0, stream);
+  endtask
+
+  // Beat near a preloaded block of the given style, to vary the codes
+  function automatic beat_t styled_beat(bit [26:0] block, int beat, int style);
+    case (style)
+      STYLE_FLAT:   return near_beat(block, beat, 0);
+      STYLE_RANGE1: return near_beat(block, beat, 1);
+      STYLE_RANGE7: return near_beat(block, beat, 3);
+      default:      return random_beat();
+    endcase
+  endfunction
+
   function automatic int stream_rate(int stream);
     longint window;
     if (!stream_start.exists(stream) || !stream_end.exists(stream))
@@ -219,6 +248,33 @@
         write_beat(block, 4 * row + 3, random_beat(), partial_mask(80), 0, 11);
     end
     wait_writes();
+
+    // Sustained partly covered streams, started on the blocks that the
+    // tracker still holds. Past its 35 entries every new block waits for a
+    // tracker-full flush with a fill, which sets the rate.
+    start_case("overdraw_partial_stream");
+    for (int index = 0; index < 200; index++) begin
+      block = 27'h0160000 + index;
+      style = random_range(0, 3);
+      preload_block(block, style);
+      for (int pair = 0; pair < 8; pair++)
+        for (int round = 0; round < 2; round++) begin
+          overdraw_partial_beat(block, 2 * pair, round, styled_beat(block, 2 * pair, style), 4);
+          overdraw_partial_beat(block, 2 * pair + 1, round, styled_beat(block, 2 * pair + 1, style), 4);
+        end
+    end
+    wait_writes(60000);
+
+    // Each beat once with a partial mask, banks 0,1,2,3 in turn
+    start_case("partial_stream");
+    for (int index = 0; index < 200; index++) begin
+      block = 27'h0170000 + index;
+      style = random_range(0, 3);
+      preload_block(block, style);
+      for (int beat = 0; beat < 16; beat++)
+        write_beat(block, beat, styled_beat(block, beat, style), partial_mask(60), 0, 12);
+    end
+    wait_writes(60000);
     flush_all();
     wait_quiet(100);
 
@@ -304,12 +360,14 @@
       $display("NOTE stream %0d: %0d beats in %0d cycles, %0d per kcycle", stream, stream_count[stream],
                stream_end[stream] - stream_start[stream] + 1, rate);
     end
-    for (int stream = 0; stream < 4; stream++)
+    for (int stream = 0; stream < 5; stream++)
       if (stream_rate(stream) < interleaved)
         interleaved = stream_rate(stream);
     same_bank = stream_rate(10) < stream_rate(11) ? stream_rate(10) : stream_rate(11);
+    $display("CASE overdraw_partial_stream beats_per_kcycle %0d", stream_rate(4));
     $display("FIGURE interleaved_beats_per_kcycle %0d", interleaved);
     $display("FIGURE same_bank_beats_per_kcycle %0d", same_bank);
+    $display("FIGURE partial_beats_per_kcycle %0d", stream_rate(12));
     $display("FIGURE probe_latency_cycles %0d", probe_latency_max);
     $display("FIGURE flush_latency_cycles %0d", flush_latency_max);
     if (interleaved < 1000)
