@@ -127,7 +127,8 @@ no write to that entry is left in I2 or I3.
 Pass 1 reads the 16 beats with their masks. For a block that is not fully
 covered it needs the fill, whose request is held while an older copy of the
 block has not left. The request is issued when pass 1 takes the block, or
-earlier, while the previous block is still in pass 1, once that block's own
+earlier, once no write to the block is left in I2 or I3 and while the
+previous block is still in pass 1, once that block's own
 fill has been requested and answered in full, no other block waits for
 pass 2 and no metadata line fill waits. The fill of the next block then
 overlaps the end of the previous pass 1, and its beats are certain to be
@@ -442,9 +443,11 @@ limits hold as goals.
 The tracker's protocol is model-checked in two Murphi models kept in
 ``model/``, a message model of the ports and the slice's memory and a cycle
 model of the write lookup, the probe pipeline and the flush engine. ``make
-model`` runs them outside CI. The models settled the rules below, which the
-interface also states where they are seen at the ports. The counterexample
-named with each rule is a directed test of the testbench.
+model`` runs them outside CI. Both hold the capacity request, scaled to one
+spare entry of their two, and the fill of the selected block requested
+during another block's pass 1. The models settled the rules below, which
+the interface also states where they are seen at the ports. The
+counterexample named with each rule is a directed test of the testbench.
 
 11.1 Fills and copies of one block
 ----------------------------------
@@ -454,6 +457,13 @@ the last beat of its writeback packet accepted. Waiting only for a packet
 that has started is not enough, because a copy that has finished pass 1 may
 wait for the writeback port behind another packet, and a fill accepted then
 returns the block without that copy's bytes (murphi_fill_before_packet_start).
+
+The fill of the selected block, when it is requested during another block's
+pass 1, also waits until no write to the selected block is left in I2 or
+I3. Such a write can complete the block's cover, after which pass 1 takes
+the block as covered and merges no fill beat. The unused fill then holds
+the fill slots and the fill port register, so the fill never ends and no
+later block fill or line fill is requested (murphi_early_fill_before_drain).
 
 The slice decompresses a block fill with the code of the packet that last
 wrote the block. A metadata line fill waits until the writeback beat of its

@@ -14,6 +14,7 @@ const
   WRITES     : 3;      -- write beats in one run
   PROBES     : 1;      -- probes in one run
   COMMANDS   : 1;      -- flush commands in one run
+  SPARE      : 1;      -- entries kept free or flushing by the capacity request
 
   -- Hold a block fill while an older copy of the block is held, rather than
   -- only while its writeback packet is on the port.
@@ -49,6 +50,12 @@ type
     id      : WriteId;
     probed  : boolean;
     command : boolean;
+  end;
+
+  Selected : record
+    valid : boolean;
+    entry : EntryId;
+    early : boolean;              -- its fill is requested during another pass 1
   end;
 
   Pass1Phase : enum { P1_IDLE, P1_NEED_FILL, P1_FILL_OUT, P1_DONE };
@@ -153,6 +160,7 @@ var
   queued    : 0..QUEUE;
   entry     : array [EntryId] of Entry;
   older     : array [EntryId] of array [EntryId] of boolean;
+  selected  : Selected;
   pass1     : Pass1;
   back      : Back;
   update    : Update;
@@ -172,7 +180,24 @@ end;
 
 function fill_outstanding() : boolean;
 begin
-  return fill_req.valid | fill.valid | pass1.phase = P1_FILL_OUT | miss.phase = M_FILL_OUT;
+  return fill_req.valid | fill.valid | pass1.phase = P1_FILL_OUT | miss.phase = M_FILL_OUT
+       | (selected.valid & selected.early);
+end;
+
+function covered(e : EntryId) : boolean;
+begin
+  for k : Beat do
+    if !entry[e].touched[k] then return false; endif;
+  endfor;
+  return true;
+end;
+
+-- a line fill that the metadata cache may request now
+function line_fill_waits() : boolean;
+begin
+  return miss.phase = M_FILL_WAIT
+       & !(port.valid & port.kind = K_LINE & port.block = miss.line)
+       & !(victim.valid & victim.line = miss.line);
 end;
 
 function held(b : Block) : boolean;
@@ -215,7 +240,7 @@ begin
   for b : Block do
     if hit_wait[b].valid then return false; endif;
   endfor;
-  return queued = 0 & pass1.phase = P1_IDLE & !back.valid & !update.valid
+  return queued = 0 & !selected.valid & pass1.phase = P1_IDLE & !back.valid & !update.valid
        & miss.phase = M_IDLE & !victim.valid & !port.valid & !fill_req.valid
        & !fill.valid & !response.valid & (command = C_IDLE | command = C_DONE);
 end;
@@ -278,6 +303,8 @@ begin
     entry[e].state := E_FREE;
   endfor;
   undefine older;
+  undefine selected;
+  selected.valid := false;
   undefine pass1;
   pass1.phase := P1_IDLE;
   undefine back;
@@ -401,6 +428,24 @@ end;
 -- ----------------------------------------------------------------------------
 -- Flush reasons other than probe, command and full tracker
 -- ----------------------------------------------------------------------------
+
+function collecting_count() : 0..ENTRIES;
+var
+  count : 0..ENTRIES;
+begin
+  count := 0;
+  for e : EntryId do
+    if entry[e].state = E_COLLECT then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+rule "capacity"
+  collecting_count() > ENTRIES - SPARE & !entry[oldest_collecting()].request
+==>
+begin
+  entry[oldest_collecting()].request := true;
+end;
 
 ruleset e : EntryId do
   rule "age or full cover"
@@ -531,24 +576,47 @@ end;
 
 ruleset e : EntryId do
   rule "select"
-    pass1.phase = P1_IDLE & entry[e].state = E_COLLECT & entry[e].request
+    !selected.valid & entry[e].state = E_COLLECT & entry[e].request
   ==>
-  var
-    full : boolean;
   begin
     entry[e].state := E_FLUSH;
-    pass1.entry := e;
-    full := true;
-    for k : Beat do
-      if !entry[e].touched[k] then full := false; endif;
-    endfor;
-    if full then
-      pass1.phase := P1_DONE;
-    else
-      pass1.phase := P1_NEED_FILL;
-    endif;
+    selected.valid := true;
+    selected.entry := e;
+    selected.early := false;
   end;
 endruleset;
+
+rule "pass 1 start"
+  selected.valid & pass1.phase = P1_IDLE
+==>
+begin
+  pass1.entry := selected.entry;
+  if covered(selected.entry) then
+    pass1.phase := P1_DONE;
+  elsif selected.early then
+    pass1.phase := P1_FILL_OUT;
+  else
+    pass1.phase := P1_NEED_FILL;
+  endif;
+  undefine selected;
+  selected.valid := false;
+end;
+
+-- The block in pass 1 has its whole fill, no other block waits for pass 2
+-- and no line fill waits.
+rule "early block fill request"
+  selected.valid & !selected.early & !covered(selected.entry)
+  & pass1.phase = P1_DONE & !(back.valid & !back.handed) & !line_fill_waits()
+  & !fill_outstanding()
+  & !(port.valid & port.kind = K_BLOCK & port.block = entry[selected.entry].block)
+  & !(FILL_WAITS_FOR_COPY & older_copy(selected.entry))
+==>
+begin
+  fill_req.valid := true;
+  fill_req.kind := K_BLOCK;
+  fill_req.block := entry[selected.entry].block;
+  selected.early := true;
+end;
 
 rule "block fill request"
   pass1.phase = P1_NEED_FILL & !fill_outstanding()
@@ -629,9 +697,7 @@ begin
 end;
 
 rule "line fill request"
-  miss.phase = M_FILL_WAIT & !fill_outstanding()
-  & !(port.valid & port.kind = K_LINE & port.block = miss.line)
-  & !(victim.valid & victim.line = miss.line)
+  line_fill_waits() & !fill_outstanding()
 ==>
 begin
   fill_req.valid := true;
@@ -672,8 +738,9 @@ begin
   fill_req.valid := false;
 end;
 
+-- An early block fill waits at the port until its block is in pass 1.
 rule "fill data"
-  fill.valid
+  fill.valid & !(fill.kind = K_BLOCK & selected.valid & selected.early)
 ==>
 begin
   if fill.kind = K_BLOCK then

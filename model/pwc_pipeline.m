@@ -15,6 +15,7 @@ const
   WRITES  : 3;
   PROBES  : 1;
   TURN    : 2;      -- refusals before the intake yields a bank to a flush
+  SPARE   : 1;      -- entries kept free or flushing by the capacity request
 
   -- A P1 match of the beat in I2 becomes, at P2, a flush request of the
   -- entry that the beat hit or allocated at the edge ending I2.
@@ -26,6 +27,10 @@ const
   -- An accepted beat waits one edge in the port register, which the probe
   -- does not compare, before it enters the queue.
   PORT_REGISTER : true;
+
+  -- The next block's fill is requested during the current pass 1 only once
+  -- no write to the next block is left in I2 or I3.
+  EARLY_FILL_AFTER_DRAIN : true;
 
 type
   Block   : 0..BLOCKS-1;
@@ -59,13 +64,32 @@ type
     request : boolean;
   end;
 
-  Pass1Phase : enum { S_IDLE, S_DRAIN, S_FILL, S_READ, S_WRITE, S_END };
+  Pass1Phase : enum { S_IDLE, S_RUN, S_WRITE, S_END };
 
   Engine1 : record
-    phase   : Pass1Phase;
-    entry   : EntryId;
-    beat    : Beat;
-    refused : 0..TURN;
+    phase     : Pass1Phase;
+    entry     : EntryId;
+    beat      : Beat;               -- beat of the merge in S_WRITE
+    refused   : 0..TURN;
+    fill      : boolean;            -- not fully covered at the start
+    requested : boolean;            -- its fill is requested
+    done      : array [Beat] of boolean;
+  end;
+
+  Selected : record
+    valid : boolean;
+    entry : EntryId;
+  end;
+
+  FillPort : record
+    busy  : boolean;                -- requested, beats still to come
+    block : Block;
+    count : 0..BEATS-1;             -- next beat to arrive
+  end;
+
+  FillSlot : record
+    valid : boolean;
+    data  : WriteId;
   end;
 
   Engine2 : record
@@ -101,6 +125,10 @@ var
   entry    : array [EntryId] of Entry;
   older    : array [EntryId] of array [EntryId] of boolean;
 
+  selected : Selected;             -- flushing, waiting for pass 1
+  early    : boolean;              -- fill of the selected block requested
+  fill_port : FillPort;
+  fill_slot : array [Beat] of FillSlot;   -- one slot a bank
   pass1    : Engine1;
   code     : record valid : boolean; entry : EntryId; end;
   pass2    : Engine2;
@@ -194,8 +222,28 @@ begin
   for e : EntryId do
     if entry[e].state != E_FREE then return false; endif;
   endfor;
+  for k : Beat do
+    if fill_slot[k].valid then return false; endif;
+  endfor;
   return !port.valid & queued = 0 & !i1.valid & !i2.valid & !i3.valid & pass1.phase = S_IDLE
+       & !selected.valid & !early & !fill_port.busy
        & !code.valid & !pass2.valid & !p1.valid & !p2.valid & !p3.valid;
+end;
+
+function collecting_count() : 0..ENTRIES;
+var
+  count : 0..ENTRIES;
+begin
+  count := 0;
+  for e : EntryId do
+    if entry[e].state = E_COLLECT then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+function merges(e : EntryId; k : Beat) : boolean;
+begin
+  return entry[e].touched[k] & !entry[e].full[k];
 end;
 
 procedure clear_flow(var f : Flow);
@@ -248,6 +296,15 @@ begin
     entry[e].state := E_FREE;
   endfor;
   undefine older;
+  undefine selected;
+  selected.valid := false;
+  early := false;
+  undefine fill_port;
+  fill_port.busy := false;
+  for k : Beat do
+    undefine fill_slot[k];
+    fill_slot[k].valid := false;
+  endfor;
   undefine pass1;
   pass1.phase := S_IDLE;
   undefine code;
@@ -278,7 +335,7 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
     & (!age | (writes = WRITES & oldest_collecting() != ENTRIES))
     & (probe = 0 | probes < PROBES)
     & (!wb_ready | (pass2.valid & pass2.beat = BEATS))
-    & (!fill | pass1.phase = S_FILL)
+    & (!fill | (fill_port.busy & !fill_slot[fill_port.count].valid))
   ==>
   var
     intake_bank : array [Beat] of boolean;   -- banks the intake takes at this edge
@@ -290,13 +347,24 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
     i2_entry    : NoEntry;    -- entry written by I2 at this edge
     new_i2      : Flow;
     new_i3      : Flow;
-    turn        : boolean;
+    next_bank   : array [Beat] of boolean;   -- banks the intake can claim next
+    offer       : array [Beat] of boolean;
+    pick        : 0..BEATS;
+    granted     : 0..BEATS;
+    forced      : boolean;
+    i2_active   : boolean;
+    window      : boolean;
+    fill_free   : boolean;
     new_block   : Block;
     new_beat    : Beat;
     i1_hit      : NoEntry;
     occupied    : 0..SLOTS + 2;
     accepted    : Flow;
   begin
+    -- fill port and early fill window, before the edge
+    fill_free := !fill_port.busy;
+    window := (pass1.phase = S_RUN | pass1.phase = S_WRITE) & (!pass1.fill | pass1.requested) & !code.valid;
+
     -- ------------------------------------------------------------------
     -- wr_ready, on the state before the edge
     -- ------------------------------------------------------------------
@@ -383,6 +451,7 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
     for k : Beat do
       intake_bank[k] := false;
       flush_bank[k] := false;
+      next_bank[k] := false;
     endfor;
 
     -- I3 write of a read-merge-write
@@ -395,10 +464,32 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
       flush_bank[pass1.beat] := true;
     endif;
 
-    -- forced turn of a flush refused TURN times
-    turn := false;
-    if pass2.valid & pass2.beat < BEATS & pass2.refused = TURN then turn := true; endif;
-    if pass1.phase = S_READ & pass1.refused = TURN then turn := true; endif;
+    -- banks the intake can claim at the next edge
+    i2_active := i2.valid & (i2.hit != ENTRIES | lowest_free() != ENTRIES);
+    if i2_active then next_bank[i2.beat] := true; endif;
+    if i1.valid & (i2_active | !i2.valid) then next_bank[i1.beat] := true; endif;
+
+    -- pass 1 offers, for a filled block only the beats held in the slots
+    forced := pass1.phase = S_RUN & pass1.refused = TURN;
+    for k : Beat do
+      offer[k] := pass1.phase = S_RUN & !pass1.done[k]
+                  & (!pass1.fill | (pass1.requested & fill_slot[k].valid));
+    endfor;
+
+    -- A filled block takes the oldest held beat whose bank is clear, else the
+    -- oldest. Beats arrive in beat order, so the lowest held beat is the oldest.
+    pick := BEATS;
+    if pass1.phase = S_RUN & pass1.fill then
+      for k : Beat do
+        if pick = BEATS & offer[k] & !intake_bank[k] & !flush_bank[k]
+           & !(pass2.valid & pass2.beat = k) & !(merges(pass1.entry, k) & next_bank[k]) then
+          pick := k;
+        endif;
+      endfor;
+      for k : Beat do
+        if pick = BEATS & offer[k] then pick := k; endif;
+      endfor;
+    endif;
 
     -- I2 issues unless its bank is taken or its entry is missing
     move_i2 := false;
@@ -409,7 +500,7 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
       if target != ENTRIES & !intake_bank[i2.beat] & !flush_bank[i2.beat] then
         move_i2 := true;
         if pass2.valid & pass2.beat = i2.beat & pass2.refused = TURN then move_i2 := false; endif;
-        if pass1.phase = S_READ & pass1.beat = i2.beat & pass1.refused = TURN then move_i2 := false; endif;
+        if forced & offer[i2.beat] then move_i2 := false; endif;
       endif;
       if target = ENTRIES then
         -- tracker full
@@ -443,29 +534,47 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
       endif;
     endif;
 
+    -- pass 1, one beat an edge
     if pass1.phase = S_WRITE then
-      -- merged beat written back, the fill merge is applied at the fill
-      if pass1.beat = BEATS - 1 then
-        pass1.phase := S_END;
-      else
-        pass1.beat := pass1.beat + 1;
+      pass1.phase := S_END;
+      for k : Beat do
+        if !pass1.done[k] then pass1.phase := S_RUN; endif;
+      endfor;
+      pass1.refused := 0;
+      undefine pass1.beat;
+    elsif pass1.phase = S_RUN then
+      granted := BEATS;
+      for k : Beat do
+        if granted = BEATS & offer[k] & (!pass1.fill | k = pick) & !intake_bank[k] & !flush_bank[k]
+           & !(pass1.fill & merges(pass1.entry, k) & next_bank[k] & !forced) then
+          granted := k;
+        endif;
+      endfor;
+      if granted != BEATS then
+        flush_bank[granted] := true;
+        entry[pass1.entry].read[granted] := true;
+        pass1.done[granted] := true;
         pass1.refused := 0;
-        pass1.phase := S_READ;
-      endif;
-    elsif pass1.phase = S_READ then
-      if !intake_bank[pass1.beat] & !flush_bank[pass1.beat] then
-        flush_bank[pass1.beat] := true;
-        entry[pass1.entry].read[pass1.beat] := true;
-        if !entry[pass1.entry].full[pass1.beat] then
+        if pass1.fill then
+          if !entry[pass1.entry].touched[granted] then
+            entry[pass1.entry].data[granted] := fill_slot[granted].data;
+          endif;
+          undefine fill_slot[granted];
+          fill_slot[granted].valid := false;
+        endif;
+        if pass1.fill & merges(pass1.entry, granted) then
           pass1.phase := S_WRITE;
-        elsif pass1.beat = BEATS - 1 then
-          pass1.phase := S_END;
+          pass1.beat := granted;
         else
-          pass1.beat := pass1.beat + 1;
-          pass1.refused := 0;
+          pass1.phase := S_END;
+          for k : Beat do
+            if !pass1.done[k] then pass1.phase := S_RUN; endif;
+          endfor;
         endif;
       elsif pass1.refused < TURN then
-        pass1.refused := pass1.refused + 1;
+        for k : Beat do
+          if offer[k] & pass1.refused < TURN then pass1.refused := pass1.refused + 1; endif;
+        endfor;
       endif;
     endif;
 
@@ -505,26 +614,48 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
       pass1.phase := S_IDLE;
     endif;
 
-    -- fill data merged under the inverse mask
+    -- fill beat into its bank's slot
     if fill then
-      for k : Beat do
-        if !entry[pass1.entry].touched[k] then
-          entry[pass1.entry].data[k] := memory[entry[pass1.entry].block][k];
-        endif;
-      endfor;
-      pass1.phase := S_READ;
-      pass1.beat := 0;
-      pass1.refused := 0;
+      fill_slot[fill_port.count].valid := true;
+      fill_slot[fill_port.count].data := memory[fill_port.block][fill_port.count];
+      if fill_port.count = BEATS - 1 then
+        undefine fill_port;
+        fill_port.busy := false;
+      else
+        fill_port.count := fill_port.count + 1;
+      endif;
     endif;
 
-    -- wait for writes in I2 and I3, then request the fill
-    if pass1.phase = S_DRAIN & !writes_pending(pass1.entry) then
-      if covered(pass1.entry) then
-        pass1.phase := S_READ;
-        pass1.beat := 0;
-        pass1.refused := 0;
-      elsif !older_copy(pass1.entry) then
-        pass1.phase := S_FILL;
+    -- selected block to pass 1 once no write to it is left in I2 or I3
+    if selected.valid & pass1.phase = S_IDLE & !(code.valid & pass2.valid)
+       & !writes_pending(selected.entry) then
+      pass1.phase := S_RUN;
+      pass1.entry := selected.entry;
+      pass1.fill := !covered(selected.entry);
+      pass1.requested := early | covered(selected.entry);
+      pass1.refused := 0;
+      for k : Beat do
+        pass1.done[k] := false;
+      endfor;
+      undefine selected;
+      selected.valid := false;
+      early := false;
+    endif;
+
+    -- Fill request, the selected block's during the present pass 1. Both
+    -- wait while an older copy of the block is held.
+    if fill_free then
+      if selected.valid & !early & window & !covered(selected.entry) & !older_copy(selected.entry)
+         & !(EARLY_FILL_AFTER_DRAIN & writes_pending(selected.entry)) then
+        fill_port.busy := true;
+        fill_port.block := entry[selected.entry].block;
+        fill_port.count := 0;
+        early := true;
+      elsif pass1.phase != S_IDLE & pass1.fill & !pass1.requested & !older_copy(pass1.entry) then
+        fill_port.busy := true;
+        fill_port.block := entry[pass1.entry].block;
+        fill_port.count := 0;
+        pass1.requested := true;
       endif;
     endif;
 
@@ -533,24 +664,27 @@ ruleset write : 0..2*BLOCKS*BEATS; probe : 0..BLOCKS; wb_ready : boolean; fill :
       entry[oldest_collecting()].request := true;
     endif;
 
-    -- selection, one block in pass 1
-    if pass1.phase = S_IDLE & !(code.valid & pass2.valid) then
+    -- Selection of the oldest requested entry, or of the oldest collecting
+    -- one while fewer than SPARE entries are free or flushing.
+    if !selected.valid then
       target := ENTRIES;
-      for e : EntryId do
-        if entry[e].state = E_COLLECT & entry[e].request then
-          if target = ENTRIES then
-            target := e;
-          elsif older[e][target] then
-            target := e;
+      if collecting_count() > ENTRIES - SPARE then
+        target := oldest_collecting();
+      else
+        for e : EntryId do
+          if entry[e].state = E_COLLECT & entry[e].request then
+            if target = ENTRIES then
+              target := e;
+            elsif older[e][target] then
+              target := e;
+            endif;
           endif;
-        endif;
-      endfor;
+        endfor;
+      endif;
       if target != ENTRIES then
         entry[target].state := E_FLUSH;
-        pass1.phase := S_DRAIN;
-        pass1.entry := target;
-        pass1.beat := 0;
-        pass1.refused := 0;
+        selected.valid := true;
+        selected.entry := target;
       endif;
     endif;
 

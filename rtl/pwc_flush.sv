@@ -250,7 +250,9 @@ module pwc_flush (
 
   // The selected block's fill is requested ahead of its pass 1 while the
   // block in pass 1 has its own fill requested and is the only block short
-  // of pass 2, so that its beats are taken without waiting for pass 2.
+  // of pass 2, so that its beats are taken without waiting for pass 2. It
+  // also waits for the block's writes in I2 and I3, since a write landing
+  // after the request could make the block full and leave the beats unused.
   logic fill_free;
   logic early_window;
   logic sel_fill_issue;
@@ -258,7 +260,7 @@ module pwc_flush (
 
   assign fill_free      = !fill_busy_q && !fill_req_valid_q;
   assign early_window   = a_valid_q && (!a_fill_q || a_requested_q) && queue_count == 2'd1 && !line_req_valid;
-  assign sel_fill_issue = sel_valid && sel_needs_fill && !sel_older_copy && !next_requested_q && (a_load || early_window);
+  assign sel_fill_issue = sel_valid && sel_drained && sel_needs_fill && !sel_older_copy && !next_requested_q && (a_load || early_window);
   assign a_fill_issue   = a_valid_q && a_fill_q && !a_requested_q && !a_older_copy;
 
   assign block_fill_issue = fill_free && (sel_fill_issue || a_fill_issue);
