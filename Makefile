@@ -7,13 +7,14 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-THREADS   := 4
-BUILD     := build
-PLATFORM  := $(BUILD)/platform/asap7
-RESULTS   := $(BUILD)/pwc
-REPORTS   := $(RESULTS)/reports
-LOGS      := $(RESULTS)/logs
-STAMPS    := $(BUILD)/stamps
+THREADS    := 4
+PYTHON_EXE ?= python3
+BUILD      := build
+PLATFORM   := $(BUILD)/platform/asap7
+RESULTS    := $(BUILD)/pwc
+REPORTS    := $(RESULTS)/reports
+LOGS       := $(RESULTS)/logs
+STAMPS     := $(BUILD)/stamps
 
 RTL_LIST  ?= rtl/pwc.f
 SDC_FUNC  := constraints/pwc_func.sdc
@@ -24,7 +25,9 @@ RTL_SOURCES = $(shell sed -e 's://.*$$::' $(RTL_LIST) 2>/dev/null | grep -v '^[[
 
 export PLATFORM_DIR := $(PLATFORM)
 
-.PHONY: all synth floorplan place image check check-selftest clean
+.PHONY: all synth floorplan place cts grt route final gds eco image picture check check-selftest clean
+.PHONY: check-scan check-xprop check-slvt check-utilization check-targets check-own
+.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,7 +67,7 @@ $(RESULTS)/1_synth.v: $(call stamp,$(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(
 # ----------------------------------------------------------------------------
 floorplan: $(RESULTS)/2_3_pdn.odb
 
-LAYOUT_SCRIPTS := flow/libraries.tcl
+LAYOUT_SCRIPTS := flow/libraries.tcl flow/modes.tcl
 
 $(RESULTS)/2_1_floorplan.odb: $(call stamp,$(RESULTS)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES)) $(PLATFORM)/.ready
 	@mkdir -p $(LOGS)
@@ -88,7 +91,58 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_3_pdn.odb $(call stamp,flow/place.tcl flow/
 	IN_DB=$< SDC_FILE=$(SDC_FUNC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) \
 	    $(call run_layout,flow/place.tcl,$(LOGS)/3_place.log)
 
+# ----------------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------------
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,flow/cts.tcl $(CTS_TREE_SCRIPT) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) \
+	    CTS_TREE_SCRIPT=$(CTS_TREE_SCRIPT) $(call run_layout,flow/cts.tcl,$(LOGS)/4_cts.log)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,flow/grt.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_GUIDES=$(@:.odb=.guide) \
+	    REPORT_DIR=$(REPORTS) $(call run_layout,flow/grt.tcl,$(LOGS)/5_1_grt.log)
+
+# Detailed routing is the one step that gets eight threads.
+route final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: private THREADS := 8
+$(RESULTS)/6_final.odb: $(RESULTS)/5_1_grt.odb $(call stamp,flow/drt.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	IN_DB=$< IN_GUIDES=$(<:.odb=.guide) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+	    REPORT_DIR=$(REPORTS) $(call run_layout,flow/drt.tcl,$(LOGS)/5_2_route.log)
+
+# ----------------------------------------------------------------------------
+# Stream out
+# ----------------------------------------------------------------------------
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/%.gds: $(RESULTS)/%.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM) $(<:.odb=.def) $@ > $(LOGS)/$*.gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+eco: $(RESULTS)/7_eco.gds
+
+$(RESULTS)/7_eco.odb: private THREADS := 8
+$(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(call stamp,flow/eco.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) \
+	    $(call run_layout,flow/eco.tcl,$(LOGS)/7_eco.log)
+
 image: $(RESULTS)/3_place.png
+
+# Small picture of the final layout for the documents
+picture: runs/pwc_layout.png
+
+runs/pwc_layout.png: $(RESULTS)/7_eco.odb flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(<:.odb=.def) IMAGE=$@ IMAGE_WIDTH=380 \
+	    openroad -no_splash -no_init -exit flow/layout_image.tcl > $(LOGS)/picture.log 2>&1
 
 $(RESULTS)/%.png: $(RESULTS)/%.odb flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(<:.odb=.def) IMAGE=$@ \
@@ -124,6 +178,218 @@ check-selftest: $(RESULTS)/3_place.odb
 	grep -q "^FAIL memories R0 or MX only" $(SELFTEST)/floorplan_check.log
 	grep -q "^FAIL west pins in the slice's order" $(SELFTEST)/floorplan_check.log
 	@echo "check-selftest: each check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------------
+# The checks that the sign-off command does not make. Each prints FIGURE
+# lines and a last line 'NAME: N passed, M failed', and exits 1 on a miss.
+OWN        := $(BUILD)/own
+CELL_LEFS   = $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach memory,fakeram_256x64 fakeregfile_64x64 fakeram7_256x34,$(PLATFORM)/lef/$(memory).lef)
+MACRO_MODELS := $(wildcard model/macros/*.v)
+
+# The scripts share a DEF reader, and no byte code lands in the checkout
+export PYTHONDONTWRITEBYTECODE := 1
+
+# Netlists of layout databases; the functional copy has no scan outputs
+$(OWN)/netlist/%.v: $(RESULTS)/%.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ OUT_FUNCTIONAL=$(@:.v=.functional.v) \
+	    $(call run_layout_check,checks/write_netlist.tcl,$(@:.v=.log))
+
+# Run-time copy of the kit's cell models, in every flavour
+$(OWN)/cells.v: checks/cell_models.py $(PLATFORM)/.ready
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) checks/cell_models.py $(PLATFORM)/verilog/stdcell $@
+
+# Scan shift through every chain, on the final netlist once it is built
+SCAN_NETLIST ?= $(OWN)/netlist/$(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place).v
+SCAN_DIR      = $(OWN)/scan/$(notdir $(basename $(SCAN_NETLIST)))
+
+check-scan: $(SCAN_NETLIST) $(OWN)/cells.v
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON_EXE) checks/scan_shift.py prepare $(SCAN_NETLIST) $(SCAN_DIR) > $(SCAN_DIR).log 2>&1 \
+	    || { cat $(SCAN_DIR).log; exit 1; }
+	-$(call run_gate_sim,scan_shift_tb,$(OWN)/cells.v,$(MACRO_MODELS) $(SCAN_NETLIST) checks/scan_shift_tb.sv +seed=1,$(SCAN_DIR)/chains.args,$(SCAN_DIR)/sim.log)
+	$(PYTHON_EXE) checks/scan_shift.py judge $(SCAN_DIR)/sim.log $(SCAN_DIR)
+
+# Control outputs known after each reset, on the RTL in four states
+XPROP_RTL ?= $(RTL_SOURCES)
+
+check-xprop: $(OWN)/cells.v
+	@mkdir -p $(OWN)/xprop
+	-$(call run_sim,xprop_tb,$(OWN)/cells.v,$(XPROP_RTL) $(MACRO_MODELS) checks/xprop_tb.sv,$(OWN)/xprop/sim.log)
+	@grep -v "warning" $(OWN)/xprop/sim.log | tail -n 16
+	@grep -q "^xprop: 11 passed, 0 failed" $(OWN)/xprop/sim.log
+
+# SLVT share and utilization of a layout
+SLVT_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_place.def)
+
+check-slvt: $(SLVT_DEF)
+	$(PYTHON_EXE) checks/slvt_share.py $(SLVT_DEF)
+
+check-utilization: $(RESULTS)/3_place.odb
+	$(PYTHON_EXE) checks/utilization.py floorplan $(RESULTS)/2_1_floorplan.def $(CELL_LEFS)
+	$(PYTHON_EXE) checks/utilization.py place $(RESULTS)/3_place.def $(CELL_LEFS)
+	$(if $(wildcard $(RESULTS)/6_final.def),$(PYTHON_EXE) checks/utilization.py final $(RESULTS)/6_final.def $(CELL_LEFS),@echo "utilization: final layout not built yet")
+
+# Targets that the sign-off command does not measure. The netlist is read
+# with the slow corner of the cells and memories, for pin directions and
+# storage.
+TARGETS_DEF     ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_place.def)
+TARGETS_NETLIST ?= $(RESULTS)/1_synth.v
+TARGETS_LIBS     = $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)) \
+                   $(foreach memory,fakeram_256x64 fakeregfile_64x64 fakeram7_256x34,$(PLATFORM)/lib/NLDM/$(memory).lib)
+TARGETS_ARGS     = rtl/pwc.sv rtl/pwc_staging.sv $(TARGETS_LIBS)
+
+check-targets: $(TARGETS_DEF) $(TARGETS_NETLIST) $(PLATFORM)/.ready
+	$(PYTHON_EXE) checks/targets.py $(TARGETS_DEF) $(TARGETS_NETLIST) $(TARGETS_ARGS)
+
+check-own: check-scan check-xprop check-slvt check-utilization check-targets
+
+# The placed design against its constraints in both modes, its memories and
+# its supplies. A constraint that matches nothing fails as well.
+GATE_DB ?= $(RESULTS)/3_place.odb
+
+place-gate:
+	@mkdir -p $(OWN)/gate
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    IN_DB=$(GATE_DB) SDC_FILE=$$sdc $(call run_layout_check,checks/place_gate.tcl,$(OWN)/gate/$$mode.log); \
+	    status=$$?; \
+	    grep "^PASS\|^FAIL" $(OWN)/gate/$$mode.log; \
+	    if grep -E "$(SDC_UNMATCHED)" $(OWN)/gate/$$mode.log; then \
+	        echo "FAIL a constraint of $$sdc matches nothing"; status=1; \
+	    fi; \
+	    grep -q "^place_gate:" $(OWN)/gate/$$mode.log || { tail -n 3 $(OWN)/gate/$$mode.log; status=1; }; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Own scripts on bad inputs
+# ----------------------------------------------------------------------------
+# Each bad input is made at test time from a good file, and each run must
+# fail with the line that names the fault.
+OWN_TEST := $(OWN)/selftest
+
+check-own-selftest: $(OWN)/netlist/3_place.v $(OWN)/cells.v $(RESULTS)/3_place.odb
+	@mkdir -p $(OWN_TEST)
+	$(PYTHON_EXE) tests/cases/scan_edit.py enable $(OWN)/netlist/3_place.v $(OWN_TEST)/scan_enable.v
+	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(OWN_TEST)/scan_enable.v > $(OWN_TEST)/scan_enable.log 2>&1
+	grep -q "^FAIL scan chain .*: [0-9]* flops, [0-9]* of" $(OWN_TEST)/scan_enable.log
+	$(PYTHON_EXE) tests/cases/scan_edit.py link $(OWN)/netlist/3_place.v $(OWN_TEST)/scan_link.v
+	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(OWN_TEST)/scan_link.v > $(OWN_TEST)/scan_link.log 2>&1
+	grep -q "^FAIL chain [0-7] ends after" $(OWN_TEST)/scan_link.log
+	! $(PYTHON_EXE) checks/scan_shift.py prepare $(OWN_TEST)/missing.v $(OWN_TEST)/missing > $(OWN_TEST)/scan_missing.log 2>&1
+	@mkdir -p $(OWN_TEST)/rtl
+	sed -e "s/^\(\s*assign rst_n_out = \).*;/\1 1'b1;/" rtl/pwc_reset_sync.sv > $(OWN_TEST)/rtl/pwc_reset_sync.sv
+	! $(MAKE) --no-print-directory check-xprop OWN=$(OWN_TEST)/xprop_build \
+	    XPROP_RTL="$(patsubst rtl/pwc_reset_sync.sv,$(OWN_TEST)/rtl/pwc_reset_sync.sv,$(RTL_SOURCES))" \
+	    > $(OWN_TEST)/xprop.log 2>&1
+	grep -q "^wr_ready: [0-9]* samples, [1-9][0-9]* unknown" $(OWN_TEST)/xprop_build/xprop/sim.log
+	$(PYTHON_EXE) tests/cases/def_edit.py slvt $(RESULTS)/3_place.def $(OWN_TEST)/slvt.def
+	! $(PYTHON_EXE) checks/slvt_share.py $(OWN_TEST)/slvt.def > $(OWN_TEST)/slvt.log 2>&1
+	grep -q "^FAIL SLVT" $(OWN_TEST)/slvt.log
+	$(PYTHON_EXE) tests/cases/def_edit.py shrink $(RESULTS)/2_1_floorplan.def $(OWN_TEST)/shrink.def
+	! $(PYTHON_EXE) checks/utilization.py floorplan $(OWN_TEST)/shrink.def $(CELL_LEFS) > $(OWN_TEST)/utilization.log 2>&1
+	grep -q "^FAIL utilization at floorplan" $(OWN_TEST)/utilization.log
+	$(PYTHON_EXE) tests/cases/def_edit.py outline $(RESULTS)/3_place.def $(OWN_TEST)/outline.def
+	! $(PYTHON_EXE) checks/targets.py $(OWN_TEST)/outline.def $(RESULTS)/1_synth.v $(TARGETS_ARGS) \
+	    > $(OWN_TEST)/targets.log 2>&1
+	grep -q "^FAIL outline" $(OWN_TEST)/targets.log
+	grep -q "^FAIL no fakeram_256x128" $(OWN_TEST)/targets.log
+	$(PYTHON_EXE) tests/cases/netlist_edit.py $(RESULTS)/1_synth.v $(OWN_TEST)/staging_cut.v
+	! $(PYTHON_EXE) checks/targets.py $(RESULTS)/3_place.def $(OWN_TEST)/staging_cut.v $(TARGETS_ARGS) \
+	    > $(OWN_TEST)/staging_cut.log 2>&1
+	grep -q "^FAIL u_staging.bank2_hi.u_macro: 64 read bits, 1 miss their own write data \[63\], 1 miss p1_row_q" \
+	    $(OWN_TEST)/staging_cut.log
+	! grep -q "^FIGURE staging_latency_cycles" $(OWN_TEST)/staging_cut.log
+	! $(PYTHON_EXE) checks/targets.py $(RESULTS)/3_place.def $(OWN_TEST)/missing.v $(TARGETS_ARGS) \
+	    > $(OWN_TEST)/staging_missing.log 2>&1
+	grep -q "^FAIL staging latency: .* cannot be read" $(OWN_TEST)/staging_missing.log
+	! $(MAKE) --no-print-directory place-gate SDC_FUNC=tests/cases/loose_constraints.sdc OWN=$(OWN_TEST)/loose \
+	    > $(OWN_TEST)/gate_loose.log 2>&1
+	grep -q "^FAIL [1-9][0-9]* unconstrained endpoints" $(OWN_TEST)/gate_loose.log
+	grep -q "^FAIL a constraint of tests/cases/loose_constraints.sdc matches nothing" $(OWN_TEST)/gate_loose.log
+	IN_DB=$(RESULTS)/3_place.odb OUT_DB=$(OWN_TEST)/turned.odb \
+	    $(call run_layout_check,tests/cases/broken_floorplan.tcl,$(OWN_TEST)/turned.log)
+	! $(MAKE) --no-print-directory place-gate GATE_DB=$(OWN_TEST)/turned.odb OWN=$(OWN_TEST)/turned > $(OWN_TEST)/gate_turned.log 2>&1
+	grep -q "^FAIL memories .*turned R90" $(OWN_TEST)/gate_turned.log
+	IN_DB=$(RESULTS)/3_place.odb OUT_DB=$(OWN_TEST)/open_supply.odb \
+	    $(call run_layout_check,tests/cases/open_supply.tcl,$(OWN_TEST)/open_supply.log)
+	! $(MAKE) --no-print-directory place-gate GATE_DB=$(OWN_TEST)/open_supply.odb OWN=$(OWN_TEST)/open > $(OWN_TEST)/gate_open.log 2>&1
+	grep -q "^FAIL every supply pin connected (1 open)" $(OWN_TEST)/gate_open.log
+	@echo "check-own-selftest: each own script failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+# The checker runs in the folder's real path with its inputs one folder
+# below: the reference in ref/, the netlist in net/ and the synthesis stages
+# that guide it in stages/.
+EQ_DIR := $(OWN)/eq
+
+equivalence: $(OWN)/netlist/3_place.v $(RESULTS)/1_synth.v $(EQ_JOB)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
+	cp $(OWN)/netlist/3_place.functional.v $(EQ_DIR)/net/pwc.v
+	cp -r $(RESULTS)/synth_stages $(EQ_DIR)/stages
+	$(call run_eq_ref,$(EQ_DIR)/ref/ref.v,$(EQ_DIR)/ref.log)
+	$(call write_eq_job,$(EQ_DIR))
+	@start=$$(date +%s); \
+	$(call run_eq,$(EQ_DIR),$(EQ_DIR)/proof.log); status=$$?; \
+	echo "FIGURE equivalence_seconds $$(( $$(date +%s) - start ))"; \
+	tail -n 1 $(EQ_DIR)/proof.log; \
+	exit $$status
+
+# The same job on a netlist with one inverter made a buffer must not pass,
+# which shows that the constants and options leave the proof something to do.
+equivalence-selftest: equivalence
+	rm -rf $(EQ_DIR)_bad
+	cp -r $(EQ_DIR) $(EQ_DIR)_bad
+	$(PYTHON_EXE) tests/cases/swap_inverter.py $(EQ_DIR)/net/pwc.v $(EQ_DIR)_bad/net/pwc.v
+	@status=0; $(call run_eq,$(EQ_DIR)_bad,$(EQ_DIR)_bad/proof.log) || status=$$?; \
+	tail -n 1 $(EQ_DIR)_bad/proof.log; \
+	[ $$status -eq 1 ]
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs, whatever the ones before it gave, and the last line counts
+# them. Steps that need the placed design fail with it.
+CI_LOG := $(BUILD)/ci
+
+# Mutants join the sign-off run from the first landing whose testbench
+# passes: set CI_MUTANTS to ,mutants then.
+CI_MUTANTS ?=
+
+CI_STEPS := ci-signoff place place-gate equivalence equivalence-selftest ci-early check check-scan \
+            check-selftest check-own-selftest
+
+ci-signoff:
+	signoff run signoff/pwc.toml --only lock,design,bench$(CI_MUTANTS)
+
+ci-early: $(RESULTS)/3_place.odb
+	signoff run signoff/pwc.toml --early $(RESULTS)/3_place.def
+
+ci:
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	        tail -n 25 $(CI_LOG)/$$step.log | sed "s/^/    /"; \
+	    fi; \
+	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(RESULTS) $(STAMPS)

@@ -50,8 +50,21 @@ set_output_delay {*}$apb -max 3000 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
 # ----------------------------------------------------------------------------
-# Reset to the handshake outputs
+# Resets from the tester
 # ----------------------------------------------------------------------------
+# scan_mode bypasses the reset synchronizers, so the tester drives both
+# resets as it drives scan_in, and u_cdc.core_running_q takes rst_core_n
+# through the bypass with no clocked path besides. The resets get the
+# tester's input time on both clocks, and hold stays cut by the common file.
+set resets [get_ports {rst_core_n rst_apb_n}]
+set_input_delay {*}$core -max 3000 $resets
+set_input_delay {*}$core -min 0    $resets
+set_input_delay {*}$apb  -max 3000 -add_delay $resets
+set_input_delay {*}$apb  -min 0    -add_delay $resets
+
+# The common one core cycle bound now counts after the tester's input time.
+set_max_delay 4000 -from $resets
+
 # The reset gates each handshake output as it asserts. Its bound is the
-# common one core cycle, counted after the tester's output time.
-set_max_delay 4000 -from [get_ports {rst_core_n rst_apb_n}] -to [concat $core_outputs $apb_outputs]
+# common one core cycle between the tester's input and output times.
+set_max_delay 7000 -from $resets -to [concat $core_outputs $apb_outputs]

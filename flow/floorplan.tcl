@@ -77,10 +77,44 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, d
 # Every memory has its pins on its west edge, so R0 and MX keep them facing
 # the logic and on horizontal M4 tracks. The staging macros are flipped so
 # that bit 0 lies north, in the order of the byte lanes.
+#
+# The pins stand 0.048 um apart, as the M4 tracks do, but a memory on the
+# row grid leaves them between tracks and the router finds no access. The
+# memory moves from its row by under half a track pitch to bring them on.
 proc place_memory {inst x y orientation} {
     set step 0.054
     set x [expr {floor($x / $step + 1e-6) * $step}]
     set y [expr {round($y / 0.270) * 0.270}]
+
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin_y ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                    break
+                }
+            }
+            if {$pin_y ne ""} break
+        }
+        if {$pin_y ne ""} break
+    }
+    if {$pin_y eq ""} {
+        error "[$master getName] has no M4 signal pin"
+    }
+    if {$orientation eq "MX"} {
+        set pin_y [expr {[$master getHeight] / double($dbu) - $pin_y}]
+    }
+    set track_offset 0.012
+    set track_pitch  0.048
+    set track [expr {round(($y + $pin_y - $track_offset) / $track_pitch)}]
+    set y [expr {round(($track * $track_pitch + $track_offset - $pin_y) * 1000) / 1000.0}]
+
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }

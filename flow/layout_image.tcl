@@ -12,9 +12,15 @@ foreach memory {fakeram_256x64 fakeregfile_64x64 fakeram7_256x34} {
 }
 read_def $::env(DEF)
 
-# The M7 to M9 mesh would hide the cells
-save_image -width 1200 \
-    -display_option {Layers/M7 false} \
-    -display_option {Layers/M8 false} \
-    -display_option {Layers/M9 false} \
-    $::env(IMAGE)
+# The M7 to M9 mesh would hide the cells. A small picture shows only the
+# M4 and M6 wires, which keeps the file small and the floorplan readable.
+set width  [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+set hidden {M7 M8 M9}
+if {$width < 600} {
+    set hidden {M1 M2 M3 M5 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+}
+set options {}
+foreach layer $hidden {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $width {*}$options $::env(IMAGE)

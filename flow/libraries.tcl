@@ -14,16 +14,22 @@ set memories {fakeram_256x64 fakeregfile_64x64 fakeram7_256x34}
 define_corners ss ff
 
 foreach {corner kit_corner} {ss SS ff FF} {
+    set files {}
     foreach vt {LVT RVT} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+        lappend files \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
     }
     foreach memory $memories {
-        read_liberty -corner $corner $lib_dir/$memory.lib
+        lappend files $lib_dir/$memory.lib
     }
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+    set ::corner_libraries($corner) $files
 }
 
 # ----------------------------------------------------------------------------

@@ -43,8 +43,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen's own via arrays break the via spacing rules from V6 up, so the
-# cut pitch is set: 0.34 by 0.08 um between M6 and M7, 0.114 um for M8 to M9.
+# pdngen's default via arrays put V6 cuts 34 nm apart where the rules want
+# 45 nm, and its V8 arrays between the M8 and M9 straps fail the GDS wire
+# check. Both connections get a cut pitch, V7 keeps the default.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

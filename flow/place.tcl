@@ -25,6 +25,15 @@ global_placement -timing_driven -density 0.60
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# The chains reach the scan inputs only now, and buffer_ports passes by
+# inputs under case analysis, so each scan input gets its buffer here.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name scan_in_buffer -net_name scan_in_net
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
