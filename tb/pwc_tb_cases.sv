@@ -389,6 +389,7 @@
   task automatic run_probe();
     bit [26:0] block;
     bit        hit;
+    bit        port_stopped;
     longint    last_accept;
     longint    accepted [$];
     bit [26:0] accepted_block [$];
@@ -552,6 +553,20 @@
     flush_all();
     write_ctrl(1, 1, 0);
 
+    // Probe of block B while the write that completes its cover is in the
+    // lookup, during the pass 1 of block A after A's whole fill has returned
+    start_case("murphi_early_fill_before_drain");
+    block = 27'h0363000;
+    preload_block(block, STYLE_RANDOM);
+    preload_block(block + 1, STYLE_RANDOM);
+    for (int variant = 0; variant < 16; variant++) begin
+      early_fill_window(block, 8 + variant / 2, 1 + variant % 2, variant, port_stopped);
+      if (port_stopped)
+        break;
+    end
+    if (!port_stopped)
+      wait_quiet(20);
+
     start_case("probe_random_stream");
     traffic_on = 1;
     fork
@@ -559,6 +574,96 @@
     join_none
     step(2500);
     stop_traffic();
+  endtask
+
+  // Block A at base, B after it, C taking the writes queued ahead of B's
+  // last one, and D in a new metadata line for the fills after the window
+  task automatic early_fill_window(bit [26:0] base, int offset, int lead, int variant,
+                                  output bit port_stopped);
+    bit [26:0] block_a;
+    bit [26:0] block_b;
+    bit [26:0] block_c;
+    bit [26:0] block_d;
+    mask_t     hole;
+    int        hole_beat;
+    longint    limit;
+    longint    fills;
+    longint    line_fills;
+
+    port_stopped = 1;
+
+    block_a   = base;
+    block_b   = base + 1;
+    block_c   = base + 2;
+    block_d   = base + 27'h10 * (variant + 1);
+    hole_beat = 12 + (variant / 2) % 4;
+    hole      = 16'h00f0 << (4 * (variant % 3));
+
+    // A partly written in every beat, B covered but for the hole
+    for (int beat = 0; beat < 16; beat++)
+      write_beat(block_a, beat, random_beat(), partial_mask(50));
+    for (int beat = 0; beat < 16; beat++)
+      write_beat(block_b, beat, random_beat(), (beat == hole_beat) ? ~hole : 16'hffff);
+    for (int index = 0; index < 3; index++)
+      write_beat(block_c, (hole_beat % 4) + 4 * index, random_beat(), partial_mask(50));
+    wait_writes();
+    step(30);
+
+    // Fill of A under way at once
+    probe_block(block_a);
+    limit = cycle + 100;
+    while (!(fill_busy && fill_kind_q == 1'b0 && fill_addr_q == block_a) && cycle < limit)
+      step();
+    if (!(fill_busy && fill_addr_q == block_a)) begin
+      fail($sformatf("bench: no fill of block A %h after its probe hit", block_a));
+      return;
+    end
+
+    // C's beats were written before and share the hole's bank, so each takes
+    // a read-merge-write and B's last write waits behind them in the queue
+    step(offset);
+    for (int index = 0; index < 3; index++)
+      write_beat(block_c, (hole_beat % 4) + 4 * index, random_beat(), partial_mask(50));
+    write_beat(block_b, hole_beat, random_beat(), hole);
+    probe_block(block_b, 3 + lead);
+    wait_writes();
+    wait_probes();
+    if (last_probe_cycle[block_b] - last_beat_cycle[block_b] != lead)
+      fail($sformatf("bench: B's last write taken %0d cycles before its probe, expected %0d",
+                     last_probe_cycle[block_b] - last_beat_cycle[block_b], lead));
+    if (!last_probe_hit[block_b])
+      fail($sformatf("probe of block B %h missed", block_b));
+
+    // B leaves complete and every fill ends
+    wait_retired(block_b, 500, "block B after its cover completed in the lookup");
+    wait_retired(block_a, 500, "block A before B");
+    limit = cycle + fill_stall_bound;
+    while ((fill_busy || fill_valid) && cycle < limit)
+      step();
+    if (fill_busy || fill_valid) begin
+      fail($sformatf("fill of %h stopped at beat %0d after the early fill window", fill_addr_q, fill_index));
+      return;
+    end
+    port_stopped = 0;
+
+    // Later block fill and line fill
+    fills      = cnt_fills;
+    line_fills = cnt_line_fills;
+    preload_block(block_d, STYLE_RANDOM);
+    write_beat(block_d, 5, random_beat(), partial_mask(50));
+    wait_writes();
+    probe_block(block_d);
+    probe_block(block_c);
+    wait_probes();
+    wait_retired(block_d, 500, "block fill after the early fill window");
+    wait_retired(block_c, 500, "block C");
+    limit = cycle + fill_stall_bound;
+    while ((cnt_line_fills <= line_fills || fill_busy) && cycle < limit)
+      step();
+    if (cnt_fills <= fills)
+      fail($sformatf("no block fill after the early fill window of variant %0d", variant));
+    if (cnt_line_fills <= line_fills || fill_busy)
+      fail($sformatf("no metadata line fill answered after the early fill window of variant %0d", variant));
   endtask
 
   // Blocks of a run of new blocks taken so far

@@ -14,6 +14,7 @@
   bit  wb_hold                = 0;
   int  wb_drop_after          = -1;
   int  probe_flush_bound      = 3000;
+  int  fill_stall_bound       = 500;
   bit  show_stalls            = 0;
 
   // --------------------------------------------------------------------------
@@ -79,6 +80,7 @@
   longint      fill_start;
   longint      fill_request_cycle;
   int          fill_ready_toggles;
+  int          fill_stall_cycles;
 
   bit          wb_open;
   bit [26:0]   wb_open_addr;
@@ -413,6 +415,16 @@
         stream_count[write_current.stream]++;
       end
       write_active = 0;
+    end
+
+    // Fill beat held without fill_ready
+    if (!in_reset && fill_valid && !fill_accept) begin
+      fill_stall_cycles++;
+      if (fill_stall_cycles == fill_stall_bound)
+        fail($sformatf("fill beat %0d of %h kind %0d offered for %0d cycles without fill_ready",
+                       fill_index, fill_addr_q, fill_kind_q, fill_stall_bound));
+    end else begin
+      fill_stall_cycles = 0;
     end
 
     // Fill data and fill requests
