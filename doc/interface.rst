@@ -117,9 +117,23 @@ within one reason.
    Flush command       The FLUSH register was written (section 8)
    Tracker full        A beat of a new block waits and every tracker entry is taken
    Capacity            More than 30 of the 35 tracker entries hold blocks that are not flushing
-   Age                 CTRL.AGE_EN is 1 and the block has collected for at least AGE.THRESHOLD x 16 cycles
+   Age                 CTRL.AGE_EN is 1 and the age of the block has reached AGE.THRESHOLD
    Full cover          CTRL.FULL_EN is 1 and every byte of the block has been written
    ==================  ===================================================================
+
+A reason holds for as long as its condition does, and the oldest block that
+it names is selected as soon as the flush engine can take a block. The
+capacity reason therefore flushes the oldest collecting block once a 31st
+block collects, also when the engine is busy at that moment, and it ends when
+30 blocks collect again.
+
+The age of a block counts the ticks of a free-running tick that comes every
+16 ``clk_core`` cycles. It is 0 when the first beat of the block takes its
+tracker entry and stops at 255, so a block is due for age more than
+(THRESHOLD - 1) x 16 and at most THRESHOLD x 16 cycles after it takes the
+entry. With the write queue empty, the entry is taken at the fourth edge
+after the beat is accepted. A THRESHOLD of 0 makes every collecting block
+due at once.
 
 A block that is flushing takes no more writes. A later beat to the same
 block starts a new copy of the block in the tracker, and the two leave in
@@ -177,6 +191,35 @@ block has had the last beat of its writeback packet accepted, and a fill
 request of a metadata line only after the writeback beat of any dirty copy
 of that line has been accepted. The slice returns, for a fill accepted after
 that beat, the data written, decompressed with the code of that packet.
+
+The compression codes of the blocks are kept in metadata lines of 16 codes,
+the line of a block being its address ``[26:4]`` and its slot ``[3:0]``. The
+coalescer caches them in 256 sets of four ways, the set being block address
+``[11:4]``. Each block writeback packet updates the code of its block, and
+the updates of one set apply in the order of their packets. An update of a
+line that the set holds is a hit and shows at no port. An update that
+misses fills the line with a fill of kind 1 into the lowest-numbered empty
+way, and when the set is full, into the victim way, whose line leaves first
+as a writeback of kind 1 if it is dirty. Every update leaves its line
+dirty, and the flush command makes every line clean. A core reset empties
+every set.
+
+The victim way follows a tree pseudo-LRU of three bits ``b0``, ``b1`` and
+``b2`` for each set, which are 0 after a core reset. The victim is way
+``b1`` when ``b0`` is 0 and way ``2 + b2`` when ``b0`` is 1. Each update,
+by hit or by fill, sets the bits as the table gives for its way and leaves
+the bit marked .. as it was. Nothing else changes them.
+
+.. table:: Pseudo-LRU bits after an update
+
+   ===========  ====  ====  ====
+   Way updated  b0    b1    b2
+   ===========  ====  ====  ====
+   0            1     1     ..
+   1            1     0     ..
+   2            0     ..    1
+   3            0     ..    0
+   ===========  ====  ====  ====
 
 Flushes may hold a bank for up to eight consecutive refusals of the intake,
 after which the intake yields one cycle to the flush. A flush access is

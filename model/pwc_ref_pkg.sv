@@ -202,6 +202,80 @@ package pwc_ref_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // Metadata cache
+  // --------------------------------------------------------------------------
+
+  // Outcome of one code update: hit, or the way taken and the line it evicts
+  typedef struct {
+    bit          hit;
+    int          way;
+    bit          evicts;
+    int unsigned victim;
+  } meta_outcome_t;
+
+  class meta_cache_model;
+    bit          valid [256][4];
+    int unsigned tag   [256][4];
+    bit [2:0]    tree  [256];
+
+    function void clear();
+      for (int set = 0; set < 256; set++) begin
+        tree[set] = 3'b000;
+        for (int way = 0; way < 4; way++)
+          valid[set][way] = 0;
+      end
+    endfunction
+
+    function new();
+      clear();
+    endfunction
+
+    // Bit 0 names the pair the victim comes from, bit 1 the way in pair 0, bit 2 in pair 1
+    static function int tree_victim(bit [2:0] bits);
+      return bits[0] ? 2 + bits[2] : bits[1];
+    endfunction
+
+    static function bit [2:0] tree_touch(bit [2:0] bits, int way);
+      bit [1:0] index;
+      index   = way[1:0];
+      bits[0] = !index[1];
+      if (index[1])
+        bits[2] = !index[0];
+      else
+        bits[1] = !index[0];
+      return bits;
+    endfunction
+
+    // Line address is block address bits 26:4, the set its low eight bits
+    function meta_outcome_t update(int unsigned line);
+      meta_outcome_t outcome;
+      int            set;
+      set            = line % 256;
+      outcome.hit    = 0;
+      outcome.way    = -1;
+      outcome.evicts = 0;
+      outcome.victim = 0;
+      for (int way = 0; way < 4 && outcome.way < 0; way++)
+        if (valid[set][way] && tag[set][way] == line / 256) begin
+          outcome.hit = 1;
+          outcome.way = way;
+        end
+      for (int way = 0; way < 4 && outcome.way < 0; way++)
+        if (!valid[set][way])
+          outcome.way = way;
+      if (outcome.way < 0) begin
+        outcome.way    = tree_victim(tree[set]);
+        outcome.evicts = 1;
+        outcome.victim = tag[set][outcome.way] * 256 + set;
+      end
+      valid[set][outcome.way] = 1;
+      tag[set][outcome.way]   = line / 256;
+      tree[set]               = tree_touch(tree[set], outcome.way);
+      return outcome;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
   // Accepted history of one block
   // --------------------------------------------------------------------------
 

@@ -680,6 +680,9 @@
   // flush
   // ==========================================================================
 
+  // Cycles from a beat's acceptance to its entry, with an empty write queue
+  localparam int AGE_ALLOCATE = 4;
+
   task automatic run_flush();
     int        id_flush;
     int        id_status;
@@ -691,6 +694,8 @@
     beat_t     data;
     longint    start;
     bit        taken;
+    int        threshold;
+    int        elapsed;
 
     start_case("flush_empty");
     apb_start(1, REG_FLUSH, 1, id_flush);
@@ -805,6 +810,36 @@
         fail($sformatf("block aged out %0d cycles after its write with AGE.THRESHOLD %0d",
                        packet_done_cycle[block] - last_beat_cycle[block], threshold));
     end
+
+    // One beat of a new block at a random phase of the tick. The packet needs
+    // the 16 beats of a fill, which bounds the latency from below.
+    start_case("flush_age_tick");
+    write_ctrl(1, 0, 1);
+    for (int round = 0; round < 9; round++) begin
+      threshold = (round < 3) ? 2 : ((round < 6) ? 5 : 16);
+      if (round % 3 == 0) begin
+        write_age(threshold);
+        step(60);
+      end
+      block = 27'h0458000 + round;
+      preload_block(block, STYLE_RANDOM);
+      step(random_range(0, 15));
+      write_beat(block, random_range(0, 15), random_beat(), partial_mask(50));
+      wait_writes();
+      wait_packet(block, last_beat_cycle[block], 16 * threshold + AGE_ALLOCATE + 100, "age flush within its tick");
+      if (packet_done_cycle.exists(block) && packet_done_cycle[block] > last_beat_cycle[block]) begin
+        elapsed = int'(packet_done_cycle[block] - last_beat_cycle[block]);
+        $display("NOTE block %h with AGE.THRESHOLD %0d written back %0d cycles after its beat",
+                 block, threshold, elapsed);
+        if (elapsed <= 16 * (threshold - 1) + 20)
+          fail($sformatf("block aged out %0d cycles after its only beat with AGE.THRESHOLD %0d, before %0d ticks",
+                         elapsed, threshold, threshold));
+        if (elapsed > 16 * threshold + AGE_ALLOCATE + 48)
+          fail($sformatf("block aged out %0d cycles after its only beat with AGE.THRESHOLD %0d, later than %0d",
+                         elapsed, threshold, 16 * threshold + AGE_ALLOCATE + 48));
+      end
+      wait_quiet(20);
+    end
     write_ctrl(1, 1, 0);
     write_age(8'h10);
   endtask
@@ -812,6 +847,30 @@
   // ==========================================================================
   // tracker_full
   // ==========================================================================
+
+  // ENTRIES - 5 with ENTRIES at 35
+  localparam int        CAPACITY_LIMIT = 30;
+  localparam bit [26:0] CAPACITY_BASE  = 27'h0530000;
+
+  task automatic capacity_block(int index);
+    preload_block(CAPACITY_BASE + index, STYLE_RANDOM);
+    write_beat(CAPACITY_BASE + index, index % 16, random_beat(), partial_mask(50));
+  endtask
+
+  task automatic expect_no_blocks(int cycles, string what);
+    longint blocks;
+    blocks = cnt_blocks;
+    step(cycles);
+    if (cnt_blocks != blocks)
+      fail($sformatf("%s: %0d blocks written back with no flush reason", what, cnt_blocks - blocks));
+  endtask
+
+  task automatic expect_only_packet(bit [26:0] block, longint after, int cycles, string what);
+    step(cycles);
+    foreach (packet_done_cycle[addr])
+      if (addr != block && packet_done_cycle[addr] > after)
+        fail($sformatf("%s: block %h written back besides the oldest block %h", what, addr, block));
+  endtask
 
   task automatic run_tracker_full();
     longint last_accept;
@@ -865,6 +924,46 @@
     fill_gap_percent = 0;
     fill_delay       = 4;
     write_ctrl(1, 1, 0);
+
+    // Single partial beats of new blocks into an empty tracker. The second
+    // half keeps the flush engine and its selection busy with two probe hits
+    // while the count passes the threshold, so the request must persist.
+    start_case("capacity_threshold");
+    wait_quiet(100);
+    for (int index = 0; index < CAPACITY_LIMIT; index++)
+      capacity_block(index);
+    wait_writes();
+    expect_no_blocks(300, $sformatf("%0d partly covered blocks collecting", CAPACITY_LIMIT));
+    start = cycle;
+    capacity_block(CAPACITY_LIMIT);
+    wait_writes();
+    wait_packet(CAPACITY_BASE, start, 400, "capacity flush of the oldest block");
+    expect_only_packet(CAPACITY_BASE, start, 300, "capacity flush past the threshold");
+
+    fill_req_hold = 1;
+    probe_block(CAPACITY_BASE + 1);
+    probe_block(CAPACITY_BASE + 2);
+    wait_probes();
+    step(60);
+    capacity_block(CAPACITY_LIMIT + 1);
+    capacity_block(CAPACITY_LIMIT + 2);
+    wait_writes();
+    step(100);
+    capacity_block(CAPACITY_LIMIT + 3);
+    wait_writes();
+    step(100);
+    if (packet_done_cycle.exists(CAPACITY_BASE + 1) && packet_done_cycle[CAPACITY_BASE + 1] > start)
+      fail("bench: probe hit flush ended while its fill request was held");
+    start = cycle;
+    fill_req_hold = 0;
+    wait_packet(CAPACITY_BASE + 1, start, 400, "first probe hit");
+    wait_packet(CAPACITY_BASE + 2, start, 400, "second probe hit");
+    wait_packet(CAPACITY_BASE + 3, start, 400, "capacity flush held behind a busy selection");
+    for (int index = 4; index <= CAPACITY_LIMIT + 3; index++)
+      if (packet_done_cycle.exists(CAPACITY_BASE + index) && packet_done_cycle[CAPACITY_BASE + index] > start)
+        fail($sformatf("capacity flush took block %0d of the run as well", index));
+    expect_no_blocks(300, "back at the threshold after the capacity flush");
+    flush_all();
   endtask
 
   // ==========================================================================
@@ -984,10 +1083,118 @@
     return {tag[14:0], set[7:0], slot[3:0]};
   endfunction
 
+  // Victims and fills of one set come in the order of its updates, while
+  // sets interleave freely
+  task automatic check_line_order(int unsigned seen [$], int from, int unsigned expected [int][$], string what);
+    int unsigned line;
+    int          faults;
+    faults = 0;
+    for (int index = from; index < seen.size(); index++) begin
+      line = seen[index];
+      if (!expected.exists(line % 256) || expected[line % 256].size() == 0) begin
+        faults++;
+        if (faults <= 5)
+          fail($sformatf("meta_plru_victim: unexpected %s of line %h", what, line));
+      end else if (expected[line % 256][0] != line) begin
+        faults++;
+        if (faults <= 5)
+          fail($sformatf("meta_plru_victim: %s of line %h where the pseudo-LRU order gives line %h",
+                         what, line, expected[line % 256][0]));
+        void'(expected[line % 256].pop_front());
+      end else begin
+        void'(expected[line % 256].pop_front());
+      end
+    end
+    foreach (expected[set])
+      if (expected[set].size() > 0) begin
+        faults++;
+        if (faults <= 5)
+          fail($sformatf("meta_plru_victim: no %s of line %h", what, expected[set][0]));
+      end
+  endtask
+
+  // Four rounds fill every set, the rest update it
+  localparam int META_ROUNDS = 8;
+
   task automatic run_meta();
-    bit [26:0] block;
-    bit [31:0] value;
-    bit        error;
+    bit [26:0]       block;
+    bit [31:0]       value;
+    bit              error;
+    meta_cache_model cache;
+    int              set;
+    int              tag;
+    int              lines;
+    int              start_lines;
+    longint          flush_cycle;
+    bit [31:0]       status;
+    bit              taken;
+    meta_outcome_t   outcome;
+    int unsigned     expected_fills [int][$];
+    int unsigned     expected_wbs   [int][$];
+    int              first_fill;
+    int              first_wb;
+
+    // Every set filled with four tags, then updated from eight, each line
+    // dirty, so that every miss of a full set names its pseudo-LRU victim
+    // by a line writeback
+    start_case("meta_plru_victim");
+    cache = new();
+    step(300);
+    first_fill = line_fill_log.size();
+    first_wb   = line_wb_log.size();
+    for (int round = 0; round < META_ROUNDS; round++) begin
+      for (int index = 0; index < 256; index++) begin
+        set     = (index * 97 + round * 31) % 256;
+        tag     = (round < 4) ? round : random_range(0, 7);
+        block   = meta_block(8'h40 + tag, set, random_range(0, 15));
+        outcome = cache.update(block[26:4]);
+        if (!outcome.hit)
+          expected_fills[set].push_back(block[26:4]);
+        if (outcome.evicts)
+          expected_wbs[set].push_back(outcome.victim);
+        write_full_block(block, random_block(STYLE_FLAT));
+        while (write_queue.size() > 64)
+          step();
+      end
+    end
+    wait_writes();
+    wait_quiet(60);
+    check_line_order(line_fill_log, first_fill, expected_fills, "line fill");
+    check_line_order(line_wb_log, first_wb, expected_wbs, "line writeback");
+    flush_all();
+
+    // Every dirty line offered to a held writeback port by the flush command
+    start_case("meta_victims_outstanding");
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 10; index++)
+        write_full_block(meta_block(8'h70 + round, 8'h80 + 3 * index, index), random_block(STYLE_RANGE1));
+      wait_writes();
+      wait_quiet(60);
+      start_lines = line_wb_log.size();
+      wb_hold     = 1;
+      flush_command(taken);
+      if (!taken)
+        fail("FLUSH refused with no command in progress");
+      flush_cycle = cycle;
+      step(300);
+      read_status(status);
+      if (status[0] !== 1'b1)
+        fail("STATUS.BUSY clear while every dirty line waits at a held writeback port");
+      if (line_wb_log.size() != start_lines)
+        fail("bench: a line writeback was accepted while wb_ready was held low");
+      wb_hold          = 0;
+      wb_ready_percent = (round == 0) ? 100 : 35;
+      flush_wait(5000);
+      wb_ready_percent = 100;
+      lines = 0;
+      for (int index = 0; index < 10; index++) begin
+        block = meta_block(8'h70 + round, 8'h80 + 3 * index, index);
+        if (line_done_cycle.exists(block[26:4]) && line_done_cycle[block[26:4]] > flush_cycle)
+          lines++;
+      end
+      if (lines != 10)
+        fail($sformatf("flush command ended with %0d of 10 dirty lines written back", lines));
+    end
 
     start_case("meta_update_during_fill");
     for (int slot = 0; slot < 16; slot++)
@@ -1182,6 +1389,7 @@
   // ==========================================================================
 
   task automatic run_reset_core();
+    longint      before_reset [7];
     bit [26:0]   block;
     int          id_read;
     int          id_flush;
@@ -1249,6 +1457,50 @@
       write_ctrl(1, 1, 0);
       write_age(8'h10);
     end
+
+    // A counter read pending when the core reset asserts, after an odd or
+    // even number of reads, then reads of the cleared counters
+    start_case("reset_core_pending_counter_read");
+    for (int variant = 0; variant < 12; variant++) begin
+      for (int index = 0; index < 4; index++)
+        write_beat(27'h0808000 + 16 * variant + index, index, random_beat(), partial_mask(50));
+      wait_writes();
+      for (int index = 0; index <= variant % 2; index++)
+        apb_read(REG_BEATS + 4 * index, value, error);
+      apb_start(0, REG_BEATS, 0, id_read);
+      while (apb_state == 0)
+        step();
+      #(1.5 * (variant / 2) * apb_period_ns / 2.0);
+      counters_now(before_reset);
+      fork
+        core_reset_pulse();
+        begin
+          apb_finish(id_read, result);
+          end_time = $realtime;
+        end
+      join
+      if (!result.error && (result.data + 2 < apb_lo[0] || result.data > before_reset[0]))
+        fail($sformatf("counter read across a core reset returned %0d, outside %0d to %0d",
+                       result.data, apb_lo[0], before_reset[0]));
+      if (!result.error && end_time > core_reset_time + 5 * apb_period_ns)
+        fail("counter read pending across a core reset ended without pslverr");
+      if (end_time < core_reset_time)
+        $display("NOTE counter read ended before the core reset");
+      wait_core_running();
+      step(40);
+      for (int round = 0; round < 3; round++) begin
+        write_beat(27'h0808000 + 16 * variant + 8, round, random_beat(), partial_mask(50));
+        wait_writes();
+        for (int index = 0; index < (round == 0 ? 7 : 1); index++) begin
+          apb_read(REG_BEATS + 4 * index, value, error);
+          if (error)
+            fail($sformatf("counter read %0d after a core reset ended with pslverr", round));
+        end
+      end
+      if (value != 3)
+        fail($sformatf("BEATS reads %0d after a core reset and 3 beats", value));
+    end
+    flush_all();
 
     // Core reset while a fill and a writeback are in progress
     start_case("reset_core_mid_fill_wb");

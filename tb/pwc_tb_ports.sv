@@ -96,6 +96,8 @@
   int          packet_bubbles     [int unsigned];
   int          last_code          [int unsigned];
   longint      line_done_cycle    [int unsigned];
+  int unsigned line_wb_log        [$];
+  int unsigned line_fill_log      [$];
   longint      flush_watch        [int unsigned];
   int          flush_latency_max;
   int          flush_latency_count;
@@ -313,6 +315,7 @@
           fail(message);
         cnt_line_wb++;
         line_done_cycle[wb_addr[26:4]] = cycle;
+        line_wb_log.push_back(wb_addr[26:4]);
         wb_open = 0;
       end else if (wb_last) begin
         allowed_compress(allow_off, allow_on);
@@ -467,6 +470,7 @@
         fill_image[63:0] = model.fill_line(fill_req_addr[26:4]);
         fill_beats = 1;
         cnt_line_fills++;
+        line_fill_log.push_back(fill_req_addr[26:4]);
       end
     end
 
