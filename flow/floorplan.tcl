@@ -44,13 +44,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# Die height is 1.6 die widths, so the core width W solves
-# 1.6 W^2 + 1.2 margin W = core area.
-set core_width [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $core_target)) / 3.2}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+# The outline is fixed since RTL freeze. That netlist held 6,698.7 um2 of
+# cells and 10,113.3 um2 of memories, which at 53% need a core of
+# 31,721 um2. With the die 1.6 times as tall as wide and the margin on
+# every side, the core is 2,593 sites by 839 rows.
+set core_width  140.022
+set core_height 226.530
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {round($die_height / $aspect * 1000) / 1000.0}]
 
@@ -68,8 +68,9 @@ initialize_floorplan \
     -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set filled [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% against %.0f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $filled}] [expr {100 * $utilization}]]
 
 # ----------------------------------------------------------------------------
 # Memories
