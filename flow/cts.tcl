@@ -4,6 +4,7 @@
 
 read_db $::env(IN_DB)
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -97,6 +98,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
+check_port_buffers cts
 
 # ----------------------------------------------------------------------------
 # Reports

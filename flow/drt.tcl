@@ -14,10 +14,13 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Signals stay on M1 to M7, since M8 and M9 carry only the supply mesh.
+# Signals route on M2 to M7, since M8 and M9 carry only the supply mesh.
+# M1 keeps the cells' pins and rails alone. Allowed on M1, the router ran
+# short jogs across the A2 stub of AOI21x1 and OAI21x1, which widened the
+# metal over the cell's via0 and broke V0.M1.AUX.3.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer M2 \
     -top_routing_layer M7 \
     -output_drc $report_dir/route_drc.rpt \
     -verbose 1
@@ -31,7 +34,7 @@ set antenna_violations [check_antennas -report_file $report_dir/route_antenna.rp
 if {$antenna_violations > 0} {
     repair_antennas -ratio_margin 10
     detailed_route \
-        -bottom_routing_layer M1 \
+        -bottom_routing_layer M2 \
         -top_routing_layer M7 \
         -output_drc $report_dir/route_drc.rpt \
         -verbose 1

@@ -4,6 +4,7 @@
 
 read_db $::env(IN_DB)
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 
 set platform   $::env(PLATFORM_DIR)
@@ -97,9 +98,10 @@ if {$misses} {
     # ------------------------------------------------------------------------
     # Route and fill
     # ------------------------------------------------------------------------
+    # M1 stays free of signal wire, as in the first route
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route \
-        -bottom_routing_layer M1 \
+        -bottom_routing_layer M2 \
         -top_routing_layer M7 \
         -output_drc $report_dir/eco_drc.rpt \
         -verbose 1
@@ -111,6 +113,7 @@ if {$misses} {
 } else {
     puts "eco: setup, hold and electrical limits are met, so the layout stays as routed"
 }
+check_port_buffers eco
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -4,6 +4,7 @@
 
 read_db $::env(IN_DB)
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 
 set report_dir $::env(REPORT_DIR)
@@ -45,6 +46,7 @@ detailed_placement
 global_route -end_incremental \
     -congestion_report_file $report_dir/grt_congestion_repaired.rpt \
     -allow_congestion
+check_port_buffers grt
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -5,6 +5,7 @@
 read_db $::env(IN_DB)
 source [file join [file dirname [info script]] libraries.tcl]
 read_sdc $::env(SDC_FILE)
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -13,8 +14,10 @@ file mkdir $report_dir
 # Port buffers
 # ----------------------------------------------------------------------------
 # Each switching port gets its own buffer next to the pin, between the slice's
-# wire and the port registers.
+# wire and the port registers. Timing repair once took three of them into
+# the logic behind, so they are held dont_touch from here to the end.
 buffer_ports -inputs -outputs
+hold_port_buffers
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -33,6 +36,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
         -buffer_name scan_in_buffer -net_name scan_in_net
 }
+hold_port_buffers
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement
@@ -49,6 +53,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+check_port_buffers place
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -9,7 +9,7 @@ pwc layout runs
 1 Layout
 ========
 
-The final layout (run ``eco_third``) is 143.6 um by 229.8 um, with the staging
+The final layout (run ``eco_fourth``) is 143.6 um by 229.8 um, with the staging
 memories in two columns next to the west port band and the metadata
 memories against the east edge. The picture shows the M4 and M6 wires.
 
@@ -47,10 +47,14 @@ views are typical only.
    route_third         detailed route, new RTL     +22.2       0     +9.5         0          0       18,733     section 4
    eco_third           ECO round, no edit          +22.2       0     +9.5         0          0       18,733     section 4
    signoff_full2       full sign-off, eco_third    met         n/a   met          n/a        4       18,733     section 4
+   route_fourth        detailed route, M2 to M7    +33.7       0     +9.2         0          0       18,711     port_buffers_via0.rst
+   eco_fourth          ECO round, no edit          +33.7       0     +9.2         0          0       18,711     port_buffers_via0.rst
+   signoff_full3       full sign-off, eco_fourth   +40.6       n/a   +8.8         n/a        0       18,523     section 4
+   signoff_confirm     full sign-off, eco_fourth   +40.6       n/a   +8.8         n/a        0       18,523     section 4
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
-to 11 gcell edges over the adjusted capacity, all with free tracks, and the
+to 26 gcell edges over the adjusted capacity, all with free tracks, and the
 tightest spot at 107% of what detailed routing can fill, at the pin edge of
 a staging memory. ``place_baseline`` timed ideal clocks, and the figures of
 ``cts_skew`` are those of its second run, the clock tree of ``route_second``.
@@ -61,8 +65,11 @@ The RTL changed twice under the runs, and synthesis ran again each time.
 ``place_baseline`` and the first rounds of ``cts_hang`` rest on a netlist of
 62,483 cells. The runs from the last rounds of ``cts_hang`` to
 ``signoff_full1`` rest on one of 45,571 cells and 9,853 registers, and
-``route_third`` on, with the same scripts, on one of 47,596 cells and 10,130
-registers. At ``route_third`` the tightest spot of global routing read 109%
+``route_third`` and ``eco_third``, with the same scripts, on one of 47,596
+cells and 10,130 registers. ``route_fourth`` rests on the RTL that holds the
+early fill until the block's writes have landed, a netlist of 47,661 cells and
+10,130 registers. Its global route left 26 gcell edges over the adjusted
+capacity, the tightest spot at 108% and 3.0% of the die above 100%. At ``route_third`` the tightest spot of global routing read 109%
 of what detailed routing can fill and 2.6% of the die lay above 100%, with
 setup at +7.0 ps and hold at +13.4 ps there, and the memory leads at FF lay
 between 46.9 and 60.3 ps after repair.
@@ -84,9 +91,12 @@ script under ``flow/`` and a checkpoint under ``build/pwc/``.
                    wires timed at M5's resistance, memory pins 100 ps early
    Timing repair   setup margin 10 ps, hold margin 10 ps, both modes at SS and FF
    Global route    M2 0.40, M3 0.30, M4 to M7 0.20 capacity cut; clocks M4 to M7
-   Detailed route  M1 to M7, 8 threads, 0 violations left in every run
-   ECO             edits only on a miss; none was left after ``route_second``
-                   or ``route_third``
+   Detailed route  M2 to M7 from ``route_fourth`` on (M1 to M7 before),
+                   8 threads, 0 violations left in every run
+   Port buffers    dont_touch from ``buffer_ports`` to the end, checked
+                   after placement, clock tree, global route and ECO
+   ECO             edits only on a miss; none was left after ``route_second``,
+                   ``route_third`` or ``route_fourth``
    ==============  ==================================================================
 
 4 Sign-off
@@ -108,59 +118,73 @@ checks that failed follow.
    SIGNOFF FAIL pwc (not signed off): 27 passed; failed: mutants, record; not applicable: frozen,
    antenna, rebuilt, levels, faults
 
-The mutants check stands in ``signoff/pending``. The RTL changed after this
+The mutants check stood in ``signoff/pending``. The RTL changed after this
 run, so the layout was built again from synthesis (run ``route_third``), and
-the second whole run, with ``--record``, judged that layout and wrote
-``runs/signoff.csv``.
-
-The table below gives the main figures of the first run, against the
-specification's limits where it sets one.
-
-.. table:: Sign-off figures of run eco_second
-
-   =================================  ==================================  ===========
-   Figure                             Measured                            Limit
-   =================================  ==================================  ===========
-   Setup slack, func at SS            +29.0 ps                            0 or more
-   Hold slack, func at FF             +11.7 ps                            0 or more
-   Hold slack, shift at SS            +30.5 ps                            0 or more
-   Clock latency, clk_core at SS      314 ps
-   Clock skew                         23.7 ps
-   Port register spread               11.0 ps                             30 ps
-   Clock slew at register pins        26.3 ps                             60 ps
-   Static IR drop                     2.41 % (16.9 mV)                    3 %
-   Power, workload at 1.0 GHz         115.2 mW, 99.7 mW of it memories
-   Router violations                  0                                   0
-   DRC markers judged                 0                                   0
-   Placed cells, no fill or taps      54,351
-   Utilisation, cells and memories    58.6 %
-   Signal wire, M1 to M7              493,236 um
-   =================================  ==================================  ===========
-
-The DRC deck ran on 69 of the die's 345 windows, and 33,834 markers in 15
-rules that stock blocks break too were not judged. The memories have no
-layout in the kit, so DRC and LVS took them as their LEF pins, and their
-power and timing are estimates from the typical views.
-
-The second whole run, of run ``eco_third`` with ``--record``, passed
+the second whole run, with ``--record``, judged that layout. It passed
 placement, routing, LVS, equivalence, the RTL check, crossings, slack at
-every mode and corner, power and IR drop. It failed one layout item, which
-stands in ``signoff/pending``.
+every mode and corner, power and IR drop, and failed two layout items. Its
+mutants check, timing audit and record did not end.
 
 .. code-block:: text
 
    FAIL  electrical   12 of 13 items passed, 1044 s
            fail port_buffers: 3 ports meet logic with no buffer or pad between: fill_data[16],
            fill_req_ready, fill_valid
-   PASS  slack        42 of 42 items passed, 1047 s
-   PASS  ir           2 of 2 items passed, 1200 s
+   FAIL  drc          3 of 4 items passed, 1854 s
+           fail rule/V0.M1.AUX.3: 4 of 'V0 must exactly be the same width as M1 along the
+           direction perpendicular to the M1 length' at (89.61, 171.32) in pwc, ...
 
-The three inputs already lacked their buffers in ``3_place.def``: the timing
-repair of placement rebuilt the logic behind them and took the port buffers
-into it. Marking the port buffers dont_touch after ``buffer_ports`` is the
-fix for the next run. Gate-level simulation passed. The DRC deck found 4 markers of rule
-V0.M1.AUX.3 in the 72 windows that it sampled, first at (89.61, 171.32), a
-rule that the first layout and stock blocks do not break. They stand in
-``signoff/pending`` until the cells there are traced. The mutants check, the
-timing audit and the record of that run had not ended when this record was
-written.
+The port buffers were lost to the timing repair of placement, and the via0
+markers came from the router's M1 jogs across a pin stub. Both fixes, and
+the RTL that holds the early fill until the block's writes have landed, went
+into run ``eco_fourth``, described in ``port_buffers_via0.rst``. The third
+whole run (``signoff run signoff/pwc.toml --record --out
+build/signoff_final``) judged that layout and wrote ``runs/signoff.csv``.
+Every check passed but three, and each of those failed only on its pending
+row, under which nothing failed any more. The rows were removed from
+``signoff/pending``, which now lists nothing. ``signoff_full3.txt`` holds
+excerpts of its report. A whole run on the same layout after that edit
+(``--out build/signoff_confirm``, without ``--record``) passed every check
+and held the recorded figures.
+
+.. code-block:: text
+
+   fail pending/port_buffers: nothing fails under the pending row pwc:electrical:port_buffers
+   fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row pwc:drc:rule/V0.M1.AUX.3
+   fail pending/*: nothing fails under the pending row pwc:mutants: remove the row
+   SIGNOFF FAIL pwc (not signed off): 25 passed; failed: mutants, drc, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pwc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The table below gives the main figures of that run, against the
+specification's limits where it sets one.
+
+.. table:: Sign-off figures of run eco_fourth
+
+   =================================  ==================================  ===========
+   Figure                             Measured                            Limit
+   =================================  ==================================  ===========
+   Setup slack, func at SS            +40.6 ps                            0 or more
+   Setup slack, func at TT and FF     +213.3 ps, +287.4 ps                0 or more
+   Setup slack, shift at SS           +197.1 ps                           0 or more
+   Hold slack, func at SS, TT, FF     +22.0 ps, +17.7 ps, +8.8 ps         0 or more
+   Hold slack, shift at SS, TT, FF    +22.0 ps, +17.7 ps, +8.8 ps         0 or more
+   Clock latency, clk_core at SS      343 ps
+   Clock skew                         18.8 ps
+   Port register spread               10.5 ps                             50 ps
+   Clock slew at register pins        24.2 ps                             60 ps
+   Static IR drop, VDD                2.76 % (19.3 mV)                    3 %
+   Static IR drop, VSS                2.49 % (17.4 mV)                    3 %
+   Power, workload at 1.0 GHz         121.4 mW, 104.3 mW of it memories
+   Mutants caught                     27 of 30 (90 %)                     85 %
+   Router violations                  0                                   0
+   DRC markers judged                 0                                   0
+   Placed cells, no fill or taps      57,497
+   Utilisation, cells and memories    59.0 %
+   Signal wire, M2 to M7              515,817 um
+   =================================  ==================================  ===========
+
+The DRC deck ran on 72 of the die's 360 windows, and 33,544 markers in 13
+rules that stock blocks break too were not judged. The memories have no
+layout in the kit, so DRC and LVS took them as their LEF pins, and their
+power and timing are estimates from the typical views.
