@@ -27,7 +27,7 @@ export PLATFORM_DIR := $(PLATFORM)
 
 .PHONY: all synth floorplan place cts grt route final gds eco image picture check check-selftest clean
 .PHONY: check-scan check-xprop check-slvt check-utilization check-targets check-own
-.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-early
+.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-early handoff model signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,6 +147,41 @@ runs/pwc_layout.png: $(RESULTS)/7_eco.odb flow/layout_image.tcl
 $(RESULTS)/%.png: $(RESULTS)/%.odb flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(<:.odb=.def) IMAGE=$@ \
 	    openroad -no_splash -no_init -exit flow/layout_image.tcl > $(LOGS)/$*.image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Both corners write the same LEF and netlist, so they run one after the
+# other, each in a session with only its own libraries loaded.
+VIEWS := $(RESULTS)/views
+
+handoff: $(VIEWS)/pwc.gds
+
+$(VIEWS)/pwc.gds: $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds flow/handoff.tcl constraints/pwc_views.sdc $(SDC_FILES)
+	@mkdir -p $(VIEWS) $(LOGS)
+	for corner in ss ff; do \
+	    IN_DB=$< CORNER=$$corner OUT_DIR=$(VIEWS) SDC_FILE=constraints/pwc_views.sdc \
+	        $(call run_layout,flow/handoff.tcl,$(LOGS)/handoff_$$corner.log) || exit 1; \
+	done
+	cp $(RESULTS)/7_eco.gds $@
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+model:
+	sh model/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage to the ECO's GDS and the views, then the sign-off command and
+# the own scripts on the final layout.
+FINAL_CHECKS := SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def TARGETS_DEF=$(RESULTS)/7_eco.def
+
+signoff: eco handoff
+	signoff run signoff/pwc.toml --out $(BUILD)/signoff/pwc
+	$(MAKE) --no-print-directory check-own $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory check-selftest check-own-selftest
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -360,15 +395,14 @@ equivalence-selftest: equivalence
 # them. Steps that need the placed design fail with it.
 CI_LOG := $(BUILD)/ci
 
-# Mutants join the sign-off run from the first landing whose testbench
-# passes: set CI_MUTANTS to ,mutants then.
-CI_MUTANTS ?=
+# Mutants run since the testbench passed, and coverage since RTL freeze.
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 CI_STEPS := ci-signoff place place-gate equivalence equivalence-selftest ci-early check check-scan \
             check-selftest check-own-selftest
 
 ci-signoff:
-	signoff run signoff/pwc.toml --only lock,design,bench$(CI_MUTANTS)
+	signoff run signoff/pwc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 
 ci-early: $(RESULTS)/3_place.odb
 	signoff run signoff/pwc.toml --early $(RESULTS)/3_place.def
