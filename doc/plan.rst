@@ -313,6 +313,16 @@ for the reset registers and one of margin.
 There is a clock gate for each staging bank and one for each unit, built on
 the kit's ICG cell with ``scan_en`` as test enable.
 
+Each clock has one tree of LVT buffers without inverters, with sinks
+clustered by 24 within 40 um and a skew limit of 25 ps, gated branches
+balanced against free ones. Clock nets route on M4 to M7 and are timed at
+M5's resistance, and the upper half of each tree is routed at double
+spacing. Every memory clock pin is clocked ahead of the registers, because
+a lead of 50 ps at SS shrinks to about 27 ps at FF against the memories'
+50 ps hold. The tree builder is asked for a lead of 100 ps, which leaves at
+least 40 ps at FF after repair. ``scan_en`` reaches every scan flop and
+clock gate through its own buffer tree.
+
 7 Floorplan
 ===========
 
@@ -329,7 +339,32 @@ its macro in all four banks within its half. The mask macros and the bank
 controller lie between the halves, the flush engine and encoder east of
 staging, and the metadata macros in a column against the east edge with
 their pins facing west. Macros are placed R0 or mirrored about the x axis,
-never rotated, so their M4 pins stay on horizontal tracks.
+never rotated, so their M4 pins stay on horizontal tracks, and each sits so
+that its pins fall on the M4 tracks, since otherwise the router reaches none
+of them.
+
+The outline was fixed at RTL freeze from the netlist of that RTL, whose
+6,698.7 um2 of cells and 10,113.3 um2 of memories need a core of
+31,721 um2 at 53%. The table gives the fixed outline.
+
+.. table:: Outline
+
+   ======  ==========  ===========  ==========
+   Box     Width (um)  Height (um)  Area (um2)
+   ======  ==========  ===========  ==========
+   Core    140.022     226.530      31,719
+   Die     144.281     230.850      33,307
+   ======  ==========  ===========  ==========
+
+The power grid has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps
+0.288 um wide at a 10.8 um pitch, M7 straps of 0.544 um at 10.8 um, and M8
+and M9 straps of 1.6 um at 21.6 um. The M9 straps run the block's full
+height and are its supply pins. A rail runs at most 5.4 um to the next M5
+strap of its net, which at 3 W/mm2 drops under 1 mV on the rail pair, and
+the M7 to M9 mesh carries the whole block current of about 150 mA. Each
+memory gets M5 straps at a 2.16 um pitch over its M4 supply bars, eight
+vias a bar for a macro's 6 mA. The static drop is at most 3% of the supply
+on each rail.
 
 8 Budgets
 =========
@@ -383,6 +418,13 @@ stream of new fully covered blocks was measured at 979 beats per kcycle,
 because every block then waits for a capacity flush and pass 1 of a fully
 covered block has no edge to spare (16 reads in 16 cycles).
 
+A sustained stream of partly covered blocks each written once, in rotating
+banks, needs a fill merge of two edges and a pass 2 read for every intake
+write, which is the whole bank budget. The workload run measures it at 744
+beats per kcycle (``partial_beats_per_kcycle``, sign-off run
+``signoff_confirm``). This stream is not one of those that the interleaved
+figure is held over.
+
 9 Sizes
 =======
 
@@ -409,6 +451,15 @@ Each entry adds about 780 placed instances, most of them in the tags,
 compare arrays, beat flags, age counters and age matrix of the tracker.
 ``ENTRIES`` is set to 35, whose 50,183 placed instances come nearest the
 planned 50,000. The memories still hold 64 entries.
+
+The RTL was frozen at commit 6447ef7, after the capacity flush, the early
+fill and its wait for writes in flight were added. Its netlist has 47,519
+logic cells and 10,130 registers, and the final layout holds 57,497
+instances with the scan flops, clock trees and repair buffers (tap, fill
+and decap cells excluded). ``ENTRIES`` was not sized again, since its rule
+applies to the first synthesis. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+and in the run records.
 
 10 Verification
 ===============
