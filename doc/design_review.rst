@@ -17,9 +17,9 @@ table lists every finding, its fix and what covers it.
 
 .. table:: Findings
 
-   ===  ==========================================================  ========  ===========================================================  ==========================================
+   ===  =========================================================== ========  ============================================================ ==========================================
    No.  Failing case                                                Severity  Fix                                                          Covered by
-   ===  ==========================================================  ========  ===========================================================  ==========================================
+   ===  =========================================================== ========  ============================================================ ==========================================
    1    A read-merge-write that wrote two edges after its read       serious   The merged row is written at the edge after the read, so     workload: rmw_alternating,
         gave 667 beats per kcycle on banks 0,1,0,1 and 333 in one              the bank is held on two consecutive edges; a write with      rmw_same_bank_row and the
         bank, and an earlier next read saw the row before the                  no read takes one edge                                       throughput figures
@@ -48,8 +48,8 @@ table lists every finding, its fix and what covers it.
                                                                                issued only when pass 1 can take the beats
    11   A registered wb_ready halved the writeback rate and took     serious   wb_ready and fill_req_ready drive their output registers'    backpressure: raw_writeback_wb_stall
         the flush latency to 58 cycles                                         enables behind two-entry skid buffers
-   12   A 50 ps macro clock lead set at SS shrinks to about 27 ps    minor     Set the lead at FF, or budget one hold buffer on each macro  first routed hold run at FF (open)
-        at FF, short of the macros' 50 ps hold                                 input fed straight from a register
+   12   A 50 ps macro clock lead set at SS shrinks to about 27 ps    minor     The tree clocks every memory ahead of its registers by 40    sign-off run signoff_confirm, hold at
+        at FF, short of the macros' 50 ps hold                                 ps or more at FF, and hold is repaired at FF                 FF +8.8 ps
    13   Two blocks in the flush engine retire one block per 17 to    serious   Three blocks in the engine, one in each of pass 1, code      workload: full_block_stream
         20 cycles, so the tracker fills after about 3,800 cycles               choice and pass 2
         of new fully covered blocks
@@ -61,7 +61,7 @@ table lists every finding, its fix and what covers it.
         read-merge-write lost bytes or an intake cycle                         only after eight refusals
    17   A reset of one domain during a flush command left BUSY set   serious   A core reset clears BUSY and sets ABORTED, an APB reset      reset_core: reset_core_during_flush,
         for ever, or cleared it on the wrong command                           cancels the core's report of the open command                reset_apb: reset_apb_during_flush
-   ===  ==========================================================  ========  ===========================================================  ==========================================
+   ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146
 by 234 um, the 532 west pins against the M4 tracks, the probe compare and
