@@ -176,7 +176,7 @@ model:
 # ----------------------------------------------------------------------------
 # Every stage to the ECO's GDS and the views, then the sign-off command and
 # the own scripts on the final layout.
-FINAL_CHECKS := SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def TARGETS_DEF=$(RESULTS)/7_eco.def
+FINAL_CHECKS = SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def TARGETS_DEF=$(RESULTS)/7_eco.def
 
 signoff: eco handoff
 	signoff run signoff/pwc.toml --out $(BUILD)/signoff/pwc
