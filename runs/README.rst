@@ -9,7 +9,7 @@ pwc layout runs
 1 Layout
 ========
 
-The final layout (run ``eco_fourth``) is 143.6 um by 229.8 um, with the staging
+The final layout (run ``eco_fourth``) is 144.281 um by 230.850 um, with the staging
 memories in two columns next to the west port band and the metadata
 memories against the east edge. The picture shows the M4 and M6 wires.
 
@@ -51,6 +51,7 @@ views are typical only.
    eco_fourth          ECO round, no edit          +33.7       0     +9.2         0          0       18,711     port_buffers_via0.rst
    signoff_full3       full sign-off, eco_fourth   +40.6       n/a   +8.8         n/a        0       18,523     section 4
    signoff_confirm     full sign-off, eco_fourth   +40.6       n/a   +8.8         n/a        0       18,523     section 4
+   signoff_make        make signoff, rebuilt       +40.6       n/a   +8.8         n/a        0       18,523     own_checks_final.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
