@@ -166,7 +166,9 @@ runs/pwc_congestion.png: $(REPORTS)/congestion_grid.csv flow/congestion_image.py
 # The views come from the signed-off database as it stands, and this target
 # never rebuilds the layout. Each corner and mode gets a session of its own
 # with only that corner's libraries loaded. Both modes of a corner write
-# the same SPEF, and the first session also the abstract and netlists.
+# the same SPEF, and the first session also the abstract and netlists. Each
+# session also records the worst slack of every path group in the reports,
+# which the read-back below must meet.
 VIEWS        := $(RESULTS)/views
 HANDOFF_DB   := $(RESULTS)/7_eco.odb
 HANDOFF_DEF  := $(RESULTS)/7_eco.def
@@ -176,6 +178,7 @@ VIEW_MODES   := func shift
 VIEW_FILES   := pwc.gds pwc.lef pwc.v pwc_pg.v \
                 $(foreach corner,$(VIEW_CORNERS),pwc_$(corner).spef \
                     $(foreach mode,$(VIEW_MODES),pwc_$(mode)_$(corner).lib pwc_$(mode)_$(corner).sdc))
+VIEW_SLACK    = $(REPORTS)/handoff_slack
 
 handoff:
 	@test -f $(HANDOFF_DB) || { echo "handoff: the signed-off database $(HANDOFF_DB) is missing (make eco)"; exit 1; }
@@ -186,11 +189,12 @@ handoff:
 	    test -f $$sdc || { echo "handoff: the constraints $$sdc are missing"; exit 1; }; \
 	done
 	rm -rf $(VIEWS)
-	@mkdir -p $(VIEWS) $(LOGS)
+	rm -f $(VIEW_SLACK)_*.tsv
+	@mkdir -p $(VIEWS) $(LOGS) $(REPORTS)
 	@for corner in $(VIEW_CORNERS); do \
 	    for mode in $(VIEW_MODES); do \
 	        views="OUT_SPEF=$(VIEWS)/pwc_$$corner.spef OUT_SDC=$(VIEWS)/pwc_$${mode}_$$corner.sdc"; \
-	        views="$$views OUT_LIB=$(VIEWS)/pwc_$${mode}_$$corner.lib"; \
+	        views="$$views OUT_LIB=$(VIEWS)/pwc_$${mode}_$$corner.lib OUT_SLACK=$(VIEW_SLACK)_$${mode}_$$corner.tsv"; \
 	        if [ $$mode-$$corner = func-ss ]; then \
 	            views="$$views OUT_LEF=$(VIEWS)/pwc.lef OUT_NETLIST=$(VIEWS)/pwc.v OUT_POWER_NETLIST=$(VIEWS)/pwc_pg.v"; \
 	        fi; \
@@ -205,6 +209,60 @@ handoff:
 	    test -s $(VIEWS)/$$view || { echo "handoff: $(VIEWS)/$$view was not written"; exit 1; }; \
 	done
 	@echo "handoff: $(words $(VIEW_FILES)) views in $(VIEWS)"
+
+# The written views read back in fresh sessions. The netlist, each corner's
+# SPEF and each mode's SDC must give the writer's worst slack of every path
+# group, in the writer's own timer, and a constraint that matches nothing
+# fails. The netlist with supply pins must hold the other's instances and
+# connections with every supply pin on VDD or VSS.
+.PHONY: views-readback views-readback-selftest
+VIEWS_READBACK = $(OWN)/views_readback
+VIEW_LEFS      = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+                     fakeram_256x64 fakeregfile_64x64 fakeram7_256x34,$(PLATFORM)/lef/$(lef).lef)
+
+views-readback:
+	@mkdir -p $(VIEWS_READBACK)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	        log=$(VIEWS_READBACK)/slack_$${mode}_$$corner.log; \
+	        NETLIST=$(VIEWS)/pwc.v SPEF=$(VIEWS)/pwc_$$corner.spef SDC_FILE=$(VIEWS)/pwc_$${mode}_$$corner.sdc \
+	            WRITTEN=$(VIEW_SLACK)_$${mode}_$$corner.tsv CORNER=$$corner MODE=$$mode \
+	            $(call run_layout_check,flow/views_readback.tcl,$$log) || status=1; \
+	        grep "^views_readback\|^PASS\|^FAIL" $$log || tail -n 3 $$log; \
+	        if grep -E "$(SDC_UNMATCHED)" $$log; then status=1; fi; \
+	        grep -q "^views_readback: [1-9][0-9]* passed, 0 failed" $$log || status=1; \
+	    done; \
+	done; \
+	$(PYTHON_EXE) checks/power_netlist.py $(VIEWS)/pwc_pg.v $(VIEWS)/pwc.v $(VIEW_LEFS) \
+	    > $(VIEWS_READBACK)/power_netlist.log 2>&1 || status=1; \
+	grep -v "^FIGURE" $(VIEWS_READBACK)/power_netlist.log; \
+	exit $$status
+
+# Each read-back on a copy made to break it: an SDC whose clk_core period is
+# 10 ps shorter, and netlists with one input pin on another net and one VDD
+# pin on VSS.
+VIEWS_READBACK_TEST = $(VIEWS_READBACK)/selftest
+
+views-readback-selftest:
+	@mkdir -p $(VIEWS_READBACK_TEST)
+	test -f $(VIEW_SLACK)_func_ss.tsv || { echo "views-readback-selftest: run make handoff first"; exit 1; }
+	$(PYTHON_EXE) tests/cases/views_edit.py period $(VIEWS)/pwc_func_ss.sdc $(VIEWS_READBACK_TEST)/short_period.sdc
+	! NETLIST=$(VIEWS)/pwc.v SPEF=$(VIEWS)/pwc_ss.spef SDC_FILE=$(VIEWS_READBACK_TEST)/short_period.sdc \
+	    WRITTEN=$(VIEW_SLACK)_func_ss.tsv CORNER=ss MODE=func \
+	    $(call run_layout_check,flow/views_readback.tcl,$(VIEWS_READBACK_TEST)/short_period.log)
+	grep -q "^FAIL clk_core  *setup .* difference  *-[0-9]*\.[0-9]* ps" $(VIEWS_READBACK_TEST)/short_period.log
+	$(PYTHON_EXE) tests/cases/views_edit.py pin $(VIEWS)/pwc_pg.v $(VIEWS_READBACK_TEST)/moved_pin_pg.v
+	! $(PYTHON_EXE) checks/power_netlist.py $(VIEWS_READBACK_TEST)/moved_pin_pg.v $(VIEWS)/pwc.v $(VIEW_LEFS) \
+	    > $(VIEWS_READBACK_TEST)/moved_pin.log 2>&1
+	grep -q "^FAIL every signal pin on the same net in both (1 differ)" $(VIEWS_READBACK_TEST)/moved_pin.log
+	grep -q "^power_netlist: 10 passed, 1 failed" $(VIEWS_READBACK_TEST)/moved_pin.log
+	$(PYTHON_EXE) tests/cases/views_edit.py supply $(VIEWS)/pwc_pg.v $(VIEWS_READBACK_TEST)/vdd_on_vss_pg.v
+	! $(PYTHON_EXE) checks/power_netlist.py $(VIEWS_READBACK_TEST)/vdd_on_vss_pg.v $(VIEWS)/pwc.v $(VIEW_LEFS) \
+	    > $(VIEWS_READBACK_TEST)/vdd_on_vss.log 2>&1
+	grep -q "^FAIL power pins on VDD and ground pins on VSS (1 elsewhere)" $(VIEWS_READBACK_TEST)/vdd_on_vss.log
+	grep -q "^power_netlist: 10 passed, 1 failed" $(VIEWS_READBACK_TEST)/vdd_on_vss.log
+	@echo "views-readback-selftest: the read-backs failed on their bad inputs"
 
 # ----------------------------------------------------------------------------
 # Pin order and port timing of the views
@@ -234,29 +292,34 @@ port-timing:
 	done; \
 	exit $$status
 
-# Each timing model against the block, both counted from the clock port's
-# edge, in the layout tool that reads the model at the top.
+# Each timing model against the block, port by port and both counted from
+# the clock port's edge, in the layout tool that reads the model at the top.
+# Every port and every arc of the model gets a row, so only failures and the
+# range of the differences are shown here.
 model-timing:
 	@mkdir -p $(PORT_TIMING)
 	@status=0; \
-	for corner in ss ff; do \
+	for corner in $(VIEW_CORNERS); do \
 	    for mode in $(VIEW_MODES); do \
 	        block=$(PORT_TIMING)/edge_block_$${mode}_$$corner; \
 	        model=$(PORT_TIMING)/edge_model_$${mode}_$$corner; \
 	        IN_DEF=$(HANDOFF_DEF) SPEF=$(VIEWS)/pwc_$$corner.spef CORNER=$$corner MODE=$$mode CLOCK_REFERENCE=edge \
-	            SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$$block.tsv \
+	            ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$$block.tsv \
 	            $(call run_layout_check,flow/port_timing.tcl,$$block.log) || status=1; \
+	        grep -q "^port_timing: [1-9][0-9]* passed, 0 failed" $$block.log || { tail -n 3 $$block.log; status=1; }; \
 	        MODEL=$(VIEWS)/pwc_$${mode}_$$corner.lib ABSTRACT=$(VIEWS)/pwc.lef CORNER=$$corner MODE=$$mode \
-	            CLOCK_REFERENCE=edge SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$$model.tsv AGAINST=$$block.tsv \
+	            CLOCK_REFERENCE=edge ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$$model.tsv AGAINST=$$block.tsv \
 	            $(call run_layout_check,flow/port_timing.tcl,$$model.log) || status=1; \
-	        grep "^port_timing\|^PASS\|^FAIL" $$model.log || tail -n 3 $$model.log; \
-	        grep -q "^port_timing: [0-9]* passed" $$model.log || status=1; \
+	        grep "^port_timing\|^FAIL" $$model.log || tail -n 3 $$model.log; \
+	        grep -q "^port_timing: [1-9][0-9]* passed, 0 failed" $$model.log || status=1; \
 	    done; \
 	done; \
 	exit $$status
 
 # The report and the comparison on inputs made to break them: a budget that
-# the probe response cannot meet, and a model whose probe_rsp_valid is fast.
+# the probe response cannot meet, a model whose probe_rsp_valid is fast, and
+# a block table that lacks the rows of wr_valid, holds a port that the model
+# lacks and has a line without slack.
 PORT_TIMING_TEST = $(PORT_TIMING)/selftest
 
 port-timing-selftest:
@@ -266,13 +329,25 @@ port-timing-selftest:
 	    openroad -no_splash -no_init -threads $(THREADS) -exit flow/port_timing.tcl > $(PORT_TIMING_TEST)/tight.log 2>&1
 	grep -q "^FAIL probe_response  *output_setup  *-[0-9.]* ps" $(PORT_TIMING_TEST)/tight.log
 	grep -q "^port_timing: 27 passed, 1 failed" $(PORT_TIMING_TEST)/tight.log
-	$(PYTHON_EXE) tests/cases/lib_edit.py $(VIEWS)/pwc_func_ss.lib $(PORT_TIMING_TEST)/fast_model.lib probe_rsp_valid
 	test -f $(PORT_TIMING)/edge_block_func_ss.tsv || { echo "port-timing-selftest: run make model-timing first"; exit 1; }
+	$(PYTHON_EXE) tests/cases/lib_edit.py $(VIEWS)/pwc_func_ss.lib $(PORT_TIMING_TEST)/fast_model.lib probe_rsp_valid
 	! MODEL=$(PORT_TIMING_TEST)/fast_model.lib ABSTRACT=$(VIEWS)/pwc.lef CORNER=ss MODE=func CLOCK_REFERENCE=edge \
-	    SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$(PORT_TIMING_TEST)/fast_model.tsv \
+	    ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$(PORT_TIMING_TEST)/fast_model.tsv \
 	    AGAINST=$(PORT_TIMING)/edge_block_func_ss.tsv \
 	    $(call run_layout_check,flow/port_timing.tcl,$(PORT_TIMING_TEST)/fast_model.log)
-	grep -q "^FAIL probe_response  *output_setup .* model minus block  *+[1-9][0-9]*\.[0-9] ps" $(PORT_TIMING_TEST)/fast_model.log
+	grep -q "^FAIL probe_rsp_valid  *output_setup  *clk_core .* model minus block  *+[1-9][0-9]*\.[0-9] ps" $(PORT_TIMING_TEST)/fast_model.log
+	grep -q "^port_timing: [0-9]* passed, 3 failed" $(PORT_TIMING_TEST)/fast_model.log
+	$(PYTHON_EXE) tests/cases/views_edit.py table $(PORT_TIMING)/edge_block_func_ss.tsv $(PORT_TIMING_TEST)/broken_block.tsv
+	! MODEL=$(VIEWS)/pwc_func_ss.lib ABSTRACT=$(VIEWS)/pwc.lef CORNER=ss MODE=func CLOCK_REFERENCE=edge \
+	    ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$(PORT_TIMING_TEST)/broken_block_model.tsv \
+	    AGAINST=$(PORT_TIMING_TEST)/broken_block.tsv \
+	    $(call run_layout_check,flow/port_timing.tcl,$(PORT_TIMING_TEST)/broken_block.log)
+	grep -q "^FAIL unparsed line in .*broken_block.tsv: wr_ready.output_setup.clk_core$$" $(PORT_TIMING_TEST)/broken_block.log
+	grep -q "^FAIL port wr_valid is missing from the block's table" $(PORT_TIMING_TEST)/broken_block.log
+	grep -q "^FAIL port spare_valid of the block is missing from the model" $(PORT_TIMING_TEST)/broken_block.log
+	grep -q "^FAIL spare_valid  *input_hold  *clk_core  *model none  block -50.0 ps  timed on one side only" \
+	    $(PORT_TIMING_TEST)/broken_block.log
+	grep -q "^port_timing: [0-9]* passed, 7 failed" $(PORT_TIMING_TEST)/broken_block.log
 	@echo "port-timing-selftest: the report and the comparison failed on their bad inputs"
 
 # ----------------------------------------------------------------------------
@@ -333,8 +408,8 @@ FINAL_CHECKS = SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def
 signoff: eco handoff
 	signoff run signoff/pwc.toml --record --out $(BUILD)/signoff/pwc
 	$(MAKE) --no-print-directory check-own $(FINAL_CHECKS)
-	$(MAKE) --no-print-directory check-pin-order port-timing model-timing clock-report
-	$(MAKE) --no-print-directory check-selftest check-own-selftest
+	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback clock-report
+	$(MAKE) --no-print-directory check-selftest check-own-selftest port-timing-selftest views-readback-selftest
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -27,7 +27,7 @@ if {$mode ni {func shift}} {
 set kit_corner [dict get $kit_corners $corner]
 
 set libraries {}
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     lappend libraries \
         $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz \
@@ -118,7 +118,17 @@ if {$driven} {
     error "handoff: $::env(OUT_SDC) sets a driving cell, which the timing model would count twice"
 }
 
+# Worst slack of each path group, which the views must give again when they
+# are read back
 puts "handoff: $mode at $corner"
-report_wns -max
-report_worst_slack -min
+set slack_table [open $::env(OUT_SLACK) w]
+foreach path_end [sta::find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+    set check [dict get {max setup min hold} [$path_end min_max]]
+    set group [$path_end path_group_name]
+    set slack [expr {[$path_end slack] * 1e12}]
+    puts $slack_table [format "%s\t%s\t%.3f" $group $check $slack]
+    puts [format "handoff: worst %-5s slack %9.3f ps in %s" $check $slack $group]
+}
+close $slack_table
+
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(OUT_LIB)
