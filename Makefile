@@ -386,6 +386,35 @@ workload-figures-selftest: $(PLATFORM)/.ready
 	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(WORKLOAD_DIR)/selftest/pwc_tb.f tb/pwc_bank_monitor.sv +test=workload +seed=1,$(WORKLOAD_DIR)/selftest/sim.log)
 	grep "^MONITOR ERROR" $(WORKLOAD_DIR)/selftest/sim.log
 
+# Every run with the clock gate checkers bound in, and the checkers on a copy
+# of the RTL whose bank 0 gate is held open
+GATE_DIR := $(BUILD)/gate_checks
+GATE_RUNS = smoke workload probe flush tracker_full backpressure meta apb reset_core reset_apb reset_both random
+
+.PHONY: gate-checks gate-checks-selftest
+gate-checks: private THREADS := 1
+gate-checks: $(PLATFORM)/.ready
+	@mkdir -p $(GATE_DIR)
+	@status=0; \
+	for run in $(GATE_RUNS); do \
+	    $(call run_sim,pwc_tb,$(SEQ_MODELS),-f tb/pwc_gates.f +test=$$run +seed=1 +gate_checks,$(GATE_DIR)/$$run.log); \
+	    verdict=$$(grep "^BENCH" $(GATE_DIR)/$$run.log | tail -n 1); \
+	    echo "gate-checks $$run: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+gate-checks-selftest: private THREADS := 1
+gate-checks-selftest: $(PLATFORM)/.ready
+	@mkdir -p $(GATE_DIR)/selftest
+	sed -e "s/\.enable      (bank_ce\[0\]),/.enable      (1'b1),/" rtl/pwc_staging.sv > $(GATE_DIR)/selftest/pwc_staging.sv
+	! cmp -s rtl/pwc_staging.sv $(GATE_DIR)/selftest/pwc_staging.sv
+	sed -e 's:^rtl/pwc_staging.sv$$:$(GATE_DIR)/selftest/pwc_staging.sv:' rtl/pwc.f > $(GATE_DIR)/selftest/pwc.f
+	sed -e 's:^-f rtl/pwc.f$$:-f $(GATE_DIR)/selftest/pwc.f:' tb/pwc_tb.f > $(GATE_DIR)/selftest/pwc_tb.f
+	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(GATE_DIR)/selftest/pwc_tb.f tb/pwc_gate_monitor.sv +test=smoke +seed=1 +gate_checks,$(GATE_DIR)/selftest/smoke.log)
+	grep -q "^BENCH FAIL.*bank 0 clock" $(GATE_DIR)/selftest/smoke.log
+	@echo "gate-checks-selftest: the checkers failed on a bank 0 gate held open"
+
 # Levels, buffers and arrivals of the clk_core tree of the final layout, with
 # the parasitics of the last whole sign-off run
 CLOCK_SPEF ?= $(BUILD)/signoff/pwc/parasitics
@@ -410,6 +439,7 @@ signoff: eco handoff
 	$(MAKE) --no-print-directory check-own $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback clock-report
 	$(MAKE) --no-print-directory check-selftest check-own-selftest port-timing-selftest views-readback-selftest
+	$(MAKE) --no-print-directory gate-checks gate-checks-selftest
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -4,6 +4,8 @@
 
 `timescale 1ns/1ps
 
+`include "pwc_gate_pkg.sv"
+
 module pwc_tb;
 
   import pwc_ref_pkg::*;
@@ -175,6 +177,7 @@ module pwc_tb;
 
   `include "pwc_tb_ports.sv"
   `include "pwc_tb_apb.sv"
+  `include "pwc_tb_gates.sv"
 
   // --------------------------------------------------------------------------
   // End of a run
@@ -187,6 +190,7 @@ module pwc_tb;
     if (run_finished)
       return;
     run_finished = 1;
+    gate_summary();
     $display("FIGURE cycles %0d", cycle);
     if (errors > 0)
       $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
@@ -260,6 +264,7 @@ module pwc_tb;
     endcase
 
     runs.end_of_test();
+    gate_rest();
     finish_run();
   end
 

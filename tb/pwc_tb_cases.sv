@@ -1197,6 +1197,23 @@
       end
   endtask
 
+  function automatic bit same_lines(int unsigned seen [$], int unsigned wanted [$]);
+    if (seen.size() != wanted.size())
+      return 0;
+    foreach (seen[index])
+      if (seen[index] != wanted[index])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string line_list(int unsigned lines [$]);
+    string text;
+    text = "";
+    foreach (lines[index])
+      text = {text, (index == 0) ? "" : " ", $sformatf("%06h", lines[index][22:0])};
+    return {"(", text, ")"};
+  endfunction
+
   // Four rounds fill every set, the rest update it
   localparam int META_ROUNDS = 8;
 
@@ -1326,6 +1343,53 @@
       wait_quiet(60);
       check_line_order(line_fill_log, first_fill, expected_fills, "line fill");
       check_line_order(line_wb_log, first_wb, expected_wbs, "line writeback");
+      flush_all();
+    end
+
+    // Eight tags of one set after a core reset, each update waiting for the
+    // packet before it. The fills take ways 0 to 3, updates of ways 0 and 2
+    // follow, and the tree bits then name ways 1, 3, 0 and 2 as the next
+    // four victims. Bits that pointed at the way last used would name way 2
+    // first.
+    start_case("meta_plru_touch_order");
+    begin : plru_touch_order
+      int          touch  [10] = '{0, 1, 2, 3, 0, 2, 4, 5, 6, 7};
+      int          victim [4]  = '{1, 3, 0, 2};
+      int unsigned wanted [$];
+      int unsigned seen   [$];
+
+      set = 8'hc3;
+      core_reset_pulse();
+      wait_core_running();
+      step(300);
+      first_fill = line_fill_log.size();
+      first_wb   = line_wb_log.size();
+      foreach (touch[index]) begin
+        block = meta_block(8'ha0 + touch[index], set, index);
+        write_full_block(block, random_block(STYLE_FLAT));
+        wait_writes();
+        wait_retired(block, 2000, "pseudo-LRU order");
+      end
+      wait_quiet(60);
+
+      wanted.delete();
+      foreach (victim[index])
+        wanted.push_back(meta_block(8'ha0 + victim[index], set, 0) >> 4);
+      seen.delete();
+      for (int index = first_wb; index < line_wb_log.size(); index++)
+        seen.push_back(line_wb_log[index]);
+      if (!same_lines(seen, wanted))
+        fail($sformatf("line writebacks %s of set %h, the pseudo-LRU bits give %s",
+                       line_list(seen), set[7:0], line_list(wanted)));
+
+      wanted.delete();
+      for (int index = 0; index < 8; index++)
+        wanted.push_back(meta_block(8'ha0 + index, set, 0) >> 4);
+      seen.delete();
+      for (int index = first_fill; index < line_fill_log.size(); index++)
+        seen.push_back(line_fill_log[index]);
+      if (!same_lines(seen, wanted))
+        fail($sformatf("line fills %s of set %h, expected %s", line_list(seen), set[7:0], line_list(wanted)));
       flush_all();
     end
 
