@@ -128,6 +128,19 @@ capacity reason therefore flushes the oldest collecting block once a 31st
 block collects, also when the engine is busy at that moment, and it ends when
 30 blocks collect again.
 
+While blocks that an open flush command covers are collecting, a probe hit
+outside the command takes at most every other selection. A selection that
+takes a probe-hit block that the command does not cover leaves the next
+selection to the command, which takes its oldest collecting block even
+though probe-hit blocks collect. The command covers only blocks allocated
+before any other block that collects while it is open, so the oldest
+probe-hit block is one of the command's whenever a probe hits any of them,
+and that selection serves both. At most one probe-hit block outside the
+command is therefore selected ahead of each block of the command, and a
+probe-hit block waits behind at most one block of the command. Release 1.0
+ranked a probe hit first at every selection, so a command could wait
+without bound under steady probe hits.
+
 The age of a block counts the ticks of a free-running tick that comes every
 16 ``clk_core`` cycles. It is 0 when the first beat of the block takes its
 tracker entry and stops at 255, so a block is due for age more than
@@ -354,6 +367,14 @@ clears after the last beat of these writebacks is accepted. A FLUSH write
 while BUSY is 1 ends with ``apb_pslverr`` and issues nothing. A write of 0
 to FLUSH does nothing.
 
+BUSY clears at most 8,534 ``clk_core`` cycles after the core takes the
+command, however the probes hit, when the slice answers each fill request
+4 cycles after it is accepted, holds ``wb_ready`` high and writes only the
+beats that open the blocks it probes. *Partial-write coalescer:
+specification*, section 8, derives this bound, so driver code that polls
+BUSY needs no time-out shorter than it. In release 1.0 BUSY had no such
+bound.
+
 9 Resets
 ========
 
@@ -409,8 +430,7 @@ resource.
    FLUSH write during a core reset                  Ends with pslverr and issues nothing
    Two flush reasons on one block                   One writeback, the highest reason counts
    Probe and flush command at one edge              Both hold, the block is written back once
-   Flush command and probe hits on other blocks     A probe hit ranks first at every selection, so the command's
-                                                    blocks wait, and BUSY stays set, while probe hits keep naming
-                                                    collecting blocks
+   Flush command and probe hits on other blocks     Selections alternate while both wait: a probe-hit block outside
+                                                    the command, then the command's oldest block (section 4)
    Order of packets of different blocks             Free, except that copies of one block leave in order
    ===============================================  =================================================================

@@ -124,6 +124,16 @@ takes the highest-priority requested collecting entry, oldest first, while
 the previous block is still in pass 1. Pass 1 of an entry starts only when
 no write to that entry is left in I2 or I3.
 
+The command's turn is one register in the tracker. A selection sets it when
+it takes a probe-hit entry while command entries collect and no collecting
+command entry has a probe request, and every other selection clears it.
+While it is set, the probe requests are masked at the selection, so the
+command's oldest entry is taken next. Once the last entry of the command has
+left, the command waits for the code updates queued at that edge, counted
+down in a 3-bit register, and then starts the metadata clean sweep. Release
+1.1 adds these registers and their gates to the routed layout of release
+1.0 as a functional ECO.
+
 Pass 1 reads the 16 beats with their masks. For a block that is not fully
 covered it needs the fill, whose request is held while an older copy of the
 block has not left. The request is issued when pass 1 takes the block, or
@@ -468,6 +478,47 @@ those that the interleaved figure is held over.
    ====================================  ==================  ========  ==========================
    Partly covered blocks, written once   748, 759 in window  744       signoff_rel, workload    
    ====================================  ==================  ========  ==========================
+
+The flush command ends within a bound when every probe hits. Let ``N`` be
+the blocks that the command covers: the 35 tracker entries at most, and one
+more for each of the 10 beats that the write queue, I1 and I2 can hold when
+the core takes the command, so ``N`` is 45 at most. The turn lets at most
+``N`` probe-hit blocks outside the command flush ahead of its last block, so
+at most ``2N`` blocks pass through the engine. Pass 1 of a block ends at most
+``P = 16 + G + (1 + G) + 17 = 44`` cycles after the previous one: its 16 fill
+beats after the link's gap ``G`` of 5 cycles, one metadata line fill of
+``1 + G`` cycles, and the wait of that line fill for its victim's beat behind
+an open packet of 16 beats. The last block leaves ``L = 48`` cycles after its
+pass 1 starts at most. The clean sweep reads 256 sets in 4 cycles each,
+writes each set that held a dirty line in one more, and gives each of at
+most 1,024 dirty lines 3 cycles, so it takes ``S = 256 x 5 + 3 x 1,024 =
+4,352`` cycles. Updates that arrive during the sweep wait, so once the four
+places of the metadata cache's queue and the four of the flush unit's queue
+are taken, no block starts pass 2, and at most ``9 x 16 = 144`` cycles of
+packets delay the sweep's victim beats (``W``). BUSY clears ``A = 30`` cycles
+later at most, three clk_apb periods through the synchronizer. The command
+therefore ends within
+
+   T = 2N P + L + S + W + A = 3,960 + 48 + 4,352 + 144 + 30 = 8,534 cycles
+
+for a slice that answers fills in 4 cycles, holds ``wb_ready`` high and
+writes only the beats that open the probed blocks. Bank refusals by other
+writes can stretch ``P``, which this bound does not cover. A probe-hit block
+can find one command block selected ahead of it, which adds at most one
+block's ``P`` to its flush, so it ends within ``48 + 44 = 92`` cycles when
+nothing else contends. In release 1.0 the clean sweep also waited for the
+flush unit's update queue to empty, which probe-hit blocks could prevent.
+Release 1.1 waits only for the updates queued when the last covered block
+has left. The table gives the bound and the worst time measured with a probe
+hit on every probe.
+
+.. table:: Flush command under probe hits
+
+   ======================================  ==========  ==========  ============
+   Figure                                  Bound       Measured    Run
+   ======================================  ==========  ==========  ============
+   Command time, probe hit on every probe  8,534       ..          ..
+   ======================================  ==========  ==========  ============
 
 9 Sizes
 =======
