@@ -147,6 +147,14 @@ runs/pwc_layout.png: $(RESULTS)/7_eco.odb flow/layout_image.py
 runs/pwc_layout_large.png: $(RESULTS)/7_eco.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(<:.odb=.def) $@ 1000 > $(LOGS)/picture_large.log 2>&1
 
+# Release 1.1 with the cells of its ECO marked
+.PHONY: picture-eco
+picture-eco: runs/pwc_eco_layout.png
+
+runs/pwc_eco_layout.png: $(BUILD)/eco/pwc/7_eco.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(<:.odb=.def) $@ 1000 $(BUILD)/eco/pwc/reports/eco_function_cells.tsv \
+	    > $(BUILD)/eco/pwc/logs/picture.log 2>&1
+
 $(RESULTS)/%.png: $(RESULTS)/%.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(<:.odb=.def) $@ 1000 > $(LOGS)/$*.image.log 2>&1
 
@@ -427,6 +435,118 @@ clock-report: $(RESULTS)/7_eco.odb
 	@grep "^clock_tree\|^  level" $(LOGS)/clock_tree_report.log
 
 # ----------------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------------
+# rtl/, tb/ and the reference model stay as released. The patches in eco/
+# apply to a copy, and the copy's file lists name the copy.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS  := $(sort $(wildcard rtl/* tb/* model/pwc_ref_pkg.sv model/macros/*)) design.json $(ECO_PATCHES)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/.ready
+
+$(ECO_SRC)/.ready: $(call stamp,$(ECO_INPUTS))
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/model
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r model/pwc_ref_pkg.sv model/macros $(ECO_SRC)/model/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-sources: $$patch"; \
+	    patch -p1 -F0 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -i -e 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/rtl/pwc.f
+	sed -i -e 's#^+incdir+tb#+incdir+$(ECO_SRC)/tb#' -e 's#^-f rtl/#-f $(ECO_SRC)/rtl/#' \
+	    -e 's#^-f tb/#-f $(ECO_SRC)/tb/#' -e 's#^\(model\|tb\)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/*.f
+	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' -e 's#"model/pwc_ref_pkg.sv"#"$(ECO_SRC)/model/pwc_ref_pkg.sv"#' \
+	    -e 's#^\(  *\)"tb"#\1"$(ECO_SRC)/tb"#' design.json > $(ECO_SRC)/design.json
+	touch $@
+
+# Each bench against the other release's design. Both must fail in exactly
+# the cases whose outcome release 1.1 changes. ECO_CROSS_RTL may name the
+# file list of a netlist, which the release 1.0 bench then runs against.
+ECO_CROSS      := $(BUILD)/eco_bench/cross
+ECO_CROSS_RTL  ?= $(ECO_SRC)/rtl/pwc.f
+ECO_CROSS_RUNS := smoke workload probe flush tracker_full backpressure meta apb reset_core reset_apb reset_both random
+ECO_CROSS_LOGS := $(foreach bench,released_bench patched_bench,$(patsubst %,$(ECO_CROSS)/$(bench)/%.log,$(ECO_CROSS_RUNS)))
+
+# Expected failures as run:case. On the release 1.0 design the patched bench
+# also sees commands wait behind probe hits in the random run and the sweep.
+ECO_CROSS_RELEASED_FAILS := flush:flush_command_behind_probe_hits
+ECO_CROSS_PATCHED_FAILS  := flush:flush_command_behind_probe_hits random:random_traffic reset_core:reset_core_sweep_done
+
+.PHONY: eco-bench-cross
+eco-bench-cross: eco-sources $(PLATFORM)/.ready
+	rm -rf $(ECO_CROSS)
+	@mkdir -p $(ECO_CROSS)/released_bench $(ECO_CROSS)/patched_bench
+	sed -e 's#^-f rtl/pwc.f$$#-f $(ECO_CROSS_RTL)#' tb/pwc_tb.f > $(ECO_CROSS)/released_bench/pwc_tb.f
+	sed -e 's#^-f $(ECO_SRC)/rtl/pwc.f$$#-f rtl/pwc.f#' $(ECO_SRC)/tb/pwc_tb.f > $(ECO_CROSS)/patched_bench/pwc_tb.f
+	grep -qx -- "-f $(ECO_CROSS_RTL)" $(ECO_CROSS)/released_bench/pwc_tb.f
+	grep -qx -- "-f rtl/pwc.f" $(ECO_CROSS)/patched_bench/pwc_tb.f
+	$(MAKE) --no-print-directory -j 4 $(ECO_CROSS_LOGS)
+	@status=0; \
+	for bench in released_bench patched_bench; do \
+	    if [ $$bench = released_bench ]; then expected="$(ECO_CROSS_RELEASED_FAILS)"; else expected="$(ECO_CROSS_PATCHED_FAILS)"; fi; \
+	    failed=""; \
+	    for run in $(ECO_CROSS_RUNS); do \
+	        log=$(ECO_CROSS)/$$bench/$$run.log; \
+	        if ! grep -q "^BENCH \(PASS\|FAIL\)" $$log; then \
+	            echo "eco-bench-cross: $$log ends without BENCH PASS or FAIL"; status=1; continue; \
+	        fi; \
+	        cases=$$(sed -n 's/^ERROR \([^ ]*\) cycle .*/\1/p' $$log | sort -u); \
+	        if grep -q "^BENCH FAIL" $$log && [ -z "$$cases" ]; then cases=unnamed; fi; \
+	        for name in $$cases; do failed="$$failed $$run:$$name"; done; \
+	    done; \
+	    echo "eco-bench-cross: $$bench failed in:$${failed:- nothing}"; \
+	    if [ "$$(echo $$failed | tr ' ' '\n' | sort)" != "$$(echo $$expected | tr ' ' '\n' | sort)" ]; then \
+	        echo "eco-bench-cross: $$bench should fail in: $$expected"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+$(ECO_CROSS)/%.log: private THREADS := 1
+$(ECO_CROSS)/%.log:
+	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(@D)/pwc_tb.f +test=$(notdir $*) +seed=1,$@)
+
+# ----------------------------------------------------------------------------
+# Release 1.1 layout: functional ECO on the release 1.0 database
+# ----------------------------------------------------------------------------
+# The patched RTL is synthesized as before, only to give the gates of the
+# change and the netlist that equivalence compares with. The routed layout
+# of release 1.0 takes the patch, and nothing else of it is placed again.
+ECO_RESULTS := $(ECO)/pwc
+ECO_LOGS    := $(ECO_RESULTS)/logs
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_PATCH   := $(ECO)/patch
+
+.PHONY: eco-synth eco-patch eco-layout
+eco-synth: $(ECO_RESULTS)/1_synth.v
+eco-patch: $(ECO_PATCH)/patch.tcl
+eco-layout: $(ECO_RESULTS)/7_eco.gds
+
+$(ECO_RESULTS)/1_synth.v: RTL_LIST := $(ECO_SRC)/rtl/pwc.f
+$(ECO_RESULTS)/1_synth.v: $(ECO_SRC)/.ready $(call stamp,tools/synth.tcl $(SDC_FILES)) $(PLATFORM)/.ready
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(call run_synth,$@,$(ECO_RESULTS)/synth_stages,$(ECO_REPORTS),$(ECO_LOGS)/1_synth.log)
+
+$(ECO_PATCH)/patch.tcl: $(RESULTS)/7_eco.odb $(ECO_RESULTS)/1_synth.v $(call stamp,flow/eco_patch.py)
+	@mkdir -p $(ECO_PATCH)
+	$(PYTHON_EXE) flow/eco_patch.py $(PLATFORM)/lib/NLDM $(RESULTS)/7_eco.v $(ECO_RESULTS)/1_synth.v $(ECO_PATCH) \
+	    > $(ECO_PATCH)/patch.log 2>&1 || { tail -n 5 $(ECO_PATCH)/patch.log; exit 1; }
+	@grep "^eco_patch" $(ECO_PATCH)/patch.log
+
+$(ECO_RESULTS)/7_eco.odb: private THREADS := 8
+$(ECO_RESULTS)/7_eco.odb: $(RESULTS)/7_eco.odb $(ECO_PATCH)/patch.tcl \
+    $(call stamp,flow/eco_function.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	IN_DB=$< PATCH_TCL=$(ECO_PATCH)/patch.tcl SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ \
+	    OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(ECO_REPORTS) $(call run_layout,flow/eco_function.tcl,$(ECO_LOGS)/7_eco.log)
+
+$(ECO_RESULTS)/7_eco.gds: $(ECO_RESULTS)/7_eco.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM) $(<:.odb=.def) $@ > $(ECO_LOGS)/7_eco.gds.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every stage to the ECO's GDS and the views, then the sign-off command, which
@@ -440,6 +560,42 @@ signoff: eco handoff
 	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback clock-report
 	$(MAKE) --no-print-directory check-selftest check-own-selftest port-timing-selftest views-readback-selftest
 	$(MAKE) --no-print-directory gate-checks gate-checks-selftest
+	$(MAKE) --no-print-directory signoff-eco
+
+# Release 1.1: the ECO on the database just built, its views, the sign-off
+# command on its own configuration and the own scripts on its layout
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) OWN=$(ECO)/own RTL_LIST=$(ECO_SRC)/rtl/pwc.f
+
+.PHONY: signoff-eco check-own-eco
+signoff-eco: eco-layout
+	$(ECO_MAKE) handoff
+	signoff run signoff/pwc_eco.toml --record --out $(BUILD)/signoff/pwc_eco
+	$(MAKE) --no-print-directory check-own-eco
+	$(ECO_MAKE) check-pin-order port-timing model-timing views-readback clock-report \
+	    CLOCK_SPEF=$(BUILD)/signoff/pwc_eco/parasitics
+
+# The frozen table's exceptions against the ECO's record, and against a
+# copy of the configuration with one name dropped
+.PHONY: check-frozen-names check-frozen-names-selftest
+check-frozen-names: $(ECO_RESULTS)/7_eco.odb
+	$(PYTHON_EXE) checks/frozen_names.py signoff/pwc_eco.toml $(ECO_REPORTS)/eco_function_frozen.txt
+
+check-frozen-names-selftest: $(ECO_RESULTS)/7_eco.odb
+	@mkdir -p $(SELFTEST)
+	grep -v '"u_tracker.command_turn_q' signoff/pwc_eco.toml > $(SELFTEST)/pwc_eco_short.toml
+	! $(PYTHON_EXE) checks/frozen_names.py $(SELFTEST)/pwc_eco_short.toml $(ECO_REPORTS)/eco_function_frozen.txt \
+	    > $(SELFTEST)/frozen_names.log 2>&1
+	grep -q "^FAIL u_tracker.command_turn_q.* is not listed" $(SELFTEST)/frozen_names.log
+	@echo "check-frozen-names-selftest: the check failed on a list without the turn register"
+
+# The release 1.0 scripts on the ECO layout. Utilization is taken of the
+# final layout only, since the ECO has no placement stage of its own.
+check-own-eco: eco-layout check-frozen-names check-frozen-names-selftest
+	$(ECO_MAKE) check-scan SCAN_NETLIST=$(ECO)/own/netlist/7_eco.v
+	$(ECO_MAKE) check-xprop
+	$(ECO_MAKE) check-slvt SLVT_DEF=$(ECO_RESULTS)/7_eco.def
+	$(PYTHON_EXE) checks/utilization.py final $(ECO_RESULTS)/7_eco.def $(CELL_LEFS)
+	$(ECO_MAKE) check-targets TARGETS_DEF=$(ECO_RESULTS)/7_eco.def TARGETS_NETLIST=$(ECO_RESULTS)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Own checks

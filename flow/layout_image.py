@@ -13,6 +13,15 @@ import klayout.lay as lay
 
 platform, def_path, image_path, width = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
 
+# An optional table of cells to mark, one name in the first column of each
+# row after the header, such as the record of an ECO
+marked_names = set()
+if len(sys.argv) > 5:
+    with open(sys.argv[5]) as table:
+        marked_names = {row.split("\t")[0] for row in table.read().splitlines()[1:] if row.strip()}
+    if not marked_names:
+        sys.exit("layout_image: %s names no cell to mark" % sys.argv[5])
+
 # ----------------------------------------------------------------------------
 # Cell sizes and classes
 # ----------------------------------------------------------------------------
@@ -56,6 +65,7 @@ def placement(tokens):
 cells = db.Region()
 cell_count = 0
 memories = []
+marked = []
 for entry in section("COMPONENTS"):
     tokens = entry.split()
     if len(tokens) < 3 or tokens[0] != "-" or tokens[2] not in masters:
@@ -73,9 +83,13 @@ for entry in section("COMPONENTS"):
     elif kind == ["CORE"] or kind[:2] in (["CORE", "TIEHIGH"], ["CORE", "TIELOW"]):
         cells.insert(box)
         cell_count += 1
+    if tokens[1].replace("\\", "") in marked_names:
+        marked.append(box)
 cells.merge()
 if not masters or cell_count + len(memories) == 0:
     sys.exit("layout_image: no placed cell or memory of %s has a size in %s" % (def_path, platform))
+if len(marked) != len(marked_names):
+    sys.exit("layout_image: %d of the %d cells to mark are placed in %s" % (len(marked), len(marked_names), def_path))
 
 pins = []
 for entry in section("PINS"):
@@ -173,6 +187,7 @@ colors = {
     "lane_odd": "#00a6a6",
     "pin_other": "#5a5a5a",
     "pin_south": "#7a3b69",
+    "marked": "#d00000",
 }
 layout = db.Layout()
 layout.dbu = 1.0 / dbu
@@ -202,6 +217,12 @@ for (group, label), box in labels:
     top.shapes(layers[group]).insert(box)
     top.shapes(layers["text"]).insert(outline(box, line))
     add_text(label, box.center().x, box.center().y, box.height() > box.width())
+
+# Marked cells are drawn as squares of 5 pixels at least, so each shows
+marker = round(max(0.5, 2.5 * um_per_pixel) * dbu)
+for box in marked:
+    center = box.center()
+    top.shapes(layers["marked"]).insert(db.Box(center.x - marker, center.y - marker, center.x + marker, center.y + marker))
 
 # Each pin stands on the edge nearest to it, as a tick pointing outward.
 for name, x, y in pins:
@@ -265,5 +286,5 @@ frame = db.DBox(die.left / dbu - west, bar.bottom / dbu - 1.2 * text_height,
                 die.right / dbu + margin, die.top / dbu + margin)
 height = round(width * frame.height() / frame.width())
 view.save_image_with_options(image_path, width, height, 0, 1, 0, frame, False)
-print("layout_image: %d cells, %d memories, %d pins, labels %.1f um high, %d x %d px, %s"
-      % (cell_count, len(memories), len(pins), text_height, width, height, image_path))
+print("layout_image: %d cells, %d marked, %d memories, %d pins, labels %.1f um high, %d x %d px, %s"
+      % (cell_count, len(marked), len(memories), len(pins), text_height, width, height, image_path))

@@ -1,0 +1,50 @@
+# ============================================================================
+# pwc_eco.toml  Sign-off configuration of release 1.1
+# ============================================================================
+
+include = ["signoff/pwc.limits.toml", "signoff/pwc.common.toml"]
+name    = "pwc_eco"
+design  = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/pwc/1_synth.v"
+def   = "build/eco/pwc/7_eco.def"
+gds   = "build/eco/pwc/7_eco.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen release 1.0 layout
+# ----------------------------------------------------------------------------
+# The ECO starts from the final layout of release 1.0. The exceptions are the
+# gates that drive nothing once the patch is in and the patch's registers,
+# which are new sinks of the clk_core tree; make check-frozen-names holds this
+# list equal to the ECO's record.
+[frozen]
+start  = "build/pwc/7_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+          "_081287_", "_081286_", "_081285_", "_081284_",
+          "rebuffer2240", "_081281_", "_081280_", "_081279_",
+          "_081276_", "_081274_", "_081270_", "_081269_",
+          "_081268_", "rebuffer2666",
+          "u_tracker.command_turn_q$_DFFE_PP_", "u_flush.command_owed_q[2]$_DFFE_PP_",
+          "u_flush.command_owed_q[0]$_DFFE_PP_", "u_flush.command_owed_q[1]$_DFFE_PP_",
+]
+reason = "The listed gates drive nothing once the patch is in and are removed. The listed registers are the patch's turn and update count, new sinks of the clk_core tree. No other start cell moved or was removed, and the ports, pins, outline and tree stay as released."
+
+# ----------------------------------------------------------------------------
+# Goals of the change
+# ----------------------------------------------------------------------------
+# Worst flush command time with a probe hit on every probe, against the
+# specification's bound (section 8)
+[[goal]]
+figure = "bench_command_flush_cycles"
+max    = 8534
+
+# The patch's size, as the frozen check counts it
+[[goal]]
+figure = "cells_added"
+max    = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 400
