@@ -432,6 +432,14 @@ def mismatches(patch, routed, models, compiled, variables, new, new_ends, old_en
     return wrong
 
 
+# ----------------------------------------------------------------------------
+# Release 1.1: the command's turn after a probe-hit selection
+# ----------------------------------------------------------------------------
+ENTRIES = 35
+TRACKER = "u_tracker."
+TURN = "u_tracker.command_turn_q$_DFFE_PP_"
+
+
 def register(field, entry=None):
     index = "" if entry is None else f"[{entry}]"
     suffix = "$_DFF_P_" if field == "reset_q" else "$_DFFE_PP_"
