@@ -582,7 +582,7 @@ check-frozen-names: $(ECO_RESULTS)/7_eco.odb
 
 check-frozen-names-selftest: $(ECO_RESULTS)/7_eco.odb
 	@mkdir -p $(SELFTEST)
-	grep -v '"u_tracker.command_turn_q' signoff/pwc_eco.toml > $(SELFTEST)/pwc_eco_short.toml
+	grep -v 'u_tracker.command_turn_q' signoff/pwc_eco.toml > $(SELFTEST)/pwc_eco_short.toml
 	! $(PYTHON_EXE) checks/frozen_names.py $(SELFTEST)/pwc_eco_short.toml $(ECO_REPORTS)/eco_function_frozen.txt \
 	    > $(SELFTEST)/frozen_names.log 2>&1
 	grep -q "^FAIL u_tracker.command_turn_q.* is not listed" $(SELFTEST)/frozen_names.log

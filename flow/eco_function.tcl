@@ -36,8 +36,14 @@ proc find_master {name} {
     return $master
 }
 
+# The database keeps the brackets of a register's name escaped, as the
+# netlist's escaped identifiers had them
+proc odb_name {name} {
+    return [string map {"\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [odb_name $name]]
     if {$inst eq "NULL"} {
         error "eco_function: no instance $name"
     }
@@ -102,6 +108,7 @@ proc eco_add_cell {name master kind label} {
         }
         set master SDFHx1_ASAP7_75t_$flavour
     }
+    set name [odb_name $name]
     set inst [odb::dbInst_create $::block [find_master $master] $name]
     if {$inst eq "NULL"} {
         error "eco_function: $name could not be created"

@@ -33,7 +33,7 @@ def main():
 
     lef_dir = os.path.join(platform, "lef")
     tech_lef = os.path.join(lef_dir, "asap7_tech_1x_201209.lef")
-    cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R")]
+    cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
     memory_lefs = sorted(glob.glob(os.path.join(lef_dir, "fake*.lef")))
     options.lefdef_config.lef_files = [tech_lef] + cell_lefs + memory_lefs
     options.lefdef_config.read_lef_with_def = False
@@ -49,7 +49,7 @@ def main():
 
     # Cell layouts
     library = db.Layout()
-    for vt in ("L", "R"):
+    for vt in ("L", "R", "SL"):
         library.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
     drawn = {cell.name: cell for cell in library.each_cell()}
 

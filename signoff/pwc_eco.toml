@@ -22,12 +22,12 @@ gds   = "build/eco/pwc/7_eco.gds"
 start  = "build/pwc/7_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-          "_081287_", "_081286_", "_081285_", "_081284_",
-          "rebuffer2240", "_081281_", "_081280_", "_081279_",
-          "_081276_", "_081274_", "_081270_", "_081269_",
-          "_081268_", "rebuffer2666",
-          "u_tracker.command_turn_q$_DFFE_PP_", "u_flush.command_owed_q[2]$_DFFE_PP_",
-          "u_flush.command_owed_q[0]$_DFFE_PP_", "u_flush.command_owed_q[1]$_DFFE_PP_",
+          '_081287_', '_081286_', '_081285_', '_081284_',
+          'rebuffer2240', '_081281_', '_081280_', '_081279_',
+          '_081276_', '_081274_', '_081270_', '_081269_',
+          '_081268_', 'rebuffer2666',
+          'u_tracker.command_turn_q$_DFFE_PP_', 'u_flush.command_owed_q\[2\]$_DFFE_PP_',
+          'u_flush.command_owed_q\[0\]$_DFFE_PP_', 'u_flush.command_owed_q\[1\]$_DFFE_PP_',
 ]
 reason = "The listed gates drive nothing once the patch is in and are removed. The listed registers are the patch's turn and update count, new sinks of the clk_core tree. No other start cell moved or was removed, and the ports, pins, outline and tree stay as released."
 
