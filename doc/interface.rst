@@ -136,8 +136,10 @@ though probe-hit blocks collect. The command covers only blocks allocated
 before any other block that collects while it is open, so the oldest
 probe-hit block is one of the command's whenever a probe hits any of them,
 and that selection serves both. At most one probe-hit block outside the
-command is therefore selected ahead of each block of the command, and a
-probe-hit block waits behind at most one block of the command. Release 1.0
+command is therefore selected ahead of each block of the command. A
+probe-hit block waits behind one command block for each probe-hit block
+ahead of it and one more, and behind a single one when no other waits.
+Release 1.0
 ranked a probe hit first at every selection, so a command could wait
 without bound under steady probe hits.
 
@@ -367,7 +369,7 @@ clears after the last beat of these writebacks is accepted. A FLUSH write
 while BUSY is 1 ends with ``apb_pslverr`` and issues nothing. A write of 0
 to FLUSH does nothing.
 
-BUSY clears at most 8,534 ``clk_core`` cycles after the core takes the
+BUSY clears at most 8,936 ``clk_core`` cycles after the core takes the
 command, however the probes hit, when the slice answers each fill request
 4 cycles after it is accepted, holds ``wb_ready`` high and writes only the
 beats that open the blocks it probes. *Partial-write coalescer:
@@ -432,5 +434,7 @@ resource.
    Probe and flush command at one edge              Both hold, the block is written back once
    Flush command and probe hits on other blocks     Selections alternate while both wait: a probe-hit block outside
                                                     the command, then the command's oldest block (section 4)
+   FLUSH taken while the core still runs a command  The core restarts the command, which then covers the blocks of
+   (after an APB reset cleared BUSY)                both, and reports one end when both are done
    Order of packets of different blocks             Free, except that copies of one block leave in order
    ===============================================  =================================================================

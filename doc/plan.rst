@@ -111,9 +111,13 @@ from the count of the next edge, and section 8 derives the five.
 
 The flush command marks every valid entry and every beat in the queue, I1
 and I2 at the edge at which the core takes it. When every marked block has
-been written back and the metadata cache has applied its code updates, the
-metadata cache writes back every dirty line and marks it clean, and the
-command ends.
+been written back, the command waits until the code updates that the flush
+unit's queue holds at that edge, four at most, have passed to the metadata
+cache. The metadata cache then applies the updates in its own queue, also
+four at most, writes back every dirty line and marks it clean, and the
+command ends. Updates that arrive later wait until the sweep has ended. In
+release 1.0 the command waited for the flush unit's queue to be empty,
+which steady probe hits could prevent.
 
 3.4 Flush engine
 ----------------
@@ -129,8 +133,8 @@ it takes a probe-hit entry while command entries collect and no collecting
 command entry has a probe request, and every other selection clears it.
 While it is set, the probe requests are masked at the selection, so the
 command's oldest entry is taken next. Once the last entry of the command has
-left, the command waits for the code updates queued at that edge, counted
-down in a 3-bit register, and then starts the metadata clean sweep. Release
+left, the command counts down the updates that the flush unit's queue holds
+at that edge in a 3-bit register, and then starts the metadata clean sweep. Release
 1.1 adds these registers and their gates to the routed layout of release
 1.0 as a functional ECO.
 
@@ -212,7 +216,7 @@ transfers at an edge where both are high.
    victim_addr       out   23     Line address
    victim_data       out   64     Line
    victim_done       in    1      The line's beat was accepted at the writeback port
-   clean_start       in    1      Pulse: write back every dirty line after pending updates
+   clean_start       in    1      Pulse: write back every dirty line after the updates queued at the pulse
    clean_busy        out   1      High from clean_start until the last line is accepted
    sweep_busy        out   1      Tag sweep after reset in progress
    count_miss        out   1      Pulse for each miss
@@ -481,43 +485,55 @@ those that the interleaved figure is held over.
 
 The flush command ends within a bound when every probe hits. Let ``N`` be
 the blocks that the command covers: the 35 tracker entries at most, and one
-more for each of the 10 beats that the write queue, I1 and I2 can hold when
-the core takes the command, so ``N`` is 45 at most. The turn lets at most
-``N`` probe-hit blocks outside the command flush ahead of its last block, so
-at most ``2N`` blocks pass through the engine. Pass 1 of a block ends at most
-``P = 16 + G + (1 + G) + 17 = 44`` cycles after the previous one: its 16 fill
-beats after the link's gap ``G`` of 5 cycles, one metadata line fill of
-``1 + G`` cycles, and the wait of that line fill for its victim's beat behind
-an open packet of 16 beats. The last block leaves ``L = 48`` cycles after its
-pass 1 starts at most. The clean sweep reads 256 sets in 4 cycles each,
-writes each set that held a dirty line in one more, and gives each of at
-most 1,024 dirty lines 3 cycles, so it takes ``S = 256 x 5 + 3 x 1,024 =
-4,352`` cycles. Updates that arrive during the sweep wait, so once the four
-places of the metadata cache's queue and the four of the flush unit's queue
-are taken, no block starts pass 2, and at most ``9 x 16 = 144`` cycles of
-packets delay the sweep's victim beats (``W``). BUSY clears ``A = 30`` cycles
-later at most, three clk_apb periods through the synchronizer. The command
-therefore ends within
+more for each of the 8 beats that the write queue, I1 and I2 hold when the
+core takes the command, since a beat keeps its queue slot until I2 writes
+it. ``N`` is therefore 43 at most. The turn lets at most ``N`` probe-hit
+blocks outside the command flush ahead of its last block, so at most ``2N``
+blocks pass through the engine. Pass 1 of a block ends at most ``P = 16 + G
++ (1 + G) + 17 + 2 = 46`` cycles after the previous one: its 16 fill beats
+after the link's gap ``G`` of 5 cycles, one metadata line fill of ``1 + G``
+cycles, the wait of that line fill for its victim's beat behind an open
+packet of 16 beats, and 2 edges that the write opening the next probe-hit
+block can take from a bank. The last block leaves ``L = 48 + 44 = 92``
+cycles after its pass 1 starts at most, where 44 cycles cover its pass 2
+waiting for a free place in the update queues. The command then waits for
+at most 8 updates, four in each queue, and each can miss in the metadata
+cache and take 44 cycles behind a victim beat and a block fill, so ``C = 8 x
+44 = 352``. The clean sweep reads 256 sets in 4 cycles each, writes each
+set that held a dirty line in one more, and gives each of at most 1,024
+dirty lines 3 cycles, so it takes ``S = 256 x 5 + 3 x 1,024 = 4,352``
+cycles. Updates that arrive during the sweep wait, so once the eight places
+of the two queues are taken no block starts pass 2, and at most ``9 x 16 =
+144`` cycles of packets delay the sweep's victim beats (``W``). BUSY clears
+``A = 40`` cycles later at most: a register before the done toggle, the
+synchronizer, which can take the toggle one clk_apb edge late, and three
+clk_apb edges. The command therefore ends within
 
-   T = 2N P + L + S + W + A = 3,960 + 48 + 4,352 + 144 + 30 = 8,534 cycles
+   T = 2N P + L + C + S + W + A = 3,956 + 92 + 352 + 4,352 + 144 + 40 = 8,936 cycles
 
 for a slice that answers fills in 4 cycles, holds ``wb_ready`` high and
-writes only the beats that open the probed blocks. Bank refusals by other
-writes can stretch ``P``, which this bound does not cover. A probe-hit block
-can find one command block selected ahead of it, which adds at most one
-block's ``P`` to its flush, so it ends within ``48 + 44 = 92`` cycles when
-nothing else contends. In release 1.0 the clean sweep also waited for the
-flush unit's update queue to empty, which probe-hit blocks could prevent.
-Release 1.1 waits only for the updates queued when the last covered block
-has left. The table gives the bound and the worst time measured with a probe
-hit on every probe.
+writes only the beats that open the probed blocks. Other writes can take
+more bank edges from the flush engine, which this bound does not cover.
+
+A probe-hit block outside the command waits, besides the probe-hit blocks
+ahead of it, behind one command block for each of those and one more, as
+long as command blocks collect. The k-th probe-hit block to wait therefore
+sees up to k command blocks selected after its hit, and a single one adds
+at most one block's ``P`` to its flush, which then ends within ``48 + 46 =
+94`` cycles when nothing else contends. This reads the requirement that a
+probe hit flushes its entry first as first ahead of the slice's read of the
+block, with at most one command block ahead of each probe-hit selection;
+the strict ranking of release 1.0 is what left BUSY without a bound. In
+release 1.0 the clean sweep also waited for the flush unit's update queue
+to empty, which probe-hit blocks could prevent. The table gives the bound
+and the worst time measured with a probe hit on every probe.
 
 .. table:: Flush command under probe hits
 
    ======================================  ==========  ==========  ============
    Figure                                  Bound       Measured    Run
    ======================================  ==========  ==========  ============
-   Command time, probe hit on every probe  8,534       ..          ..
+   Command time, probe hit on every probe  8,936       ..          ..
    ======================================  ==========  ==========  ============
 
 9 Sizes

@@ -38,7 +38,7 @@ reason = "The listed gates drive nothing once the patch is in and are removed. T
 # specification's bound (section 8)
 [[goal]]
 figure = "bench_command_flush_cycles"
-max    = 8534
+max    = 8936
 
 # The patch's size, as the frozen check counts it
 [[goal]]
