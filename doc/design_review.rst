@@ -12,6 +12,9 @@ Partial-write coalescer: design review
 The plan was reviewed against the requirements before the RTL was written,
 by working concrete cases through it. A second reading of the plan added
 cases 13 to 17, and the closure of the design added findings 18 to 26.
+Release 1.1 added findings 27 to 29 from its testbench, and a review of its
+specification change, from the requirements and the two specification
+documents alone and under the same rules, added findings 30 to 35.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 table lists every finding, its fix and what covers it.
@@ -85,9 +88,37 @@ table lists every finding, its fix and what covers it.
                                                                               specification states the bound
    25   Each sign-off judged 72 of 360 DRC windows                  minor     Three more draws judged on the final layout, 0 markers in    runs drc_seed1 to drc_seed3
                                                                               each
-   26   A flush command stayed open for more than 20,000 cycles     minor     None in the design: a probe hit flushes its entry first, as  flush: flush_command_behind_probe_hits;
-        while probe hits kept naming other blocks, so the random              the requirements state. The interface gives the outcome, and random
-        run failed in five of 24 seeds                                        the random run pauses probes while it waits
+   26   A flush command stayed open for more than 20,000 cycles      minor     Release 1.0: none in the design, the interface gives the     flush: flush_command_behind_probe_hits;
+        while probe hits kept naming other blocks, so the random               outcome. Release 1.1: the command's turn after each probe-   random
+        run failed in five of 24 seeds                                         hit selection outside it, and the bound of section 8
+   27   Mutant 10 of the default draw (bank 0's clock gate held      minor     Checkers bound into every clock gate and staging data        make gate-checks and its self-test;
+        open) survived, since no check tested clock gating                     macro fail a run on a clock edge of an idle bank or unit.    extra bench of the sign-off (smoke,
+                                                                               They reach into the design, so they run as an extra bench    meta)
+   28   The pseudo-LRU survivors (98 of the default draw, 2 and      note      A replacement-order case whose stated and inverted           meta: meta_plru_touch_order
+        22 of seed 2, 3 of seed 3) were explained as invisible at              victims differ fails an inverted choice. The four
+        the ports without a case that orders victims                           survivors pass it: each changes only initial tree bits
+                                                                               that four fills overwrite, or rewrites a value that
+                                                                               nothing reads
+   29   With a probe hit on every probe, a release 1.1 command's     serious   The command waits only for the updates queued when its       flush: flush_command_behind_probe_hits
+        blocks all left in 2,122 cycles, but the clean sweep never             last covered block has left (release 1.1)                    (second part)
+        started: it waited for the flush unit's update queue to
+        empty, and each probe-hit block's update refilled it
+   30   The turn lets a command block go ahead of a waiting probe-   serious   Stated: a probe hit flushes its entry first ahead of the     review: review_order_probe_hits; open
+        hit block, against "a probe hit flushes that entry first"              slice's read of the block, with at most one command block    with the customer
+        read as a strict ranking                                               ahead of each probe-hit selection (section 8)
+   31   Three probe-hit blocks waiting behind a command see up to    minor     The interface states the wait per waiting block, and the     review: review_order_probe_hits
+        three command blocks, not one as the interface said                    94-cycle figure is for a single one
+   32   A 3-bit count seemed too small for the eight update places   minor     The specification states that the count covers the flush     review: review_updates_at_last_block
+                                                                               unit's four places, and the metadata cache counts its own
+   33   Section 3.3 and the clean_start row kept the release 1.0     minor     Both reworded to the updates queued when the last covered    review: review_outside_update
+        sweep start, which steady probe hits can delay without                 block has left
+        bound
+   34   The bound's derivation left out the clk_apb crossing's       minor     Re-derived: 43 covered blocks, 2 bank edges a block, the     review: review_command_bound; flush:
+        late edge, the countdown of queued updates, the last                   countdown term of 352 cycles, the last block's wait and      flush_command_behind_probe_hits; goal
+        block's wait for an update place and bank edges taken by               A = 40, 8,936 cycles in all                                  bench_command_flush_cycles
+        opening writes
+   35   A FLUSH taken after an APB reset while the core still ran    note      Stated: the core restarts the command, which covers the      review: review_flush_during_sweep
+        a command had no stated outcome                                        blocks of both and ends once
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146
