@@ -440,6 +440,7 @@ clock-report: $(RESULTS)/7_eco.odb
 # rtl/, tb/ and the reference model stay as released. The patches in eco/
 # apply to a copy, and the copy's file lists name the copy.
 ECO         := $(BUILD)/eco
+comma       := ,
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  := $(sort $(wildcard rtl/* tb/* model/pwc_ref_pkg.sv model/macros/*)) design.json $(ECO_PATCHES)
@@ -461,7 +462,7 @@ $(ECO_SRC)/.ready: $(call stamp,$(ECO_INPUTS))
 	    -e 's#^-f tb/#-f $(ECO_SRC)/tb/#' -e 's#^\(model\|tb\)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/*.f
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' -e 's#"model/pwc_ref_pkg.sv"#"$(ECO_SRC)/model/pwc_ref_pkg.sv"#' \
 	    -e 's#^\(  *\)"tb"#\1"$(ECO_SRC)/tb"#' \
-	    $(if $(wildcard eco/tb_review.patch),-e '/"+test=random +seed=1"/i\   "+test=review +seed=1",') \
+	    $(if $(wildcard eco/tb_review.patch),-e '/"+test=random +seed=1"/i\   "+test=review +seed=1"$(comma)') \
 	    design.json > $(ECO_SRC)/design.json
 	touch $@
 
@@ -474,9 +475,9 @@ ECO_CROSS_RUNS := smoke workload probe flush tracker_full backpressure meta apb 
 ECO_CROSS_LOGS := $(foreach bench,released_bench patched_bench,$(patsubst %,$(ECO_CROSS)/$(bench)/%.log,$(ECO_CROSS_RUNS)))
 
 # Expected failures as run:case. On the release 1.0 design the patched bench
-# also sees commands wait behind probe hits in the random run and the sweep.
+# also sees a command block wait behind probe hits in the sweep.
 ECO_CROSS_RELEASED_FAILS := flush:flush_command_behind_probe_hits
-ECO_CROSS_PATCHED_FAILS  := flush:flush_command_behind_probe_hits random:random_traffic reset_core:reset_core_sweep_done
+ECO_CROSS_PATCHED_FAILS  := flush:flush_command_behind_probe_hits reset_core:reset_core_sweep_done
 
 .PHONY: eco-bench-cross
 eco-bench-cross: eco-sources $(PLATFORM)/.ready
@@ -527,8 +528,15 @@ eco-synth: $(ECO_RESULTS)/1_synth.v
 eco-patch: $(ECO_PATCH)/patch.tcl
 eco-layout: $(ECO_RESULTS)/7_eco.gds
 
+# The patched RTL by content, so that a change of the bench alone starts
+# no synthesis
+ECO_RTL := $(addprefix $(ECO_SRC)/,rtl/pwc.f $(shell sed -e 's://.*$$::' rtl/pwc.f | grep -v '^[[:space:]]*[-+]' | grep .))
+
+$(ECO_RTL): $(ECO_SRC)/.ready
+	@test -f $@
+
 $(ECO_RESULTS)/1_synth.v: RTL_LIST := $(ECO_SRC)/rtl/pwc.f
-$(ECO_RESULTS)/1_synth.v: $(ECO_SRC)/.ready $(call stamp,tools/synth.tcl $(SDC_FILES)) $(PLATFORM)/.ready
+$(ECO_RESULTS)/1_synth.v: $(call stamp,$(ECO_RTL) tools/synth.tcl $(SDC_FILES)) $(PLATFORM)/.ready
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	$(call run_synth,$@,$(ECO_RESULTS)/synth_stages,$(ECO_REPORTS),$(ECO_LOGS)/1_synth.log)
 
@@ -565,16 +573,32 @@ signoff: eco handoff
 	$(MAKE) --no-print-directory signoff-eco
 
 # Release 1.1: the ECO on the database just built, its views, the sign-off
-# command on its own configuration and the own scripts on its layout
-ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) OWN=$(ECO)/own RTL_LIST=$(ECO_SRC)/rtl/pwc.f
+# command on its own configuration and the own scripts on its layout. The
+# view targets take the ECO's folders in place of the release's, and no
+# stage of release 1.0 runs again.
+ECO_VIEW_VARS = VIEWS=$(ECO_RESULTS)/views HANDOFF_DB=$(ECO_RESULTS)/7_eco.odb HANDOFF_DEF=$(ECO_RESULTS)/7_eco.def \
+                HANDOFF_GDS=$(ECO_RESULTS)/7_eco.gds LOGS=$(ECO_LOGS) REPORTS=$(ECO_REPORTS) OWN=$(ECO)/own
 
-.PHONY: signoff-eco check-own-eco
+.PHONY: signoff-eco check-own-eco clock-report-eco
 signoff-eco: eco-layout
-	$(ECO_MAKE) handoff
+	$(MAKE) --no-print-directory handoff $(ECO_VIEW_VARS)
 	signoff run signoff/pwc_eco.toml --record --out $(BUILD)/signoff/pwc_eco
 	$(MAKE) --no-print-directory check-own-eco
-	$(ECO_MAKE) check-pin-order port-timing model-timing views-readback clock-report \
-	    CLOCK_SPEF=$(BUILD)/signoff/pwc_eco/parasitics
+	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback $(ECO_VIEW_VARS)
+	$(MAKE) --no-print-directory clock-report-eco
+
+clock-report-eco: $(ECO_RESULTS)/7_eco.odb
+	@test -s $(BUILD)/signoff/pwc_eco/parasitics/SS.spef && test -s $(BUILD)/signoff/pwc_eco/parasitics/FF.spef \
+	    || { echo "clock-report-eco: no SPEF of the ECO's sign-off run"; exit 1; }
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) SPEF_SS=$(BUILD)/signoff/pwc_eco/parasitics/SS.spef \
+	    SPEF_FF=$(BUILD)/signoff/pwc_eco/parasitics/FF.spef \
+	    $(call run_layout_check,flow/clock_tree_report.tcl,$(ECO_LOGS)/clock_tree_report.log)
+	@grep "^clock_tree\|^  level" $(ECO_LOGS)/clock_tree_report.log
+
+$(ECO)/own/netlist/7_eco.v: $(ECO_RESULTS)/7_eco.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ OUT_FUNCTIONAL=$(@:.v=.functional.v) \
+	    $(call run_layout_check,checks/write_netlist.tcl,$(@:.v=.log))
 
 # The frozen table's exceptions against the ECO's record, and against a
 # copy of the configuration with one name dropped
@@ -593,11 +617,11 @@ check-frozen-names-selftest: $(ECO_RESULTS)/7_eco.odb
 # The release 1.0 scripts on the ECO layout. Utilization is taken of the
 # final layout only, since the ECO has no placement stage of its own.
 check-own-eco: eco-layout check-frozen-names check-frozen-names-selftest
-	$(ECO_MAKE) check-scan SCAN_NETLIST=$(ECO)/own/netlist/7_eco.v
-	$(ECO_MAKE) check-xprop
-	$(ECO_MAKE) check-slvt SLVT_DEF=$(ECO_RESULTS)/7_eco.def
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO)/own/netlist/7_eco.v SCAN_DIR=$(ECO)/own/scan
+	$(MAKE) --no-print-directory check-xprop OWN=$(ECO)/own XPROP_RTL="$(filter %.sv,$(ECO_RTL))"
+	$(MAKE) --no-print-directory check-slvt SLVT_DEF=$(ECO_RESULTS)/7_eco.def
 	$(PYTHON_EXE) checks/utilization.py final $(ECO_RESULTS)/7_eco.def $(CELL_LEFS)
-	$(ECO_MAKE) check-targets TARGETS_DEF=$(ECO_RESULTS)/7_eco.def TARGETS_NETLIST=$(ECO_RESULTS)/1_synth.v
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(ECO_RESULTS)/7_eco.def TARGETS_NETLIST=$(ECO_RESULTS)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -398,16 +398,17 @@ close $record
 # ----------------------------------------------------------------------------
 # Timing on extracted wires, and Vt swaps
 # ----------------------------------------------------------------------------
-# The masks add one gate to paths through the selection. Cells on the paths
-# that then miss setup take their SLVT twin, which has the same footprint
-# and pins, so no wire changes.
+# The masks add one gate to paths through the selection. Gates on the paths
+# that then come within 10 ps of the clock take their SLVT twin, which has
+# the same footprint and pins, so no wire changes. The 10 ps cover the
+# difference between this extraction and the sign-off's.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts [format "eco_function: before swaps, setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 set swapped {}
 for {set round 1} {$round <= 20} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -scenes ss]
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 10 -scenes ss]
     if {[llength $ends] == 0} {
         break
     }
@@ -419,7 +420,10 @@ for {set round 1} {$round <= 20} {incr round} {
                 continue
             }
             set master [[$inst getMaster] getName]
-            if {[string match clk* [$inst getName]] || ![regexp {^(.+_ASAP7_75t)_[LR]$} $master -> base]} {
+            # Registers keep their Vt: a faster clock-to-output would eat the
+            # hold slack of the scan paths that start at them
+            if {[string match clk* [$inst getName]] || [string match *DF* $master] || [string match ICG* $master]
+                || ![regexp {^(.+_ASAP7_75t)_[LR]$} $master -> base]} {
                 continue
             }
             set twin [$db findMaster ${base}_SL]
