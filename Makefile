@@ -440,7 +440,6 @@ clock-report: $(RESULTS)/7_eco.odb
 # rtl/, tb/ and the reference model stay as released. The patches in eco/
 # apply to a copy, and the copy's file lists name the copy.
 ECO         := $(BUILD)/eco
-comma       := ,
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  := $(sort $(wildcard rtl/* tb/* model/pwc_ref_pkg.sv model/macros/*)) design.json $(ECO_PATCHES)
@@ -461,9 +460,7 @@ $(ECO_SRC)/.ready: $(call stamp,$(ECO_INPUTS))
 	sed -i -e 's#^+incdir+tb#+incdir+$(ECO_SRC)/tb#' -e 's#^-f rtl/#-f $(ECO_SRC)/rtl/#' \
 	    -e 's#^-f tb/#-f $(ECO_SRC)/tb/#' -e 's#^\(model\|tb\)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/*.f
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' -e 's#"model/pwc_ref_pkg.sv"#"$(ECO_SRC)/model/pwc_ref_pkg.sv"#' \
-	    -e 's#^\(  *\)"tb"#\1"$(ECO_SRC)/tb"#' \
-	    $(if $(wildcard eco/tb_review.patch),-e '/"+test=random +seed=1"/i\   "+test=review +seed=1"$(comma)') \
-	    design.json > $(ECO_SRC)/design.json
+	    -e 's#^\(  *\)"tb"#\1"$(ECO_SRC)/tb"#' design.json > $(ECO_SRC)/design.json
 	touch $@
 
 # Each bench against the other release's design. Both must fail in exactly

@@ -32,6 +32,17 @@ except = [
 reason = "The listed gates drive nothing once the patch is in and are removed. The listed registers are the patch's turn and update count, new sinks of the clk_core tree. No other start cell moved or was removed, and the ports, pins, outline and tree stay as released."
 
 # ----------------------------------------------------------------------------
+# Review cases
+# ----------------------------------------------------------------------------
+# The cases of the release 1.1 review run as a bench of their own, since the
+# design's bench has the twelve runs that the design check allows.
+[[extra_bench]]
+top      = "pwc_tb"
+files    = ["build/eco/src/model/pwc_ref_pkg.sv", "build/eco/src/tb/pwc_tb.sv"]
+inc      = ["build/eco/src/tb"]
+plusargs = ["+test=review +seed=1"]
+
+# ----------------------------------------------------------------------------
 # Goals of the change
 # ----------------------------------------------------------------------------
 # Worst flush command time with a probe hit on every probe, against the
