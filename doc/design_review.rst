@@ -14,7 +14,7 @@ by working concrete cases through it. A second reading of the plan added
 cases 13 to 17, and the closure of the design added findings 18 to 26.
 Release 1.1 added findings 27 to 29 from its testbench, and a review of its
 specification change, from the requirements and the two specification
-documents alone and under the same rules, added findings 30 to 35.
+documents alone and under the same rules, added findings 30 to 35. The read-back of the views added finding 36.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 table lists every finding, its fix and what covers it.
@@ -119,6 +119,9 @@ table lists every finding, its fix and what covers it.
         opening writes
    35   A FLUSH taken after an APB reset while the core still ran    note      Stated: the core restarts the command, which covers the      review: review_flush_during_sweep
         a command had no stated outcome                                        blocks of both and ends once
+   36   Eight BUFx2 cells (_086052_ to _086059_) on a tie-low        note      None: the release 1.1 ECO was kept to its change, so they    make views-readback (annotation)
+        net of the released layout drive nothing, and the views'               remain in both releases
+        SPEF leaves them without parasitics
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

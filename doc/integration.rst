@@ -217,9 +217,9 @@ hold at FF 1.1 ps over it (+54.9 against +53.8 ps).
 
 The Liberty models hold the block as one cell per mode and corner, written
 with only that corner's libraries loaded and without any driving cell on
-the inputs. Their arcs were compared with the routed block at SS and FF for
-every interface and came within 0.8 ps, at most 0.1 ps in the model's
-favour (handoff of ``signoff_rel``). The models' setup and hold checks
+the inputs. Every port's arcs were compared with the routed block at SS, TT
+and FF in both modes, and came within -1.0 to +0.2 ps, model minus block,
+on both releases (``make model-timing``, run ``signoff_1_1``). The models' setup and hold checks
 already hold the block's 5% OCV derate, while their clock-to-output and
 reset arcs do not. The parent must therefore give the instance the same 5% late and
 early cell derate on its delays, as a global ``set_timing_derate
@@ -325,13 +325,16 @@ rebuilding it. The table gives each view and what it was checked against.
                                                                     (signoff_rel)
    pwc.v                     Netlist without supply pins, fill,     Identical to the netlist that passed the scan
                              decap and tap cells                    shift simulation (signoff_rel)
-   pwc_pg.v                  Netlist with supply pins and every     Not checked
-                             physical cell
+   pwc_pg.v                  Netlist with supply pins and every     Every supply pin on VDD or VSS, and the same
+                             physical cell                          instances and connections as pwc.v
+                                                                    (``make views-readback``, signoff_1_1)
    pwc_ss.spef, _tt, _ff     Parasitics with couplings              Timing against sign-off's extraction
                                                                     (section 5)
-   pwc_MODE_CORNER.lib       Timing model, func and shift at        The routed block at SS and FF, within 0.8 ps
-                             SS, TT and FF                          (``make model-timing``, signoff_rel)
-   pwc_MODE_CORNER.sdc       Constraints of each mode and corner    Not read back, written in the model's session
+   pwc_MODE_CORNER.lib       Timing model, func and shift at        The routed block at SS, TT and FF, every port,
+                             SS, TT and FF                          within 2 ps (``make model-timing``, signoff_1_1)
+   pwc_MODE_CORNER.sdc       Constraints of each mode and corner    Read back with the netlist and SPEF, every path
+                                                                    group's slack within 0.1 ps of the writer's
+                                                                    (``make views-readback``, signoff_1_1)
    ========================  =====================================  ==============================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
@@ -353,14 +356,12 @@ is empty. The limits below remain.
   bound of 748 beats per kcycle for a long stream in section 8, and the
   workload run measured 744 (run ``signoff_rel``). The interleaved figure of
   1,000 beats per kcycle is held over the other streams.
-- A probe hit ranks first at every flush selection, so a flush command
-  waits, with BUSY set, for as long as probe hits keep naming other
-  collecting blocks (*Partial-write coalescer: interface*, section 10). The
-  command has no bound on its completion time under such traffic. Before
-  its random run paused probes during a command, the testbench saw a
-  command stay open past 20,000 cycles in five of 24 seeds, with probe-hit
-  flushes taking 259 of 291 selections in one of them (record *Run
-  signoff_confirm: the workload figures*, section 6).
+- In release 1.0 a probe hit ranks first at every flush selection, so a
+  flush command waits, with BUSY set, for as long as probe hits keep naming
+  other collecting blocks. Before its random run paused probes during a
+  command, the testbench saw a command stay open past 20,000 cycles in five
+  of 24 seeds (record *Run signoff_confirm: the workload figures*, section
+  6). Release 1.1 bounds the wait (section 11).
 - The mutants check of ``signoff_rel`` caught 27 of 30 mutants, 19 of 20 in
   control logic. Its four survivors (1, 4, 10 and 98 of the default draw)
   change no port trace in any of the twelve testbench runs, and none is
@@ -382,11 +383,49 @@ is empty. The limits below remain.
   registers is listed with its reason and was not verified by sign-off.
 - The three SPEF files do not differ by corner, and the output budgets
   count the reference register's clock as section 5 says.
-- The netlist with supply pins and the written SDC files were not read
-  back by any check, and the models were compared at SS and FF, not at TT.
+- The read-back compares the worst slack of each path group, not of each
+  endpoint, and the models were compared at one input slew and one load.
+- Eight BUFx2 cells on a tie-low net drive nothing, and the views' SPEF
+  leaves them without parasitics (*Partial-write coalescer: design review*,
+  finding 36).
 - The least hold slack is +9.8 ps at FF, in shift from the ``scan_in[7]``
   port, and +11.4 ps in functional mode inside the block (run
   ``signoff_rel``). Flat
   timing at the parent can read a few ps less.
 - The static drop leaves the parent 0.31 points of the specification's 3%
   on VDD if that limit covers both levels.
+
+11 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on the release 1.0 layout, so the outline,
+the pins, their order and layers, the supply straps and the clock tree are
+those of release 1.0, and every table above holds for it. Its 132 added
+cells, 4 of them registers on existing clk_core leaves, lie in the free
+sites of the tracker and the flush unit. The views of both releases are
+built by ``make signoff`` and have the same file names, under
+``build/pwc/views`` and ``build/eco/pwc/views``. The table gives what
+changes for the parent.
+
+.. table:: Changes of release 1.1 (run signoff_1_1)
+
+   ================================  ==========================================================
+   Item                              Release 1.1
+   ================================  ==========================================================
+   Flush command with probe hits     BUSY clears within 8,936 clk_core cycles with a probe
+                                     hit on every probe (*Partial-write coalescer:
+                                     interface*, section 8); 6,059 measured
+   Probe-hit flush under a command   Can wait behind one command block for each probe-hit
+                                     block ahead of it, and one more
+   Setup, hold, IR drop, power       Worst setup +24.7 ps and hold +9.8 ps as release 1.0,
+                                     other modes and corners within 3.4 ps, 2.69% and
+                                     121.2 mW (run record *Run signoff_1_1: the
+                                     functional ECO*)
+   Placed cells, SLVT cells          58,065, 367 of them SLVT (0.63%)
+   Scan chains                       1,435 to 1,439 flops in chains 0 to 6, as the scan
+                                     netlist tells
+   ================================  ==========================================================
+
+Driver code that writes FLUSH and polls BUSY can take the bound as its
+time-out. The parent's constraints and exceptions of section 6 are
+unchanged.

@@ -533,7 +533,7 @@ and the worst time measured with a probe hit on every probe.
    ======================================  ==========  ==========  ============
    Figure                                  Bound       Measured    Run
    ======================================  ==========  ==========  ============
-   Command time, probe hit on every probe  8,936       ..          ..
+   Command time, probe hit on every probe  8,936       6,059       signoff_1_1
    ======================================  ==========  ==========  ============
 
 9 Sizes

@@ -69,6 +69,10 @@ views are typical only.
    signoff_rel         make signoff, clean clone   +24.7       n/a   +9.8         n/a        0       18,536     section 5
    release_1_0         release bars, signoff_rel   +24.7       n/a   +9.8         n/a        0       18,536     section 5
    views_rel           views of signoff_rel        n/a         n/a   n/a          n/a        n/a     n/a        handoff.rst
+   eco_function        functional ECO              +19.9       0     +10.5        n/a        0       18,552     eco_release_1_1.rst
+   signoff_1_1_first   sign-off of both releases   +24.7       n/a   +9.8         n/a        0       18,552     eco_release_1_1.rst
+   signoff_1_1         sign-off of both releases   +24.7       n/a   +9.8         n/a        0       18,552     eco_release_1_1.rst
+   release_1_1         release bars, release 1.1   +24.7       n/a   +9.8         n/a        0       18,552     eco_release_1_1.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

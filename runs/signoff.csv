@@ -18,3 +18,23 @@ pwc,setup_slack_ns,0.024705
 pwc,synth_cells,47643
 pwc,timed_endpoints,44090
 pwc,wire_length_um,564039
+pwc_eco,bench_command_flush_cycles,6059
+pwc_eco,bench_cycles,30156
+pwc_eco,bench_flush_latency_cycles,46
+pwc_eco,bench_interleaved_beats_per_kcycle,1000
+pwc_eco,bench_partial_beats_per_kcycle,744
+pwc_eco,bench_probe_latency_cycles,4
+pwc_eco,bench_same_bank_beats_per_kcycle,610
+pwc_eco,cell_area_um2,8438.66
+pwc_eco,core_area_um2,31719.2
+pwc_eco,die_area_um2,33307.3
+pwc_eco,excepted_endpoints,3744
+pwc_eco,exceptions,17
+pwc_eco,hold_slack_ns,0.009792
+pwc_eco,max_delays_ns,20.95
+pwc_eco,period_ns,1
+pwc_eco,power_mw,121.234
+pwc_eco,setup_slack_ns,0.024697
+pwc_eco,synth_cells,47636
+pwc_eco,timed_endpoints,44106
+pwc_eco,wire_length_um,565490
