@@ -27,7 +27,7 @@ export PLATFORM_DIR := $(PLATFORM)
 
 .PHONY: all synth floorplan place cts grt route final gds eco image picture congestion check check-selftest clean
 .PHONY: check-scan check-xprop check-slvt check-utilization check-targets check-own
-.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-early handoff model signoff
+.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-eco ci-early handoff model signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -844,11 +844,15 @@ CI_LOG := $(BUILD)/ci
 # Mutants run since the testbench passed, and coverage since RTL freeze.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-signoff place place-gate equivalence equivalence-selftest ci-early check check-scan \
+CI_STEPS := ci-signoff ci-eco place place-gate equivalence equivalence-selftest ci-early check check-scan \
             check-selftest check-own-selftest
 
 ci-signoff:
 	signoff run signoff/pwc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+
+# Release 1.1's patched RTL against its design description and its benches
+ci-eco: eco-sources
+	signoff run signoff/pwc_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 ci-early: $(RESULTS)/3_place.odb
 	signoff run signoff/pwc.toml --early $(RESULTS)/3_place.def
