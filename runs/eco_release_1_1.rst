@@ -93,6 +93,12 @@ removed gates and the 4 new sinks listed as exceptions.
    figures: ... bench_command_flush_cycles=6059 bench_review_command_cycles=3029
             cells_added=132 cells_removed=14 cells_resized=362 cells_moved=0 nets_rerouted=398
 
+The release bars then judged the same layout (``signoff run
+signoff/pwc_eco.toml --release``, run ``release_1_1``) and ended ``SIGNOFF
+PASS pwc_eco: 30 passed``, its record check holding all 22 figures of the
+row that ``signoff_1_1`` wrote. ``runs/signoff_1_1.txt`` and
+``runs/release_1_1.txt`` hold the check lines of both runs.
+
 The table compares the two layouts as the two runs measured them.
 
 .. table:: Release 1.0 and release 1.1 (run signoff_1_1)
