@@ -13,7 +13,13 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 # Slow corner only. The first file sets the units, so the cells come before
 # the memories, whose views are in ns and pF.
-foreach vt {LVT RVT} {
+# The speed grade adds SLVT through CELL_VTS; the first flavour gives the
+# registers.
+set vts {LVT RVT}
+if {[info exists ::env(CELL_VTS)] && $::env(CELL_VTS) ne ""} {
+    set vts $::env(CELL_VTS)
+}
+foreach vt $vts {
     read_liberty [glob $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_*.lib.gz]
     read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_*.lib.gz]
     read_liberty [glob $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_*.lib.gz]
@@ -25,8 +31,8 @@ foreach memory {fakeram_256x64 fakeregfile_64x64 fakeram7_256x34} {
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
 }
 foreach memory {fakeram_256x64 fakeregfile_64x64 fakeram7_256x34} {
     read_lef $platform/lef/$memory.lef
@@ -84,7 +90,12 @@ read_rtl -top pwc {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $stages $reports
-synthesize -stages $stages
+# The speed grade asks for more effort (SYNTH_EFFORT = high).
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $stages
 
 write_netlist $netlist
 report_results         > $reports/synth_results.rpt

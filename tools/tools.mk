@@ -64,3 +64,10 @@ run_eq = (cd "$$(realpath $(1))" && $(EQ_TOOL) --config job.yaml) > $(2) 2>&1
 # ----------------------------------------------------------------------------
 # The layout tool's warnings for a constraint that matches nothing
 SDC_UNMATCHED := STA-0363|STA-0364|STA-0366|STA-0367|STA-0471|STA-9730| not found\.
+
+# ----------------------------------------------------------------------------
+# Speed grade pwc_1g2
+# ----------------------------------------------------------------------------
+# Synthesis of the grade at its higher effort, which the estimate of the
+# layout put 19 ps closer to 833.3 ps than the default (run grade_synth)
+GRADE_SYNTH_EFFORT := high
