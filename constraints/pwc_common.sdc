@@ -28,7 +28,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # so they carry no input delay. The bound of one core cycle keeps the
 # assertion at the synchronizers and at the gated handshake outputs inside a
 # cycle of the fastest clock.
-set_max_delay 1000 -from [get_ports {rst_core_n rst_apb_n}]
+set_max_delay $core_cycle -from [get_ports {rst_core_n rst_apb_n}]
 
 # Assertion is asynchronous and release is synchronized, so no hold applies.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
@@ -39,8 +39,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 # The clocks are asynchronous. Every crossing is a held word qualified by a
 # synchronized toggle, or a synchronizer alone, so the word must settle within
 # one core cycle, ahead of the toggle's second synchronizer stage.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]

@@ -4,10 +4,16 @@
 
 set constraint_dir [file dirname [info script]]
 
+# The speed grade's constraints set pwc_core_cycle before reading this file.
+set core_cycle 1000
+if {[info exists ::pwc_core_cycle]} {
+    set core_cycle $::pwc_core_cycle
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk_core -period 1000  [get_ports clk_core]
+create_clock -name clk_core -period $core_cycle [get_ports clk_core]
 create_clock -name clk_apb  -period 10000 [get_ports clk_apb]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -66,9 +72,9 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # from the reset pin straight to the port. Its bound is the common one core
 # cycle, counted after the output's own budget.
 set resets [get_ports {rst_core_n rst_apb_n}]
-set_max_delay 1450 -from $resets -to $slice_outputs
-set_max_delay 1500 -from $resets -to $probe_outputs
-set_max_delay 6000 -from $resets -to $apb_outputs
+set_max_delay [expr {450 + $core_cycle}] -from $resets -to $slice_outputs
+set_max_delay [expr {500 + $core_cycle}] -from $resets -to $probe_outputs
+set_max_delay [expr {5000 + $core_cycle}] -from $resets -to $apb_outputs
 
 # ----------------------------------------------------------------------------
 # Scan outputs

@@ -4,6 +4,12 @@
 
 set constraint_dir [file dirname [info script]]
 
+# The common bounds count in functional core cycles.
+set core_cycle 1000
+if {[info exists ::pwc_core_cycle]} {
+    set core_cycle $::pwc_core_cycle
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -63,8 +69,8 @@ set_input_delay {*}$apb  -max 3000 -add_delay $resets
 set_input_delay {*}$apb  -min 0    -add_delay $resets
 
 # The common one core cycle bound now counts after the tester's input time.
-set_max_delay 4000 -from $resets
+set_max_delay [expr {3000 + $core_cycle}] -from $resets
 
 # The reset gates each handshake output as it asserts. Its bound is the
 # common one core cycle between the tester's input and output times.
-set_max_delay 7000 -from $resets -to [concat $core_outputs $apb_outputs]
+set_max_delay [expr {6000 + $core_cycle}] -from $resets -to [concat $core_outputs $apb_outputs]

@@ -1,17 +1,6 @@
 # ============================================================================
-# pwc.common.toml  Sign-off settings that both releases share
+# pwc.common.toml  Sign-off settings that every level shares
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/pwc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pwc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Clocks

@@ -6,6 +6,17 @@ include = ["signoff/pwc.limits.toml", "signoff/pwc.common.toml"]
 name    = "pwc_eco"
 design  = "build/eco/src/design.json"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pwc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pwc_shift.sdc"]
+
 [files]
 synth = "build/eco/pwc/1_synth.v"
 def   = "build/eco/pwc/7_eco.def"
