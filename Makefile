@@ -19,7 +19,11 @@ STAMPS     := $(BUILD)/stamps
 RTL_LIST  ?= rtl/pwc.f
 SDC_FUNC  := constraints/pwc_func.sdc
 SDC_SHIFT := constraints/pwc_shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/pwc_common.sdc
+SDC_FILES  = $(sort $(SDC_FUNC) $(SDC_SHIFT) constraints/pwc_func.sdc constraints/pwc_shift.sdc constraints/pwc_common.sdc)
+
+# A level's own settings file, which every stage depends on (empty for the
+# released levels)
+LEVEL_SETTINGS ?=
 
 RTL_SOURCES = $(shell sed -e 's://.*$$::' $(RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]' | grep .)
 
@@ -27,7 +31,7 @@ export PLATFORM_DIR := $(PLATFORM)
 
 .PHONY: all synth floorplan place cts grt route final gds eco image picture congestion check check-selftest clean
 .PHONY: check-scan check-xprop check-slvt check-utilization check-targets check-own
-.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-eco ci-early handoff model signoff
+.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-eco ci-grade ci-early handoff model signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -58,7 +62,7 @@ $(PLATFORM)/.ready: $(call stamp,flow/tech_setup.sh)
 # ----------------------------------------------------------------------------
 synth: $(RESULTS)/1_synth.v
 
-$(RESULTS)/1_synth.v: $(call stamp,$(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(SDC_FILES)) $(PLATFORM)/.ready
+$(RESULTS)/1_synth.v: $(call stamp,$(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(SDC_FILES) $(LEVEL_SETTINGS)) $(PLATFORM)/.ready
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_synth,$@,$(RESULTS)/synth_stages,$(REPORTS),$(LOGS)/1_synth.log)
 
@@ -70,16 +74,16 @@ floorplan: $(RESULTS)/2_3_pdn.odb
 LAYOUT_SCRIPTS := flow/libraries.tcl flow/modes.tcl
 PORT_SCRIPTS   := flow/port_buffers.tcl flow/port_registers.tcl
 
-$(RESULTS)/2_1_floorplan.odb: $(call stamp,$(RESULTS)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES)) $(PLATFORM)/.ready
+$(RESULTS)/2_1_floorplan.odb: $(call stamp,$(RESULTS)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS)) $(PLATFORM)/.ready
 	@mkdir -p $(LOGS)
 	NETLIST=$(RESULTS)/1_synth.v SDC_FILE=$(SDC_FUNC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	    $(call run_layout,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 
-$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb $(call stamp,flow/scan_swap.tcl)
+$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb $(call stamp,flow/scan_swap.tcl $(LEVEL_SETTINGS))
 	IN_DB=$< OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	    $(call run_layout,flow/scan_swap.tcl,$(LOGS)/2_2_scan.log)
 
-$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb $(call stamp,flow/pdn.tcl)
+$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb $(call stamp,flow/pdn.tcl $(LEVEL_SETTINGS))
 	IN_DB=$< OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	    $(call run_layout,flow/pdn.tcl,$(LOGS)/2_3_pdn.log)
 
@@ -88,7 +92,7 @@ $(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb $(call stamp,flow/pdn.tcl)
 # ----------------------------------------------------------------------------
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_3_pdn.odb $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+$(RESULTS)/3_place.odb: $(RESULTS)/2_3_pdn.odb $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
 	IN_DB=$< SDC_FILE=$(SDC_FUNC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) \
 	    $(call run_layout,flow/place.tcl,$(LOGS)/3_place.log)
 
@@ -97,7 +101,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_3_pdn.odb $(call stamp,flow/place.tcl flow/
 # ----------------------------------------------------------------------------
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,flow/cts.tcl $(CTS_TREE_SCRIPT) $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,flow/cts.tcl $(CTS_TREE_SCRIPT) $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
 	IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) \
 	    CTS_TREE_SCRIPT=$(CTS_TREE_SCRIPT) $(call run_layout,flow/cts.tcl,$(LOGS)/4_cts.log)
 
@@ -106,7 +110,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,flow/cts.tcl $(CTS_TRE
 # ----------------------------------------------------------------------------
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,flow/grt.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,flow/grt.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
 	IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_GUIDES=$(@:.odb=.guide) \
 	    REPORT_DIR=$(REPORTS) $(call run_layout,flow/grt.tcl,$(LOGS)/5_1_grt.log)
 
@@ -114,7 +118,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,flow/grt.tcl $(PORT_SC
 route final: $(RESULTS)/6_final.odb
 
 $(RESULTS)/6_final.odb: private THREADS := 8
-$(RESULTS)/6_final.odb: $(RESULTS)/5_1_grt.odb $(call stamp,flow/drt.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES))
+$(RESULTS)/6_final.odb: $(RESULTS)/5_1_grt.odb $(call stamp,flow/drt.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
 	IN_DB=$< IN_GUIDES=$(<:.odb=.guide) SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	    REPORT_DIR=$(REPORTS) $(call run_layout,flow/drt.tcl,$(LOGS)/5_2_route.log)
 
@@ -132,7 +136,7 @@ $(RESULTS)/%.gds: $(RESULTS)/%.odb flow/merge_gds.py
 eco: $(RESULTS)/7_eco.gds
 
 $(RESULTS)/7_eco.odb: private THREADS := 8
-$(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(call stamp,flow/eco.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+$(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(call stamp,flow/eco.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
 	IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) \
 	    $(call run_layout,flow/eco.tcl,$(LOGS)/7_eco.log)
 
@@ -183,6 +187,8 @@ HANDOFF_DEF  := $(RESULTS)/7_eco.def
 HANDOFF_GDS  := $(RESULTS)/7_eco.gds
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
+VIEWS_SDC    := constraints/pwc_views.sdc
+MODE_SDC_PREFIX := constraints/pwc_
 VIEW_FILES   := pwc.gds pwc.lef pwc.v pwc_pg.v \
                 $(foreach corner,$(VIEW_CORNERS),pwc_$(corner).spef \
                     $(foreach mode,$(VIEW_MODES),pwc_$(mode)_$(corner).lib pwc_$(mode)_$(corner).sdc))
@@ -193,7 +199,7 @@ handoff:
 	@test -f $(HANDOFF_GDS) || { echo "handoff: the GDS $(HANDOFF_GDS) is missing (make eco)"; exit 1; }
 	@test ! $(HANDOFF_DB) -nt $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is older than its database (make eco)"; exit 1; }
 	@test -d $(PLATFORM)/lib/NLDM || { echo "handoff: the platform copy $(PLATFORM) is missing (make synth)"; exit 1; }
-	@for sdc in constraints/pwc_views.sdc $(SDC_FILES); do \
+	@for sdc in $(VIEWS_SDC) $(SDC_FILES); do \
 	    test -f $$sdc || { echo "handoff: the constraints $$sdc are missing"; exit 1; }; \
 	done
 	rm -rf $(VIEWS)
@@ -207,7 +213,7 @@ handoff:
 	            views="$$views OUT_LEF=$(VIEWS)/pwc.lef OUT_NETLIST=$(VIEWS)/pwc.v OUT_POWER_NETLIST=$(VIEWS)/pwc_pg.v"; \
 	        fi; \
 	        echo "handoff: $$mode at $$corner"; \
-	        env IN_DB=$(HANDOFF_DB) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/pwc_views.sdc $$views \
+	        env IN_DB=$(HANDOFF_DB) CORNER=$$corner MODE=$$mode SDC_FILE=$(VIEWS_SDC) $$views \
 	            $(call run_layout,flow/handoff.tcl,$(LOGS)/handoff_$${mode}_$$corner.log) \
 	            || { tail -n 4 $(LOGS)/handoff_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
@@ -292,7 +298,7 @@ port-timing:
 	    for mode in $(VIEW_MODES); do \
 	        log=$(PORT_TIMING)/block_$${mode}_$$corner.log; \
 	        IN_DEF=$(HANDOFF_DEF) SPEF=$(VIEWS)/pwc_$$corner.spef CORNER=$$corner MODE=$$mode \
-	            SDC_FILE=constraints/pwc_$$mode.sdc OUT_TABLE=$(PORT_TIMING)/block_$${mode}_$$corner.tsv \
+	            SDC_FILE=$(MODE_SDC_PREFIX)$$mode.sdc OUT_TABLE=$(PORT_TIMING)/block_$${mode}_$$corner.tsv \
 	            openroad -no_splash -no_init -threads $(THREADS) -exit flow/port_timing.tcl > $$log 2>&1 || status=1; \
 	        grep "^port_timing\|^PASS\|^FAIL" $$log || tail -n 3 $$log; \
 	        grep -q "^port_timing: [0-9]* passed" $$log || status=1; \
@@ -312,11 +318,11 @@ model-timing:
 	        block=$(PORT_TIMING)/edge_block_$${mode}_$$corner; \
 	        model=$(PORT_TIMING)/edge_model_$${mode}_$$corner; \
 	        IN_DEF=$(HANDOFF_DEF) SPEF=$(VIEWS)/pwc_$$corner.spef CORNER=$$corner MODE=$$mode CLOCK_REFERENCE=edge \
-	            ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$$block.tsv \
+	            ROWS=port SDC_FILE=$(VIEWS_SDC) OUT_TABLE=$$block.tsv \
 	            $(call run_layout_check,flow/port_timing.tcl,$$block.log) || status=1; \
 	        grep -q "^port_timing: [1-9][0-9]* passed, 0 failed" $$block.log || { tail -n 3 $$block.log; status=1; }; \
 	        MODEL=$(VIEWS)/pwc_$${mode}_$$corner.lib ABSTRACT=$(VIEWS)/pwc.lef CORNER=$$corner MODE=$$mode \
-	            CLOCK_REFERENCE=edge ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$$model.tsv AGAINST=$$block.tsv \
+	            CLOCK_REFERENCE=edge ROWS=port SDC_FILE=$(VIEWS_SDC) OUT_TABLE=$$model.tsv AGAINST=$$block.tsv \
 	            $(call run_layout_check,flow/port_timing.tcl,$$model.log) || status=1; \
 	        grep "^port_timing\|^FAIL" $$model.log || tail -n 3 $$model.log; \
 	        grep -q "^port_timing: [1-9][0-9]* passed, 0 failed" $$model.log || status=1; \
@@ -340,14 +346,14 @@ port-timing-selftest:
 	test -f $(PORT_TIMING)/edge_block_func_ss.tsv || { echo "port-timing-selftest: run make model-timing first"; exit 1; }
 	$(PYTHON_EXE) tests/cases/lib_edit.py $(VIEWS)/pwc_func_ss.lib $(PORT_TIMING_TEST)/fast_model.lib probe_rsp_valid
 	! MODEL=$(PORT_TIMING_TEST)/fast_model.lib ABSTRACT=$(VIEWS)/pwc.lef CORNER=ss MODE=func CLOCK_REFERENCE=edge \
-	    ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$(PORT_TIMING_TEST)/fast_model.tsv \
+	    ROWS=port SDC_FILE=$(VIEWS_SDC) OUT_TABLE=$(PORT_TIMING_TEST)/fast_model.tsv \
 	    AGAINST=$(PORT_TIMING)/edge_block_func_ss.tsv \
 	    $(call run_layout_check,flow/port_timing.tcl,$(PORT_TIMING_TEST)/fast_model.log)
 	grep -q "^FAIL probe_rsp_valid  *output_setup  *clk_core .* model minus block  *+[1-9][0-9]*\.[0-9] ps" $(PORT_TIMING_TEST)/fast_model.log
 	grep -q "^port_timing: [0-9]* passed, 3 failed" $(PORT_TIMING_TEST)/fast_model.log
 	$(PYTHON_EXE) tests/cases/views_edit.py table $(PORT_TIMING)/edge_block_func_ss.tsv $(PORT_TIMING_TEST)/broken_block.tsv
 	! MODEL=$(VIEWS)/pwc_func_ss.lib ABSTRACT=$(VIEWS)/pwc.lef CORNER=ss MODE=func CLOCK_REFERENCE=edge \
-	    ROWS=port SDC_FILE=constraints/pwc_views.sdc OUT_TABLE=$(PORT_TIMING_TEST)/broken_block_model.tsv \
+	    ROWS=port SDC_FILE=$(VIEWS_SDC) OUT_TABLE=$(PORT_TIMING_TEST)/broken_block_model.tsv \
 	    AGAINST=$(PORT_TIMING_TEST)/broken_block.tsv \
 	    $(call run_layout_check,flow/port_timing.tcl,$(PORT_TIMING_TEST)/broken_block.log)
 	grep -q "^FAIL unparsed line in .*broken_block.tsv: wr_ready.output_setup.clk_core$$" $(PORT_TIMING_TEST)/broken_block.log
@@ -445,7 +451,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  := $(sort $(wildcard rtl/* tb/* model/pwc_ref_pkg.sv model/macros/*)) design.json $(ECO_PATCHES)
 
 .PHONY: eco-sources
-eco-sources: $(ECO_SRC)/.ready
+eco-sources: $(ECO_SRC)/.ready $(ECO_SRC)/design_1g2.json
 
 $(ECO_SRC)/.ready: $(call stamp,$(ECO_INPUTS))
 	rm -rf $(ECO_SRC)
@@ -462,6 +468,12 @@ $(ECO_SRC)/.ready: $(call stamp,$(ECO_INPUTS))
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' -e 's#"model/pwc_ref_pkg.sv"#"$(ECO_SRC)/model/pwc_ref_pkg.sv"#' \
 	    -e 's#^\(  *\)"tb"#\1"$(ECO_SRC)/tb"#' design.json > $(ECO_SRC)/design.json
 	touch $@
+
+# The 1.2 GHz grade's description: release 1.1 with clk_core at 833.3 ps
+$(ECO_SRC)/design_1g2.json: $(ECO_SRC)/.ready
+	sed -e 's#"period_ns": 1.0,#"period_ns": 0.8333,#; s#"target_ns": 1.0$$#"target_ns": 0.8333#' \
+	    -e 's#"constraints/pwc_func.sdc"#"constraints/pwc_1g2_func.sdc"#' $(ECO_SRC)/design.json > $@
+	test $$(grep -c '0\.8333\|pwc_1g2_func' $@) -eq 3
 
 # Each bench against the other release's design. Both must fail in exactly
 # the cases whose outcome release 1.1 changes. ECO_CROSS_RTL may name the
@@ -554,6 +566,90 @@ $(ECO_RESULTS)/7_eco.gds: $(ECO_RESULTS)/7_eco.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM) $(<:.odb=.def) $@ > $(ECO_LOGS)/7_eco.gds.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Speed grade pwc_1g2
+# ----------------------------------------------------------------------------
+# Release 1.1's function closed at 833.3 ps from synthesis, in release 1.1's
+# outline and pins. The stages are release 1.0's scripts with the grade's
+# settings, in a folder of its own.
+include flow/pwc_1g2.mk
+
+GRADE         := $(BUILD)/pwc_1g2
+GRADE_LOGS    := $(GRADE)/logs
+GRADE_REPORTS := $(GRADE)/reports
+GRADE_ENV      = CELL_VTS="$(GRADE_CELL_VTS)" SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) \
+                 MEMORY_LEAD_SS=$(GRADE_MEMORY_LEAD_SS) MEMORY_LEAD_FF=$(GRADE_MEMORY_LEAD_FF) \
+                 PDN_M6_PITCH=$(GRADE_PDN_M6_PITCH) PDN_M8_PITCH=$(GRADE_PDN_M8_PITCH) \
+                 REMOVE_PORT_BUFFERS=$(GRADE_REMOVE_PORT_BUFFERS)
+GRADE_VARS     = RESULTS=$(GRADE) RTL_LIST=$(ECO_SRC)/rtl/pwc.f SDC_FUNC=constraints/pwc_1g2_func.sdc \
+                 SDC_SHIFT=constraints/pwc_1g2_shift.sdc LEVEL_SETTINGS="flow/pwc_1g2.mk tools/tools.mk"
+
+# $(call grade_make,targets): the release's targets on the grade's folder
+grade_make = env $(GRADE_ENV) $(MAKE) --no-print-directory $(GRADE_VARS) $(1)
+
+.PHONY: grade-synth grade-place grade-grt grade-layout
+grade-synth: eco-sources
+	$(call grade_make,$(GRADE)/1_synth.v)
+
+grade-place: eco-sources
+	$(call grade_make,$(GRADE)/3_place.odb)
+
+grade-grt: eco-sources
+	$(call grade_make,$(GRADE)/5_1_grt.odb)
+
+grade-layout: eco-sources
+	$(call grade_make,$(GRADE)/7_eco.gds)
+
+# Setup survey of a routed layout at 833.3 ps with a sign-off run's SPEF:
+# slack histogram, misses by unit and path group, the 20 worst paths. The
+# start of the grade is release 1.1's layout, timed by
+#   signoff run signoff/pwc_1g2.toml -D layout=build/eco/pwc --only slack,electrical,clocks,ir,power \
+#       --out build/signoff/g2_start
+SURVEY_DEF  ?= $(GRADE)/7_eco.def
+SURVEY_SPEF ?= $(BUILD)/signoff/pwc_1g2/parasitics/SS.spef
+SURVEY_DIR  ?= $(GRADE)/survey
+
+.PHONY: timing-survey
+timing-survey:
+	@mkdir -p $(SURVEY_DIR)
+	PLATFORM_DIR=$(PLATFORM) IN_DEF=$(SURVEY_DEF) SPEF=$(SURVEY_SPEF) SDC_FILE=constraints/pwc_1g2_func.sdc \
+	    OUT_DIR=$(SURVEY_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit flow/timing_survey.tcl \
+	    > $(SURVEY_DIR)/survey.log 2>&1 || { tail -n 5 $(SURVEY_DIR)/survey.log; exit 1; }
+	@grep -v "^\[\|^Warning\|^$$" $(SURVEY_DIR)/survey.log
+
+# The grade's views, sign-off and own scripts. The frozen check and the pin
+# comparison read release 1.1's layout and abstract, which are built first
+# where they are missing.
+GRADE_VIEW_VARS = VIEWS=$(GRADE)/views HANDOFF_DB=$(GRADE)/7_eco.odb HANDOFF_DEF=$(GRADE)/7_eco.def \
+                  HANDOFF_GDS=$(GRADE)/7_eco.gds LOGS=$(GRADE_LOGS) REPORTS=$(GRADE_REPORTS) OWN=$(GRADE)/own \
+                  VIEWS_SDC=constraints/pwc_1g2_views.sdc MODE_SDC_PREFIX=constraints/pwc_1g2_
+GRADE_CHECKS    = SCAN_NETLIST=$(GRADE)/own/netlist/7_eco.v SLVT_DEF=$(GRADE)/7_eco.def TARGETS_DEF=$(GRADE)/7_eco.def \
+                  TARGETS_NETLIST=$(GRADE)/1_synth.v OWN=$(GRADE)/own XPROP_RTL="$(filter %.sv,$(ECO_RTL))" \
+                  TARGETS_ARGS="$(ECO_SRC)/rtl/pwc.sv $(ECO_SRC)/rtl/pwc_staging.sv $(TARGETS_LIBS)"
+
+.PHONY: signoff-grade grade-views check-own-grade check-grade-pins clock-report-grade
+signoff-grade: grade-layout eco-layout
+	$(MAKE) --no-print-directory grade-views
+	signoff run signoff/pwc_1g2.toml --record --out $(BUILD)/signoff/pwc_1g2
+	$(MAKE) --no-print-directory check-own-grade
+	$(call grade_make,check-pin-order port-timing model-timing views-readback $(GRADE_VIEW_VARS))
+	$(MAKE) --no-print-directory check-grade-pins clock-report-grade
+
+grade-views:
+	$(call grade_make,handoff $(GRADE_VIEW_VARS))
+
+check-own-grade:
+	$(call grade_make,check-scan check-xprop check-slvt check-utilization check-targets $(GRADE_CHECKS))
+
+# The grade's abstract against release 1.1's, pin by pin and shape by shape
+check-grade-pins:
+	test -f $(ECO_RESULTS)/views/pwc.lef || $(MAKE) --no-print-directory handoff $(ECO_VIEW_VARS)
+	$(PYTHON_EXE) checks/lef_pins.py $(GRADE)/views/pwc.lef $(ECO_RESULTS)/views/pwc.lef
+
+clock-report-grade:
+	$(call grade_make,clock-report CLOCK_SPEF=$(BUILD)/signoff/pwc_1g2/parasitics LOGS=$(GRADE_LOGS) \
+	    RESULTS=$(GRADE) SDC_FUNC=constraints/pwc_1g2_func.sdc)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every stage to the ECO's GDS and the views, then the sign-off command, which
@@ -568,6 +664,7 @@ signoff: eco handoff
 	$(MAKE) --no-print-directory check-selftest check-own-selftest port-timing-selftest views-readback-selftest
 	$(MAKE) --no-print-directory gate-checks gate-checks-selftest
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-grade
 
 # Release 1.1: the ECO on the database just built, its views, the sign-off
 # command on its own configuration and the own scripts on its layout. The
@@ -699,7 +796,7 @@ check-xprop: $(OWN)/cells.v
 SLVT_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_place.def)
 
 check-slvt: $(SLVT_DEF)
-	$(PYTHON_EXE) checks/slvt_share.py $(SLVT_DEF)
+	$(PYTHON_EXE) checks/slvt_share.py $(SLVT_DEF) --units
 
 check-utilization: $(RESULTS)/3_place.odb
 	$(PYTHON_EXE) checks/utilization.py floorplan $(RESULTS)/2_1_floorplan.def $(CELL_LEFS)
@@ -844,7 +941,7 @@ CI_LOG := $(BUILD)/ci
 # Mutants run since the testbench passed, and coverage since RTL freeze.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-signoff ci-eco place place-gate equivalence equivalence-selftest ci-early check check-scan \
+CI_STEPS := ci-signoff ci-eco ci-grade place place-gate equivalence equivalence-selftest ci-early check check-scan \
             check-selftest check-own-selftest
 
 ci-signoff:
@@ -853,6 +950,10 @@ ci-signoff:
 # Release 1.1's patched RTL against its design description and its benches
 ci-eco: eco-sources
 	signoff run signoff/pwc_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+
+# The 1.2 GHz grade's description and benches at its period
+ci-grade: eco-sources
+	signoff run signoff/pwc_1g2.toml --only lock,design,bench --out $(BUILD)/signoff/ci_grade
 
 ci-early: $(RESULTS)/3_place.odb
 	signoff run signoff/pwc.toml --early $(RESULTS)/3_place.def

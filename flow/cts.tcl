@@ -22,6 +22,12 @@ file mkdir $report_dir
 # then removes it. That gives 40 ps or more at FF.
 set lead_at_ss   100
 set lead_least   35.0
+if {[info exists ::env(MEMORY_LEAD_SS)]} {
+    set lead_at_ss $::env(MEMORY_LEAD_SS)
+}
+if {[info exists ::env(MEMORY_LEAD_FF)]} {
+    set lead_least $::env(MEMORY_LEAD_FF)
+}
 set memory_pins  {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

@@ -44,7 +44,7 @@ if {$antenna_violations > 0} {
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $::filler_cells
 global_connect
 check_placement
 

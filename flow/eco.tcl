@@ -108,7 +108,7 @@ if {$misses} {
         -verbose 1
     check_antennas -report_file $report_dir/eco_antenna.rpt
 
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement $::filler_cells
     global_connect
     check_placement
 } else {

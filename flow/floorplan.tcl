@@ -8,6 +8,9 @@ set memories {fakeram_256x64 fakeregfile_64x64 fakeram7_256x34}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {[info exists ::env(CELL_VTS)] && "SLVT" in $::env(CELL_VTS)} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach memory $memories {
     read_lef $platform/lef/$memory.lef
 }

@@ -29,14 +29,23 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
 
 # M6 crosses every M5 strap and keeps M5 segments to one 10.8 um tile.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# The speed grade halves the M6 and M8 pitches for its added current.
+set m6_pitch 10.8
+set m8_pitch 21.6
+if {[info exists ::env(PDN_M6_PITCH)]} {
+    set m6_pitch $::env(PDN_M6_PITCH)
+}
+if {[info exists ::env(PDN_M8_PITCH)]} {
+    set m8_pitch $::env(PDN_M8_PITCH)
+}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.7
 
 # The M7 to M9 mesh carries the whole block current, about 150 mA at 0.7 V.
 # The widths are those that the kit's rules pass (0.544 um on M7, 1.6 um on
 # M8 and M9), and M8 and M9 at 21.6 um meet every second M7 strap. Straps as
 # long as the block need 1 um of spacing on M8 and M9.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $m8_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}

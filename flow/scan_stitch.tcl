@@ -4,6 +4,30 @@
 
 set block [ord::get_db_block]
 
+# The speed grade also removes the buffers that synthesis put between the
+# tie net and the scan outputs (REMOVE_PORT_BUFFERS = 1).
+set remove_port_buffers [expr {[info exists ::env(REMOVE_PORT_BUFFERS)] && $::env(REMOVE_PORT_BUFFERS)}]
+
+# A tie net without loads loses its tie cells.
+proc remove_unloaded_tie {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend ties [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach tie $ties {
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Clock domain of each scan flop
 # ----------------------------------------------------------------------------
@@ -151,6 +175,13 @@ foreach chain $chains {
             odb::dbNet_destroy $old_net
             if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
                 odb::dbInst_destroy $tie
+            } elseif {$tie ne "" && $remove_port_buffers && [string match BUF* [[$tie getMaster] getName]]} {
+                # Synthesis drives a constant output through a buffer on the
+                # shared tie net, which drives nothing once the chain takes
+                # the port. The tie goes with its last load.
+                set tie_net [[$tie findITerm A] getNet]
+                odb::dbInst_destroy $tie
+                remove_unloaded_tie $tie_net
             }
         }
     }
