@@ -616,6 +616,54 @@ timing-survey:
 	    > $(SURVEY_DIR)/survey.log 2>&1 || { tail -n 5 $(SURVEY_DIR)/survey.log; exit 1; }
 	@grep -v "^\[\|^Warning\|^$$" $(SURVEY_DIR)/survey.log
 
+# The grade's benches in the simulator at 833.3 ps. This stands in for the
+# sign-off command's bench, coverage, mutant and netlist runs, whose
+# simulator loses a testbench assignment where a clk_core and a clk_apb edge
+# fall in the same step (signoff/pending). Every run, the review cases and
+# the clock gate checkers must end in BENCH PASS. GRADE_BENCH_RTL may name
+# another file list, which the self-test uses.
+GRADE_BENCH      := $(GRADE)/bench
+GRADE_BENCH_RUNS := smoke workload probe flush tracker_full backpressure meta apb reset_core reset_apb reset_both random review
+GRADE_BENCH_RTL  ?= $(ECO_SRC)/rtl/pwc.f
+GRADE_PERIOD     := 0.8333
+
+.PHONY: grade-bench grade-bench-selftest
+grade-bench: eco-sources $(PLATFORM)/.ready
+	rm -rf $(GRADE_BENCH)
+	@mkdir -p $(GRADE_BENCH)
+	sed -e 's#^-f $(ECO_SRC)/rtl/pwc.f$$#-f $(GRADE_BENCH_RTL)#' $(ECO_SRC)/tb/pwc_tb.f > $(GRADE_BENCH)/pwc_tb.f
+	grep -qx -- "-f $(GRADE_BENCH_RTL)" $(GRADE_BENCH)/pwc_tb.f
+	sed -e 's#^-f $(ECO_SRC)/tb/pwc_tb.f$$#-f $(GRADE_BENCH)/pwc_tb.f#' $(ECO_SRC)/tb/pwc_gates.f > $(GRADE_BENCH)/pwc_gates.f
+	grep -qx -- "-f $(GRADE_BENCH)/pwc_tb.f" $(GRADE_BENCH)/pwc_gates.f
+	$(MAKE) --no-print-directory -j 8 $(patsubst %,$(GRADE_BENCH)/%.log,$(GRADE_BENCH_RUNS) gates_smoke gates_meta)
+	@status=0; \
+	for log in $(patsubst %,$(GRADE_BENCH)/%.log,$(GRADE_BENCH_RUNS) gates_smoke gates_meta); do \
+	    verdict=$$(grep "^BENCH" $$log | tail -n 1); \
+	    period=$$(sed -n 's/^RUN .*period_ns=\([0-9.]*\).*/\1/p' $$log | head -n 1); \
+	    echo "grade-bench $$(basename $$log .log) at $${period:-no} ns: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	    [ "$$period" = 0.833 ] || status=1; \
+	done; \
+	cycles=$$(sed -n 's/^FIGURE command_flush_cycles \([0-9]*\)$$/\1/p' $(GRADE_BENCH)/flush.log); \
+	echo "grade-bench command flush: $${cycles:-no figure} cycles, bound 8936"; \
+	[ -n "$$cycles" ] && [ "$$cycles" -le 8936 ] || status=1; \
+	exit $$status
+
+$(GRADE_BENCH)/gates_%.log: private THREADS := 1
+$(GRADE_BENCH)/gates_%.log:
+	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(GRADE_BENCH)/pwc_gates.f +test=$* +seed=1 +gate_checks +period_ns=$(GRADE_PERIOD),$@)
+
+$(GRADE_BENCH)/%.log: private THREADS := 1
+$(GRADE_BENCH)/%.log:
+	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(GRADE_BENCH)/pwc_tb.f +test=$* +seed=1 +period_ns=$(GRADE_PERIOD),$@)
+
+# On release 1.0's RTL the flush run must fail.
+grade-bench-selftest:
+	! $(MAKE) --no-print-directory grade-bench GRADE_BENCH=$(GRADE)/bench_selftest GRADE_BENCH_RTL=rtl/pwc.f \
+	    > $(GRADE)/bench_selftest.log 2>&1
+	grep -q "^grade-bench flush at 0.833 ns: BENCH FAIL" $(GRADE)/bench_selftest.log
+	@echo "grade-bench-selftest: the bench failed on release 1.0's RTL"
+
 # The grade's views, sign-off and own scripts. The frozen check and the pin
 # comparison read release 1.1's layout and abstract, which are built first
 # where they are missing.
@@ -631,11 +679,42 @@ signoff-grade: grade-layout eco-layout
 	$(MAKE) --no-print-directory grade-views
 	signoff run signoff/pwc_1g2.toml --record --out $(BUILD)/signoff/pwc_1g2
 	$(MAKE) --no-print-directory check-own-grade
-	$(call grade_make,check-pin-order port-timing model-timing views-readback $(GRADE_VIEW_VARS))
+	$(call grade_make,check-pin-order $(GRADE_VIEW_VARS))
+	$(call grade_make,port-timing $(GRADE_VIEW_VARS))
+	$(call grade_make,model-timing $(GRADE_VIEW_VARS))
+	$(call grade_make,views-readback $(GRADE_VIEW_VARS))
 	$(MAKE) --no-print-directory check-grade-pins clock-report-grade
+	$(MAKE) --no-print-directory grade-bench grade-bench-selftest
+	$(MAKE) --no-print-directory picture-grade
 
 grade-views:
 	$(call grade_make,handoff $(GRADE_VIEW_VARS))
+
+# Setup misses of each stage of the grade at SS, for the run record
+.PHONY: grade-stage-misses
+grade-stage-misses:
+	@for stage in 3_place 4_cts 5_1_grt; do \
+	    case $$stage in \
+	        3_place) settings="PARASITICS=placement IDEAL_CLOCKS=1" ;; \
+	        4_cts)   settings="PARASITICS=placement" ;; \
+	        *)       settings="PARASITICS=global_routing IN_GUIDES=$(GRADE)/5_1_grt.guide" ;; \
+	    esac; \
+	    env $$settings IN_DB=$(GRADE)/$$stage.odb SDC_FILE=constraints/pwc_1g2_func.sdc \
+	        SDC_SHIFT=constraints/pwc_1g2_shift.sdc CELL_VTS="$(GRADE_CELL_VTS)" \
+	        $(call run_layout_check,flow/stage_misses.tcl,$(GRADE_LOGS)/misses_$$stage.log) || exit 1; \
+	    grep "^stage_misses" $(GRADE_LOGS)/misses_$$stage.log || exit 1; \
+	done
+
+# Layout picture and IR drop map of the grade, the map from the last whole
+# sign-off run of the grade
+.PHONY: picture-grade
+picture-grade: runs/pwc_1g2_layout.png runs/pwc_1g2_ir.png
+
+runs/pwc_1g2_layout.png: $(GRADE)/7_eco.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(GRADE)/7_eco.def $@ 1000 > $(GRADE_LOGS)/picture.log 2>&1
+
+runs/pwc_1g2_ir.png: $(BUILD)/signoff/pwc_1g2/ir/VDD.voltage.csv $(BUILD)/signoff/pwc_1g2/ir/VSS.voltage.csv flow/ir_image.py
+	$(PYTHON_EXE) flow/ir_image.py $(GRADE)/7_eco.def $(wordlist 1,2,$^) $@ 1000 $(PLATFORM) > $(GRADE_LOGS)/ir_image.log 2>	$(PYTHON_EXE) flow/ir_image.py $(GRADE)/7_eco.def $^ $@ 1000 $(PLATFORM) > $(GRADE_LOGS)/ir_image.log 2>&11
 
 check-own-grade:
 	$(call grade_make,check-scan check-xprop check-slvt check-utilization check-targets $(GRADE_CHECKS))
