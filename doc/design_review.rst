@@ -15,6 +15,9 @@ cases 13 to 17, and the closure of the design added findings 18 to 26.
 Release 1.1 added findings 27 to 29 from its testbench, and a review of its
 specification change, from the requirements and the two specification
 documents alone and under the same rules, added findings 30 to 35. The read-back of the views added finding 36.
+A review of the 1.2 GHz grade's implementation plan, from the requirements,
+the specification, the plan and the grade's limits alone and under the same
+rules, added findings 37 to 45, and the grade's sign-off run finding 46.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 table lists every finding, its fix and what covers it.
@@ -119,9 +122,34 @@ table lists every finding, its fix and what covers it.
         opening writes
    35   A FLUSH taken after an APB reset while the core still ran    note      Stated: the core restarts the command, which covers the      review: review_flush_during_sweep
         a command had no stated outcome                                        blocks of both and ends once
-   36   Eight BUFx2 cells (_086052_ to _086059_) on a tie-low        note      None: the release 1.1 ECO was kept to its change, so they    make views-readback (annotation)
-        net of the released layout drive nothing, and the views'               remain in both releases
-        SPEF leaves them without parasitics
+   36   Eight BUFx2 cells (_086052_ to _086059_) on a tie-low        note      None in releases 1.0 and 1.1, whose ECO was kept to its     make views-readback (annotation);
+        net of the released layout drive nothing, and the views'               change. The 1.2 GHz grade's scan stitching removes them     the grade's final DEF holds none
+        SPEF leaves them without parasitics                                    with their tie cell
+   37   Output ports of the grade computed as missing 450 ps by      serious   None needed: the port budgets count from the port           sign-off slack (output setup),
+        37 ps (fill request) and 24 ps (writeback) with the                    registers' mean clock arrival, so insertion delay does not  make port-timing on the grade
+        released 335 ps insertion and no step to recover it                    enter them. The 1.2 GHz grade meets output setup at every
+                                                                               corner
+   38   The plan named wb_ready and the write intake as the failing  minor     The plan names wb_ready, fill_valid and the probe inputs    sign-off slack, make timing-survey
+        inputs at 833.3 ps, where fill_valid fails and the write               and states that the write inputs meet
+        intake meets
+   39   A lead of 60 ps at SS was computed to leave 18 ps at FF,     minor     Kept at 60 ps with the 25 ps floor checked after the tree   cts log (lead after repair), sign-off
+        under the flow's 25 ps floor, and hold delay on the memory             and after repair; the grade measured 28.4 to 36.6 ps        hold at FF
+        inputs to take back part of the setup gain
+   40   Shift setup failed at the start (-24.1 ps) and had no stage  minor     Shift setup and port setup per group added to the budgets;  sign-off slack (setup, shift)
+        budget                                                                 the grade meets shift setup by 104.8 ps
+   41   The locked limits hold only the die area, so a turned die    minor     The grade's configuration holds ports, pins, pin order and  sign-off frozen, make
+        or moved pin would pass                                                outline to release 1.1, and make check-grade-pins compares  check-grade-pins
+                                                                               the abstracts shape by shape
+   42   The command bound's clock crossing term of 40 ns is 48       minor     Stated in the grade's plan (8,944 cycles at 833.3 ps); the  make grade-bench (6,073 cycles)
+        cycles at 833.3 ps, and no bench run at the 12:1 clock                 goal keeps 8,936, and every bench run is made at 833.3 ps
+        ratio was planned
+   43   The plan's start figures did not add up (endpoint totals,    minor     Corrected from the g2_start reports                         make timing-survey
+        bin widths, the memories' area)
+   44   The probe response output had 3.9 ps at the start            note      Met in the grade's layout                                   sign-off slack (output setup)
+   45   The chosen synthesis was estimated 50 ps short               note      The layout met 833.3 ps, so no further step was needed      sign-off slack
+   46   At 833.3 ps the sign-off command's simulator loses the       serious   None in the design: the RTL and testbench are race-free     make grade-bench; open in
+        testbench's pending apb_psel at coincident clock edges,                there, and every run passes in the project's simulator at   signoff/pending (tool)
+        and 9 of 12 bench runs hang or fail                                    833.3 ps
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

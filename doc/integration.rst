@@ -429,3 +429,46 @@ changes for the parent.
 Driver code that writes FLUSH and polls BUSY can take the bound as its
 time-out. The parent's constraints and exceptions of section 6 are
 unchanged.
+
+12 Speed grade pwc_1g2
+======================
+
+The grade is the block of release 1.1 closed with clk_core at 1.2 GHz. Its
+outline, pins, pin order, pin shapes and layers equal release 1.1's, so the
+tables of sections 1 and 2 hold for it, and its abstract is
+interchangeable with release 1.1's in the slice floorplan. Its views are
+built under ``build/pwc_1g2/views`` with the same file names, and the LEF
+macro keeps the name ``pwc``. The table gives the grade's clocks and
+budgets, which the parent uses with the grade's views.
+
+.. table:: Clocks and budgets of pwc_1g2 (run pwc_1g2_try1)
+
+   ================================  ==========================================================
+   Item                              pwc_1g2
+   ================================  ==========================================================
+   clk_core                          833.3 ps at most in func, 30 ps setup and 8 ps hold
+                                     uncertainty, 5% OCV, hold also at FF
+   clk_apb, scan shift               100 MHz, as release 1.1
+   clk_core insertion at SS          385 ps mean at the registers (release 1.1: 315 ps);
+                                     the memories lead by 28 to 37 ps at FF
+   Port budgets                      As release 1.1 in ps: write and fill in 400, probe in
+                                     500, writeback and fill request out 450, probe
+                                     response out 500, APB 5 ns, all from the port
+                                     registers' mean clock arrival
+   Reset to handshake outputs        1,283.3, 1,333.3 and 5,833.3 ps in func, 6,833.3 ps in
+                                     shift: the common bound of one core cycle follows the
+                                     833.3 ps cycle, as does the 833.3 ps bound on the
+                                     reset inputs and between the two clocks
+   Setup, hold                       +7.1 ps at SS, +10.7 ps (func) and +9.8 ps (shift)
+                                     at FF
+   Power, static IR drop             146.0 mW on the workload with the memories at 4.8,
+                                     2.4 and 3.6 mW (estimate); 1.43% on VDD and 1.74% on
+                                     VSS
+   SLVT cells                        9,919 of 58,084 instances (17.1%)
+   Flush command bound               8,944 clk_core cycles at 833.3 ps, since the clock
+                                     crossing's 40 ns is 48 cycles there; 6,073 measured
+   ================================  ==========================================================
+
+The supply straps of the grade are denser on M6 and M8 than release 1.1's,
+and M9, where the parent connects, is unchanged. The parent's exceptions of
+section 6 take the grade's bounds from the table.

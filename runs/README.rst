@@ -73,6 +73,11 @@ views are typical only.
    signoff_1_1_first   sign-off of both releases   +24.7       n/a   +9.8         n/a        0       18,552     eco_release_1_1.rst
    signoff_1_1         sign-off of both releases   +24.7       n/a   +9.8         n/a        0       18,552     eco_release_1_1.rst
    release_1_1         release bars, release 1.1   +24.7       n/a   +9.8         n/a        0       18,552     eco_release_1_1.rst
+   g2_start            release 1.1 at 833.3 ps     -142.0      n/a   +9.8         n/a        n/a     18,552     grade_1g2.rst
+   grade_synth         grade synthesis, 4 builds   -50 est.    n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   g2_first            grade, stopped at fill      -10.1 grt   n/a   +10.0 grt    27 tracks  n/a     18,749     grade_1g2.rst
+   g2_second           grade, detailed route, ECO  +3.9        0     +8.4         27 tracks  0       18,561     grade_1g2.rst
+   pwc_1g2_try1        sign-off of g2_second       +7.1        n/a   +9.8         n/a        0       18,561     grade_1g2.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
