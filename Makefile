@@ -714,7 +714,7 @@ runs/pwc_1g2_layout.png: $(GRADE)/7_eco.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(GRADE)/7_eco.def $@ 1000 > $(GRADE_LOGS)/picture.log 2>&1
 
 runs/pwc_1g2_ir.png: $(BUILD)/signoff/pwc_1g2/ir/VDD.voltage.csv $(BUILD)/signoff/pwc_1g2/ir/VSS.voltage.csv flow/ir_image.py
-	$(PYTHON_EXE) flow/ir_image.py $(GRADE)/7_eco.def $(wordlist 1,2,$^) $@ 1000 $(PLATFORM) > $(GRADE_LOGS)/ir_image.log 2>	$(PYTHON_EXE) flow/ir_image.py $(GRADE)/7_eco.def $^ $@ 1000 $(PLATFORM) > $(GRADE_LOGS)/ir_image.log 2>&11
+	$(PYTHON_EXE) flow/ir_image.py $(GRADE)/7_eco.def $(wordlist 1,2,$^) $@ 1000 $(PLATFORM) > $(GRADE_LOGS)/ir_image.log 2>&1
 
 check-own-grade:
 	$(call grade_make,check-scan check-xprop check-slvt check-utilization check-targets $(GRADE_CHECKS))
