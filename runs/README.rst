@@ -78,6 +78,8 @@ views are typical only.
    g2_first            grade, stopped at fill      -10.1 grt   n/a   +10.0 grt    27 tracks  n/a     18,749     grade_1g2.rst
    g2_second           grade, detailed route, ECO  +3.9        0     +8.4         27 tracks  0       18,561     grade_1g2.rst
    pwc_1g2_try1        sign-off of g2_second       +7.1        n/a   +9.8         n/a        0       18,561     grade_1g2.rst
+   g2_bench            bench check, command 1.6d   n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   g2_vsweep           bench at 7 periods          n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

@@ -102,11 +102,45 @@ after 64 cycles. The RTL and the bench are race-free there, so the design
 is not at fault, and the project's simulator runs all 12 runs, the review
 cases and the clock gate checkers at 833.3 ps and passes (``make
 grade-bench``, command flush 6,073 cycles against the bound of 8,936). The
-meta and reset_core runs fail in Verilator with other messages, which were
-not traced to the same step. At 1.0 ns the edges never meet, since the
+meta and reset_core runs fail in Verilator with other messages; their cause
+was not traced signal by signal, but they follow the same edges (run
+``g2_vsweep`` below). At 1.0 ns the edges never meet, since the
 clk_apb phase of 0.37 ns is not a multiple of 10 ps. The items stand in
 ``signoff/pending`` with reasons that start with ``tool:``. The goal
 ``bench_command_flush_cycles`` is not measured for the same reason.
+
+Run ``g2_bench`` (``signoff run signoff/pwc_1g2.toml --only bench``, with
+the sign-off command at version 1.6d) tried the items again: the same 9 of
+12 runs fail with the same first errors, so the items stay open.
+
+Run ``g2_vsweep`` ran the Verilator bench binary of ``g2_bench`` for the
+smoke, meta and reset_core runs at other clk_core periods, seed 1. The
+bench delays each clk_core half-period by ``period_ns / 2`` at 1 ps
+resolution, and clk_apb rises at 5.385 ns plus multiples of 10.03 ns. A
+rising clk_core edge meets a rising clk_apb edge only when the half-period
+in ps is odd, since 5,015 ps is odd. The core side's stimulus is the same in
+cycles at every period. All three runs fail at every odd half-period tried
+and pass at every even one, and 413 ps, where no edges meet, passes:
+
+.. table:: Verilator runs of g2_vsweep by clk_core half-period
+
+   ==========  ===========  ===========  ========  ========  ==========
+   period_ns   Half-period  Rising       smoke     meta      reset_core
+               applied      edges meet
+   ==========  ===========  ===========  ========  ========  ==========
+   0.826       413 ps       no           PASS      PASS      PASS
+   0.828       414 ps       no           PASS      PASS      PASS
+   0.830       415 ps       yes          FAIL      FAIL      FAIL
+   0.832       416 ps       no           PASS      PASS      PASS
+   0.8333      417 ps       yes          FAIL      FAIL      FAIL
+   0.836       418 ps       no           PASS      PASS      PASS
+   0.838       419 ps       yes          FAIL      FAIL      FAIL
+   ==========  ===========  ===========  ========  ========  ==========
+
+The first errors differ from period to period (APB access not ended,
+counter read out of its window, flush faults in the metadata or the
+memory), as a lost APB strobe or a lost register write would give. The
+project's simulator passes every run at 417 ps, where the same edges meet.
 
 5 Grade against release 1.1
 ===========================
