@@ -690,6 +690,17 @@ signoff-grade: grade-layout eco-layout
 grade-views:
 	$(call grade_make,handoff $(GRADE_VIEW_VARS))
 
+# The grade's hand-off: its views from its signed-off layout, each read back,
+# the timing models compared with the block port by port, the pin order, and
+# the abstract's pins against release 1.1's
+.PHONY: handoff-grade
+handoff-grade: grade-layout eco-layout
+	$(MAKE) --no-print-directory grade-views
+	$(call grade_make,check-pin-order $(GRADE_VIEW_VARS))
+	$(call grade_make,model-timing $(GRADE_VIEW_VARS))
+	$(call grade_make,views-readback $(GRADE_VIEW_VARS))
+	$(MAKE) --no-print-directory check-grade-pins
+
 # Setup misses of each stage of the grade at SS, for the run record
 .PHONY: grade-stage-misses
 grade-stage-misses:
