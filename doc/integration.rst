@@ -436,9 +436,10 @@ unchanged.
 The grade is the block of release 1.1 closed with clk_core at 1.2 GHz. Its
 outline, pins, pin order, pin shapes and layers equal release 1.1's, so the
 tables of sections 1 and 2 hold for it, and its abstract is
-interchangeable with release 1.1's in the slice floorplan. Its views are
-built under ``build/pwc_1g2/views`` with the same file names, and the LEF
-macro keeps the name ``pwc``. The table gives the grade's clocks and
+interchangeable with release 1.1's in the slice floorplan. ``make
+handoff-grade`` builds its views under ``build/pwc_1g2/views`` with the same
+file names, one corner and mode a session, and the LEF macro keeps the name
+``pwc``. The table gives the grade's clocks and
 budgets, which the parent uses with the grade's views.
 
 .. table:: Clocks and budgets of pwc_1g2 (run pwc_1g2_try1)

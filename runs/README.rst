@@ -80,6 +80,9 @@ views are typical only.
    pwc_1g2_try1        sign-off of g2_second       +7.1        n/a   +9.8         n/a        0       18,561     grade_1g2.rst
    g2_bench            bench check, command 1.6d   n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
    g2_vsweep           bench at 7 periods          n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   rel11_rebuild       release 1.1 commit, layouts n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   signoff_1_2         make signoff, three levels  +7.1        n/a   +9.8         n/a        0       18,561     signoff_1_2.txt
+   release_1_2         release bars, signoff_1_2   +7.1        n/a   +9.8         n/a        0       18,561     release_1_2.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

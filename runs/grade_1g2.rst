@@ -205,7 +205,53 @@ The layout picture and the IR drop map of the grade are
 .. image:: pwc_1g2_ir.png
    :width: 700
 
-6 Not run or not met
+6 Clean-checkout sign-off and release bars
+==========================================
+
+Run ``signoff_1_2`` was ``make signoff`` in a clean checkout of commit
+fd79047, on an empty build folder, and ended with exit 0. It rebuilt
+releases 1.0 and 1.1 and built the grade, each with its views, sign-off run
+(``--record``) and own scripts:
+
+.. code-block:: text
+
+   SIGNOFF PASS pwc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pwc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN pwc_1g2 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The grade's figures equal those of ``pwc_1g2_try1`` (setup +7.1 ps, hold
++9.8 ps, 145.96 mW, 46,513 synthesized cells), its own scripts passed, and
+``make grade-bench`` passed every run at 833.3 ps with a command flush of
+6,073 cycles. The layout picture and the IR drop map came out byte for byte
+as committed.
+
+Run ``rel11_rebuild`` was ``make eco-layout`` in a clean checkout of commit
+721088f, release 1.1's sign-off commit. Its final DEFs of release 1.0
+(``build/pwc/7_eco.def``) and release 1.1 (``build/eco/pwc/7_eco.def``) are
+byte for byte those of ``signoff_1_2`` (cmp), so the grade's settings left
+both releases unchanged.
+
+Run ``release_1_2`` applied the release bars to the grade's layout of
+``signoff_1_2`` (``signoff run signoff/pwc_1g2.toml --release``):
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed
+   FAIL  bench        7 of 16 items passed
+   ERROR mutants      0 of 1 items passed
+   PASS  frozen       4 of 4 items passed
+   FAIL  gatesim      6 of 24 items passed
+   ERROR goals        6 of 7 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL pwc_1g2 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults
+
+The release bars admit no open item, so the grade's release run fails on
+the tool items of section 4 and on nothing else; every other check passed,
+the record among them (21 of 21 figures as ``runs/signoff.csv`` holds
+them). ``signoff_1_2.txt`` and
+``release_1_2.txt`` hold the excerpts.
+
+7 Not run or not met
 ====================
 
 - The sign-off command's bench, coverage, mutants and gatesim, and the goal
