@@ -469,11 +469,12 @@ $(ECO_SRC)/.ready: $(call stamp,$(ECO_INPUTS))
 	    -e 's#^\(  *\)"tb"#\1"$(ECO_SRC)/tb"#' design.json > $(ECO_SRC)/design.json
 	touch $@
 
-# The 1.2 GHz grade's description: release 1.1 with clk_core at 833.3 ps
-$(ECO_SRC)/design_1g2.json: $(ECO_SRC)/.ready
-	sed -e 's#"period_ns": 1.0,#"period_ns": 0.8333,#; s#"target_ns": 1.0$$#"target_ns": 0.8333#' \
+# The 1.2 GHz grade's description: release 1.1 with clk_core at 832 ps, the
+# nearest period at or below 833.3 ps that the bench's 1 ps steps represent
+$(ECO_SRC)/design_1g2.json: $(ECO_SRC)/.ready Makefile
+	sed -e 's#"period_ns": 1.0,#"period_ns": 0.832,#; s#"target_ns": 1.0$$#"target_ns": 0.832#' \
 	    -e 's#"constraints/pwc_func.sdc"#"constraints/pwc_1g2_func.sdc"#' $(ECO_SRC)/design.json > $@
-	test $$(grep -c '0\.8333\|pwc_1g2_func' $@) -eq 3
+	test $$(grep -c '0\.832\b\|pwc_1g2_func' $@) -eq 3
 
 # Each bench against the other release's design. Both must fail in exactly
 # the cases whose outcome release 1.1 changes. ECO_CROSS_RTL may name the
@@ -616,53 +617,62 @@ timing-survey:
 	    > $(SURVEY_DIR)/survey.log 2>&1 || { tail -n 5 $(SURVEY_DIR)/survey.log; exit 1; }
 	@grep -v "^\[\|^Warning\|^$$" $(SURVEY_DIR)/survey.log
 
-# The grade's benches in the simulator at 833.3 ps. This stands in for the
-# sign-off command's bench, coverage, mutant and netlist runs, whose
-# simulator loses a testbench assignment where a clk_core and a clk_apb edge
-# fall in the same step (signoff/pending). Every run, the review cases and
-# the clock gate checkers must end in BENCH PASS. GRADE_BENCH_RTL may name
-# another file list, which the self-test uses.
-GRADE_BENCH      := $(GRADE)/bench
-GRADE_BENCH_RUNS := smoke workload probe flush tracker_full backpressure meta apb reset_core reset_apb reset_both random review
-GRADE_BENCH_RTL  ?= $(ECO_SRC)/rtl/pwc.f
-GRADE_PERIOD     := 0.8333
+# The grade's benches in the simulator at two periods. At 833.3 ps, which the
+# bench's 1 ps steps make 834 ps, rising clk_core and clk_apb edges meet
+# every 4.18 us: this is the only run of that case, since the sign-off
+# command's simulator loses a testbench assignment there (design review,
+# finding 46). At 832 ps, the grade's clock, no rising edges meet, and the
+# runs repeat the sign-off command's bench in the project's simulator. Every
+# run, the review cases and the clock gate checkers must end in BENCH PASS at
+# the period asked for. GRADE_BENCH_RTL may name another file list, which the
+# self-test uses.
+GRADE_BENCH         := $(GRADE)/bench
+GRADE_BENCH_RUNS    := smoke workload probe flush tracker_full backpressure meta apb reset_core reset_apb reset_both random review
+GRADE_BENCH_RTL     ?= $(ECO_SRC)/rtl/pwc.f
+GRADE_BENCH_PERIODS ?= 0.8333 0.832
+GRADE_BENCH_LOGS     = $(foreach period,$(GRADE_BENCH_PERIODS),$(patsubst %,$(GRADE_BENCH)/$(period)/%.log,$(GRADE_BENCH_RUNS) gates_smoke gates_meta))
 
 .PHONY: grade-bench grade-bench-selftest
 grade-bench: eco-sources $(PLATFORM)/.ready
 	rm -rf $(GRADE_BENCH)
-	@mkdir -p $(GRADE_BENCH)
+	@mkdir -p $(GRADE_BENCH) $(addprefix $(GRADE_BENCH)/,$(GRADE_BENCH_PERIODS))
 	sed -e 's#^-f $(ECO_SRC)/rtl/pwc.f$$#-f $(GRADE_BENCH_RTL)#' $(ECO_SRC)/tb/pwc_tb.f > $(GRADE_BENCH)/pwc_tb.f
 	grep -qx -- "-f $(GRADE_BENCH_RTL)" $(GRADE_BENCH)/pwc_tb.f
 	sed -e 's#^-f $(ECO_SRC)/tb/pwc_tb.f$$#-f $(GRADE_BENCH)/pwc_tb.f#' $(ECO_SRC)/tb/pwc_gates.f > $(GRADE_BENCH)/pwc_gates.f
 	grep -qx -- "-f $(GRADE_BENCH)/pwc_tb.f" $(GRADE_BENCH)/pwc_gates.f
-	$(MAKE) --no-print-directory -j 8 $(patsubst %,$(GRADE_BENCH)/%.log,$(GRADE_BENCH_RUNS) gates_smoke gates_meta)
+	$(MAKE) --no-print-directory -j 8 $(GRADE_BENCH_LOGS)
 	@status=0; \
-	for log in $(patsubst %,$(GRADE_BENCH)/%.log,$(GRADE_BENCH_RUNS) gates_smoke gates_meta); do \
-	    verdict=$$(grep "^BENCH" $$log | tail -n 1); \
-	    period=$$(sed -n 's/^RUN .*period_ns=\([0-9.]*\).*/\1/p' $$log | head -n 1); \
-	    echo "grade-bench $$(basename $$log .log) at $${period:-no} ns: $${verdict:-no verdict}"; \
-	    case "$$verdict" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
-	    [ "$$period" = 0.833 ] || status=1; \
+	for period in $(GRADE_BENCH_PERIODS); do \
+	    expected=$$(printf "%.3f" $$period); \
+	    for run in $(GRADE_BENCH_RUNS) gates_smoke gates_meta; do \
+	        log=$(GRADE_BENCH)/$$period/$$run.log; \
+	        verdict=$$(grep "^BENCH" $$log | tail -n 1); \
+	        printed=$$(sed -n 's/^RUN .*period_ns=\([0-9.]*\).*/\1/p' $$log | head -n 1); \
+	        echo "grade-bench $$run at $${printed:-no} ns: $${verdict:-no verdict}"; \
+	        case "$$verdict" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	        [ "$$printed" = "$$expected" ] || { echo "grade-bench $$run: period $${printed:-missing}, asked $$period"; status=1; }; \
+	    done; \
+	    cycles=$$(sed -n 's/^FIGURE command_flush_cycles \([0-9]*\)$$/\1/p' $(GRADE_BENCH)/$$period/flush.log); \
+	    echo "grade-bench command flush at $$expected ns: $${cycles:-no figure} cycles, bound 8936"; \
+	    [ -n "$$cycles" ] && [ "$$cycles" -le 8936 ] || status=1; \
 	done; \
-	cycles=$$(sed -n 's/^FIGURE command_flush_cycles \([0-9]*\)$$/\1/p' $(GRADE_BENCH)/flush.log); \
-	echo "grade-bench command flush: $${cycles:-no figure} cycles, bound 8936"; \
-	[ -n "$$cycles" ] && [ "$$cycles" -le 8936 ] || status=1; \
 	exit $$status
-
-$(GRADE_BENCH)/gates_%.log: private THREADS := 1
-$(GRADE_BENCH)/gates_%.log:
-	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(GRADE_BENCH)/pwc_gates.f +test=$* +seed=1 +gate_checks +period_ns=$(GRADE_PERIOD),$@)
 
 $(GRADE_BENCH)/%.log: private THREADS := 1
 $(GRADE_BENCH)/%.log:
-	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(GRADE_BENCH)/pwc_tb.f +test=$* +seed=1 +period_ns=$(GRADE_PERIOD),$@)
+	-$(call run_sim,pwc_tb,$(SEQ_MODELS),$(call grade_bench_args,$(notdir $(*D)),$(notdir $*)),$@)
 
-# On release 1.0's RTL the flush run must fail.
+# $(call grade_bench_args,period,run): a netlist run with the clock gate
+# checkers for gates_*, an RTL run otherwise
+grade_bench_args = $(if $(filter gates_%,$(2)),-f $(GRADE_BENCH)/pwc_gates.f +test=$(2:gates_%=%) +seed=1 +gate_checks,-f $(GRADE_BENCH)/pwc_tb.f +test=$(2) +seed=1) +period_ns=$(1)
+
+# On release 1.0's RTL the flush run must fail at both periods.
 grade-bench-selftest:
 	! $(MAKE) --no-print-directory grade-bench GRADE_BENCH=$(GRADE)/bench_selftest GRADE_BENCH_RTL=rtl/pwc.f \
 	    > $(GRADE)/bench_selftest.log 2>&1
+	test $$(grep -c "^grade-bench flush at 0.83[23] ns: BENCH FAIL" $(GRADE)/bench_selftest.log) -eq 2
 	grep -q "^grade-bench flush at 0.833 ns: BENCH FAIL" $(GRADE)/bench_selftest.log
-	@echo "grade-bench-selftest: the bench failed on release 1.0's RTL"
+	@echo "grade-bench-selftest: the bench failed on release 1.0's RTL at both periods"
 
 # The grade's views, sign-off and own scripts. The frozen check and the pin
 # comparison read release 1.1's layout and abstract, which are built first

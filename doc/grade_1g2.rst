@@ -10,8 +10,8 @@ Partial-write coalescer: speed grade pwc_1g2
 ========
 
 The grade ``pwc_1g2`` is the coalescer of release 1.1 (the release 1.0 RTL
-with the release 1.1 change) closed with clk_core at 833.3 ps, for the
-slice's faster bin. It is a sign-off level of its own with the same top
+with the release 1.1 change) closed with clk_core at 832 ps (1.202 GHz), for
+the slice's faster bin of 1.2 GHz (833.3 ps at most). It is a sign-off level of its own with the same top
 module ``pwc``, the same ports, the 18 memories, the outline of 144.281 by
 230.850 um and every pin where release 1.1 has it, so that it drops into the
 same slice floorplan. The RTL, the testbench and the review cases are those
@@ -24,6 +24,26 @@ and in the memories' active power, scaled with the clock to 4.8, 2.4 and
 3.6 mW. Port delays stay in ps, scan shift and clk_apb stay at 100 MHz, and
 every bound that the constraints count in core cycles (the reset paths and
 the clock crossings) follows the shorter cycle.
+
+The grade's clock is 832 ps, not 833.3 ps. The testbench counts time in
+1 ps steps, so 833.3 ps runs as half-periods of 417 ps, a clock of 834 ps
+(1.199 GHz), slower than the bin, and the grade's function would never run
+at 1.2 GHz. With a half-period of an even number of ps no rising clk_apb
+edge, at 5,385 ps plus multiples of 10,030 ps and so always on an odd
+picosecond, falls in a clk_core step, as at 1.0 GHz. 832 ps (half-period
+416 ps) is the nearest period at or below 833.3 ps that the testbench
+represents exactly, 1.3 ps tighter than the bin. The design description,
+the grade's constraints (``core_cycle``), the flow and the sign-off
+command's bench all run at 832 ps; the limit of 833.3 ps at most stands.
+Release 1.2 closed the same flow at 833.3 ps, and its record stays as that
+layout's (the run record of the grade, sections 1 to 7).
+
+The memories' active power in the limits is stated for 1.2 GHz. At 832 ps
+it is 0.16% higher (833.3 / 832): 0.12 mW on the 74.4 mW of the 18
+memories (12 x 4.8, 4 x 2.4 and 2 x 3.6 mW), which the grade's power figure,
+taken with the limits' values, does not carry. The static drop rises by at
+most the same 0.16% of itself, under 0.01 points, against the grade's
+margin to the 3% limit (run record of the grade, section 8).
 
 2 Starting point
 ================
@@ -111,10 +131,11 @@ The 20 worst paths hold 471 LVT and 11 RVT driving cells and no SLVT.
 3 Synthesis
 ===========
 
-The grade is synthesized for 833.3 ps with the grade's constraints, with
-LVT, RVT and SLVT given, and at the higher effort of the synthesis tool.
-Four builds were compared by the synthesis tool's estimate of the layout
-(wires, clock tree and port buffers).
+The grade is synthesized with the grade's constraints, with LVT, RVT and
+SLVT given, and at the higher effort of the synthesis tool. Four builds
+were compared at 833.3 ps by the synthesis tool's estimate of the layout
+(wires, clock tree and port buffers), and the chosen settings are kept at
+832 ps.
 
 .. table:: Synthesis choices at 833.3 ps (run grade_synth)
 
@@ -223,19 +244,27 @@ default and give the same layouts as before.
 
 The specification, section 8, bounds a flush command behind steady probe
 hits at T = 2NP + L + C + S + W + A. Every term but A is counted in clk_core
-cycles and is unchanged. A is the 40 ns of the clk_apb crossing, which is 48
-cycles at 833.3 ps, so the bound at the grade's clock is 8,944 cycles. The
-grade's sign-off keeps the goal of 8,936 cycles, 8 cycles stricter.
+cycles and is unchanged. A is the 40 ns of the clk_apb crossing, which is
+48.08 cycles at 832 ps, 49 in whole cycles, so the bound at the grade's
+clock is 3,956 + 92 + 352 + 4,352 + 144 + 49 = 8,945 cycles. Release 1.2
+stated 48 cycles and 8,944 at 833.3 ps, where 40 ns is 48.002 cycles and so
+also 49 in whole cycles. The grade's sign-off keeps the goal of 8,936
+cycles, 9 cycles stricter than the bound, since that is the smaller.
 
 11 Simulation at the grade's clock
 ==================================
 
 The testbench runs at the period that the design description states,
-833.3 ps, which the testbench's 1 ps resolution makes 834 ps. A clk_core and
-a clk_apb edge then fall in the same step every 4,182.5 ns, which never
-happens at 1.0 ns. Every run of the testbench, the review cases and the
-clock gate checkers pass in the project's simulator at that period (make
-grade-bench). The sign-off command's simulator loses a pending assignment of
-the testbench in that step, so its bench, coverage, mutant and netlist runs
-are open items of the grade.
+832 ps, as half-periods of 416 ps. No rising clk_core and clk_apb edges then
+fall in one step, as at 1.0 ns, and the sign-off command runs its bench,
+coverage, mutant and netlist runs at the grade's clock.
+
+At 833.3 ps, which the testbench's 1 ps resolution makes 834 ps, a clk_core
+and a clk_apb edge fall in the same step every 4,182.5 ns. The sign-off
+command's simulator loses a pending assignment of the testbench in that
+step (design review, finding 46), which left those runs open in release
+1.2. make grade-bench keeps that case: it runs every run of the testbench,
+the review cases and the clock gate checkers in the project's simulator at
+833.3 ps (834 ps) and at 832 ps, and it is the only run with coinciding
+rising edges of both clocks.
 

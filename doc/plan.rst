@@ -674,3 +674,35 @@ back the dirty lines wait until that ends. The command ends when every beat
 it covers has been written back, the code updates of those blocks have been
 applied, and every line dirty at that point has had its writeback beat
 accepted.
+
+12 Speed grade pwc_1g2
+======================
+
+The grade ``pwc_1g2`` is the block of release 1.1 for the slice's 1.2 GHz
+bin: the same RTL, testbench, memories, outline and pins, built from
+synthesis with clk_core at 832 ps (1.202 GHz). The bin's limit is 833.3 ps
+at most. The testbench counts time in 1 ps steps, so 833.3 ps would run as
+834 ps (1.199 GHz), slower than the bin; 832 ps, half-periods of 416 ps,
+is the nearest period at or below 833.3 ps that it represents exactly. At
+that half-period no rising clk_apb edge (5,385 ps plus multiples of
+10,030 ps in the testbench) falls in a clk_core step, as at 1.0 GHz.
+
+Every bound that section 6 and the constraints count in core cycles
+follows the 832 ps cycle: the reset inputs, the two clock crossings, and
+the reset to the handshake outputs (1,282, 1,332 and 5,832 ps in func,
+6,832 ps in shift). The port budgets stay in ps, and clk_apb and scan
+shift stay at 100 MHz.
+
+The flush command bound of section 8 keeps every term but ``A``, which is
+the 40 ns of the clk_apb crossing: 48.08 cycles at 832 ps, 49 in whole
+cycles. The bound at the grade's clock is
+
+   T = 2N P + L + C + S + W + A = 3,956 + 92 + 352 + 4,352 + 144 + 49 = 8,945 cycles
+
+and the grade's goal stays 8,936 cycles, the release 1.1 bound, which is
+the smaller.
+
+The memories' active power in the limits (4.8 mW per 256x64, 2.4 mW per
+64x64, 3.6 mW per 256x34) is stated for 1.2 GHz, and is 0.16% higher at
+832 ps. The grade's implementation plan gives the synthesis, threshold
+voltage, clock tree and power grid choices.
