@@ -569,9 +569,9 @@ $(ECO_RESULTS)/7_eco.gds: $(ECO_RESULTS)/7_eco.odb flow/merge_gds.py
 # ----------------------------------------------------------------------------
 # Speed grade pwc_1g2
 # ----------------------------------------------------------------------------
-# Release 1.1's function closed at 833.3 ps from synthesis, in release 1.1's
-# outline and pins. The stages are release 1.0's scripts with the grade's
-# settings, in a folder of its own.
+# Release 1.1's function closed at 832 ps (limit 833.3 ps) from synthesis, in
+# release 1.1's outline and pins. The stages are release 1.0's scripts with
+# the grade's settings, in a folder of its own.
 include flow/pwc_1g2.mk
 
 GRADE         := $(BUILD)/pwc_1g2
@@ -600,9 +600,9 @@ grade-grt: eco-sources
 grade-layout: eco-sources
 	$(call grade_make,$(GRADE)/7_eco.gds)
 
-# Setup survey of a routed layout at 833.3 ps with a sign-off run's SPEF:
-# slack histogram, misses by unit and path group, the 20 worst paths. The
-# start of the grade is release 1.1's layout, timed by
+# Setup survey of a routed layout at the grade's clock with a sign-off run's
+# SPEF: slack histogram, misses by unit and path group, the 20 worst paths.
+# The start of the grade was release 1.1's layout, timed by
 #   signoff run signoff/pwc_1g2.toml -D layout=build/eco/pwc --only slack,electrical,clocks,ir,power \
 #       --out build/signoff/g2_start
 SURVEY_DEF  ?= $(GRADE)/7_eco.def

@@ -18,6 +18,7 @@ documents alone and under the same rules, added findings 30 to 35. The read-back
 A review of the 1.2 GHz grade's implementation plan, from the requirements,
 the specification, the plan and the grade's limits alone and under the same
 rules, added findings 37 to 45, and the grade's sign-off run finding 46.
+The choice of the grade's simulated clock added findings 47 and 48.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 table lists every finding, its fix and what covers it.
@@ -150,6 +151,13 @@ table lists every finding, its fix and what covers it.
    46   At 833.3 ps the sign-off command's simulator loses the       serious   None in the design: the RTL and testbench are race-free     make grade-bench; open in
         testbench's pending apb_psel at coincident clock edges,                there, and every run passes in the project's simulator at   signoff/pending (tool)
         and 9 of 12 bench runs hang or fail                                    833.3 ps
+   47   The bench runs in 1 ps steps, so 833.3 ps ran as 834 ps      minor     The grade runs clk_core at 832 ps (half-periods of 416 ps), sign-off bench (RUN header
+        (1.199 GHz), slower than the bin, and the grade's function             the nearest period at or below 833.3 ps that the bench      period_ns=0.832); make grade-bench checks
+        was never simulated at 1.2 GHz                                         represents; its constraints, flow and sign-off use it       the period printed
+                                                                               (release 1.2.1)
+   48   The crossing term A of the command bound is 40 ns, 48.002    minor     Bound restated at 832 ps as 8,945 cycles (specification,    goal bench_command_flush_cycles; make
+        cycles at 833.3 ps and 48.08 at 832 ps, which is 49 in                 section 12); the goal keeps 8,936, the smaller              grade-bench (6,088 cycles at 832 ps)
+        whole cycles, not 48
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146
