@@ -17,8 +17,8 @@ set block [ord::get_db_block]
 # A level is one buffer or clock gate. A buffer that drives a single buffer
 # and nothing else is counted as a delay link, since the tree builder uses
 # such links only to delay a branch.
-proc walk {net depth} {
-    global level_cells sink_depth links
+proc walk {net depth {gates 0}} {
+    global level_cells level_outs sink_depth links link_depth sink_pins
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -31,6 +31,7 @@ proc walk {net depth} {
         set pin    [[$iterm getMTerm] getName]
         if {[string match BUF* $master]} {
             dict lappend level_cells $depth $master
+            dict lappend level_outs $depth "[$inst getName]/Y"
             set out [[$inst findITerm Y] getNet]
             set next {}
             foreach load [$out getITerms] {
@@ -41,23 +42,29 @@ proc walk {net depth} {
             if {[llength $loads] == 1 && [llength $next] == 1
                 && [string match BUF* [[[[lindex $next 0] getInst] getMaster] getName]]} {
                 incr links
+                dict incr link_depth $depth
             }
-            walk $out [expr {$depth + 1}]
+            walk $out [expr {$depth + 1}] $gates
         } elseif {[string match ICG* $master] && $pin eq "CLK"} {
             dict lappend level_cells $depth $master
-            walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]
+            dict lappend level_outs $depth "[$inst getName]/GCLK"
+            walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] [expr {$gates + 1}]
         } else {
             set kind register
             if {[[$inst getMaster] isBlock]} {
                 set kind memory
             }
             dict lappend sink_depth $kind $depth
+            dict lappend sink_pins "$kind $depth $gates" "[$inst getName]/$pin"
         }
     }
 }
 
 set level_cells {}
+set level_outs  {}
 set sink_depth  {}
+set sink_pins   {}
+set link_depth  {}
 set links       0
 walk [[$block findBTerm clk_core] getNet] 0
 
@@ -109,3 +116,39 @@ foreach {property corner} {arrival_max_rise SS arrival_min_rise FF} {
 set root [lindex [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]] -filter "direction == input"] 0]
 set root_out [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == output"]
 puts [format "clock_tree: root %s output at SS %.1f ps" [get_full_name $root_out] [get_property $root_out arrival_max_rise]]
+
+# Arrival at SS (late) at the outputs of each level, to show where the
+# insertion delay builds up
+foreach depth [lsort -integer [dict keys $level_outs]] {
+    set values {}
+    foreach name [dict get $level_outs $depth] {
+        lappend values [get_property [get_pins $name] arrival_max_rise]
+    }
+    set values [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    puts [format "clock_tree: level %2d outputs at SS  min %6.1f  mean %6.1f  max %6.1f ps" \
+        $depth [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+# Delay links by the level of the linking buffer
+set shown {}
+foreach depth [lsort -integer [dict keys $link_depth]] {
+    lappend shown "$depth: [dict get $link_depth $depth]"
+}
+puts "clock_tree: delay links by level  [join $shown {, }]"
+
+# Sinks by kind, depth and number of clock gates above them, with their mean
+# arrival at SS
+foreach key [lsort -dictionary [dict keys $sink_pins]] {
+    lassign $key kind depth gates
+    set sum 0.0
+    set pins [dict get $sink_pins $key]
+    foreach name $pins {
+        set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    puts [format "clock_tree: %-8s depth %2d behind %d gates  %5d pins  mean at SS %6.1f ps" \
+        $kind $depth $gates [llength $pins] [expr {$sum / [llength $pins]}]]
+}
