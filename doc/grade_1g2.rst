@@ -268,3 +268,21 @@ the review cases and the clock gate checkers in the project's simulator at
 833.3 ps (834 ps) and at 832 ps, and it is the only run with coinciding
 rising edges of both clocks.
 
+
+12 ECO round
+============
+
+At 832 ps the released ECO round left two setup misses and one slew miss
+that sign-off read and the round's own timing did not (run record of the
+grade, section 8.3). The grade's round therefore has four settings of its
+own in flow/pwc_1g2.mk, each off for releases 1.0 and 1.1:
+
+- The functional constraints are read again after the wires are extracted,
+  so that the register pin from which the input budgets count is picked on
+  extracted arrivals, as sign-off picks it.
+- An end with less than 12 ps of setup slack loses the hold buffers at its
+  D pin that its hold slack can spare, down to 10 ps of hold at FF.
+- A register end still under 5 ps gets a BUFx2 ahead of its clock pin, where
+  its own paths out and its hold both have 40 ps or more.
+- The scan_en tree, which case analysis holds in both modes, is checked and
+  repaired with scan_en free.
