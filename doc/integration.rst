@@ -433,7 +433,10 @@ unchanged.
 12 Speed grade pwc_1g2
 ======================
 
-The grade is the block of release 1.1 closed with clk_core at 1.2 GHz. Its
+The grade is the block of release 1.1 closed with clk_core at 832 ps
+(1.202 GHz) for the 1.2 GHz bin, whose limit is 833.3 ps at most. 832 ps is
+the nearest period at or below 833.3 ps that the testbench's 1 ps steps
+represent exactly, so the grade's function is simulated at its clock. Its
 outline, pins, pin order, pin shapes and layers equal release 1.1's, so the
 tables of sections 1 and 2 hold for it, and its abstract is
 interchangeable with release 1.1's in the slice floorplan. ``make
@@ -442,32 +445,32 @@ file names, one corner and mode a session, and the LEF macro keeps the name
 ``pwc``. The table gives the grade's clocks and
 budgets, which the parent uses with the grade's views.
 
-.. table:: Clocks and budgets of pwc_1g2 (run pwc_1g2_try1)
+.. table:: Clocks and budgets of pwc_1g2 (run signoff_1_2_1)
 
    ================================  ==========================================================
    Item                              pwc_1g2
    ================================  ==========================================================
-   clk_core                          833.3 ps at most in func, 30 ps setup and 8 ps hold
-                                     uncertainty, 5% OCV, hold also at FF
+   clk_core                          832 ps in func (limit 833.3 ps at most), 30 ps setup
+                                     and 8 ps hold uncertainty, 5% OCV, hold also at FF
    clk_apb, scan shift               100 MHz, as release 1.1
-   clk_core insertion at SS          385 ps mean at the registers (release 1.1: 315 ps);
-                                     the memories lead by 28 to 37 ps at FF
+   clk_core insertion at SS          331.5 ps mean at the registers (release 1.1: 315 ps);
+                                     the memories lead by 26.6 to 36.9 ps at FF
    Port budgets                      As release 1.1 in ps: write and fill in 400, probe in
                                      500, writeback and fill request out 450, probe
                                      response out 500, APB 5 ns, all from the port
                                      registers' mean clock arrival
-   Reset to handshake outputs        1,283.3, 1,333.3 and 5,833.3 ps in func, 6,833.3 ps in
+   Reset to handshake outputs        1,282, 1,332 and 5,832 ps in func, 6,832 ps in
                                      shift: the common bound of one core cycle follows the
-                                     833.3 ps cycle, as does the 833.3 ps bound on the
+                                     832 ps cycle, as does the 832 ps bound on the
                                      reset inputs and between the two clocks
-   Setup, hold                       +7.1 ps at SS, +10.7 ps (func) and +9.8 ps (shift)
-                                     at FF
-   Power, static IR drop             146.0 mW on the workload with the memories at 4.8,
-                                     2.4 and 3.6 mW (estimate); 1.43% on VDD and 1.74% on
+   Setup, hold                       +11.1 ps at SS, +8.2 ps at FF in func and shift
+   Power, static IR drop             145.6 mW on the workload with the memories at 4.8,
+                                     2.4 and 3.6 mW (estimate); 1.84% on VDD and 1.69% on
                                      VSS
-   SLVT cells                        9,919 of 58,084 instances (17.1%)
-   Flush command bound               8,944 clk_core cycles at 833.3 ps, since the clock
-                                     crossing's 40 ns is 48 cycles there; 6,073 measured
+   SLVT cells                        9,546 of 58,437 instances (16.3%)
+   Flush command bound               8,945 clk_core cycles at 832 ps, since the clock
+                                     crossing's 40 ns is 49 whole cycles there; 6,088
+                                     measured
    ================================  ==========================================================
 
 The supply straps of the grade are denser on M6 and M8 than release 1.1's,

@@ -80,9 +80,20 @@ views are typical only.
    pwc_1g2_try1        sign-off of g2_second       +7.1        n/a   +9.8         n/a        0       18,561     grade_1g2.rst
    g2_bench            bench check, command 1.6d   n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
    g2_vsweep           bench at 7 periods          n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
-   rel11_rebuild       release 1.1 commit, layouts n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   rel11_rebuild       release 1.1 commit layouts  n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
    signoff_1_2         make signoff, three levels  +7.1        n/a   +9.8         n/a        0       18,561     signoff_1_2.txt
    release_1_2         release bars, signoff_1_2   +7.1        n/a   +9.8         n/a        0       18,561     release_1_2.txt
+   g2_832a             grade 832 ps, ECO round     +4.8        0     +7.9         21 tracks  0       18,755     grade_1g2.rst
+   g2_clocks           sign-off of g2_832a, part   -3.4        n/a   +8.2         n/a        n/a     n/a        grade_1g2.rst
+   g2_832b             ECO with 12 ps in hand      +4.8        0     +10.5        21 tracks  0       n/a        grade_1g2.rst
+   g2_try3             sign-off part, slew fails   pass        n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   g2_try4             sign-off, third ECO, part   +11.1       n/a   +8.2         n/a        n/a     n/a        grade_1g2.rst
+   g2_bench832         bench check at 832 ps       n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   g2_cov832           coverage, mutants at 832    n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   g2_gatesim832       gatesim at 832 ps           n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   g2_833_clocks       clocks of release 1.2       n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   rel12_rebuild       release 1.2 commit layouts  n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
+   signoff_1_2_1       make signoff, three levels  +11.1       n/a   +8.2         n/a        0       18,564     signoff_1_2_1.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

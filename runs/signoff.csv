@@ -18,25 +18,26 @@ pwc,setup_slack_ns,0.024705
 pwc,synth_cells,47643
 pwc,timed_endpoints,44090
 pwc,wire_length_um,564039
-pwc_1g2,bench_cycles,30217
+pwc_1g2,bench_command_flush_cycles,6088
+pwc_1g2,bench_cycles,30289
 pwc_1g2,bench_flush_latency_cycles,46
 pwc_1g2,bench_interleaved_beats_per_kcycle,1000
-pwc_1g2,bench_partial_beats_per_kcycle,749
+pwc_1g2,bench_partial_beats_per_kcycle,746
 pwc_1g2,bench_probe_latency_cycles,4
 pwc_1g2,bench_same_bank_beats_per_kcycle,610
-pwc_1g2,cell_area_um2,8447.52
+pwc_1g2,cell_area_um2,8450.64
 pwc_1g2,core_area_um2,31719.2
 pwc_1g2,die_area_um2,33307.3
-pwc_1g2,excepted_endpoints,3737
+pwc_1g2,excepted_endpoints,3723
 pwc_1g2,exceptions,17
-pwc_1g2,hold_slack_ns,0.009841
-pwc_1g2,max_delays_ns,19.9498
-pwc_1g2,period_ns,0.8333
-pwc_1g2,power_mw,145.957
-pwc_1g2,setup_slack_ns,0.007113
-pwc_1g2,synth_cells,46513
+pwc_1g2,hold_slack_ns,0.008228
+pwc_1g2,max_delays_ns,19.942
+pwc_1g2,period_ns,0.832
+pwc_1g2,power_mw,145.573
+pwc_1g2,setup_slack_ns,0.011052
+pwc_1g2,synth_cells,46508
 pwc_1g2,timed_endpoints,44106
-pwc_1g2,wire_length_um,524104
+pwc_1g2,wire_length_um,531930
 pwc_eco,bench_command_flush_cycles,6059
 pwc_eco,bench_cycles,30156
 pwc_eco,bench_flush_latency_cycles,46
