@@ -94,6 +94,7 @@ views are typical only.
    g2_833_clocks       clocks of release 1.2       n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
    rel12_rebuild       release 1.2 commit layouts  n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
    signoff_1_2_1       make signoff, three levels  +11.1       n/a   +8.2         n/a        0       18,564     signoff_1_2_1.txt
+   release_1_2_1       release bars, 1.2.1 layout  +11.1       n/a   +8.2         n/a        0       18,564     release_1_2_1.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
