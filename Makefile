@@ -31,7 +31,7 @@ export PLATFORM_DIR := $(PLATFORM)
 
 .PHONY: all synth floorplan place cts grt route final gds eco image picture congestion check check-selftest clean
 .PHONY: check-scan check-xprop check-slvt check-utilization check-targets check-own
-.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-eco ci-grade ci-early handoff model signoff
+.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-eco ci-spare ci-grade ci-early handoff model signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -567,6 +567,108 @@ $(ECO_RESULTS)/7_eco.gds: $(ECO_RESULTS)/7_eco.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM) $(<:.odb=.def) $@ > $(ECO_LOGS)/7_eco.gds.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Release 1.3: spare cells in release 1.1's layout
+# ----------------------------------------------------------------------------
+# The groups go into release 1.1's routed database, whose cells keep their
+# places. Groups within reach of a path under this setup slack (ps) at SS
+# hold the fast cells.
+SPARE         := $(BUILD)/spare
+SPARE_RESULTS := $(SPARE)/pwc
+SPARE_LOGS    := $(SPARE_RESULTS)/logs
+SPARE_REPORTS := $(SPARE_RESULTS)/reports
+SPARE_FAST_SLACK := 50
+
+.PHONY: spare-layout
+spare-layout: $(SPARE_RESULTS)/8_spare.gds
+
+$(SPARE_RESULTS)/8_spare.odb: private THREADS := 8
+$(SPARE_RESULTS)/8_spare.odb: $(ECO_RESULTS)/7_eco.odb \
+    $(call stamp,flow/spare.tcl flow/spare_plan.py flow/spare_kit.tsv $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	@mkdir -p $(SPARE_LOGS) $(SPARE_REPORTS)
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(SPARE_REPORTS) \
+	    WORK_DIR=$(SPARE_RESULTS)/plan SPARE_KIT=flow/spare_kit.tsv SPARE_PLAN=flow/spare_plan.py \
+	    SPARE_FAST_SLACK=$(SPARE_FAST_SLACK) PYTHON_EXE=$(PYTHON_EXE) \
+	    $(call run_layout,flow/spare.tcl,$(SPARE_LOGS)/8_spare.log)
+
+$(SPARE_RESULTS)/8_spare.gds: $(SPARE_RESULTS)/8_spare.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM) $(<:.odb=.def) $@ > $(SPARE_LOGS)/8_spare.gds.log 2>&1
+
+# Release 1.3's views, sign-off and own scripts. The pin comparison reads
+# release 1.1's abstract, which is built first where it is missing.
+SPARE_VIEW_VARS = VIEWS=$(SPARE_RESULTS)/views HANDOFF_DB=$(SPARE_RESULTS)/8_spare.odb \
+                  HANDOFF_DEF=$(SPARE_RESULTS)/8_spare.def HANDOFF_GDS=$(SPARE_RESULTS)/8_spare.gds \
+                  LOGS=$(SPARE_LOGS) REPORTS=$(SPARE_REPORTS) OWN=$(SPARE)/own
+SPARE_NETLIST   = $(SPARE)/own/netlist/8_spare.v
+
+.PHONY: signoff-spare handoff-spare check-own-spare check-spare-pins clock-report-spare picture-spare
+.PHONY: check-frozen-names-spare check-frozen-names-spare-selftest
+signoff-spare: spare-layout
+	$(MAKE) --no-print-directory handoff $(SPARE_VIEW_VARS)
+	signoff run signoff/pwc_spare.toml --record --out $(BUILD)/signoff/pwc_spare
+	$(MAKE) --no-print-directory check-own-spare
+	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback $(SPARE_VIEW_VARS)
+	$(MAKE) --no-print-directory check-spare-pins clock-report-spare picture-spare
+
+# The hand-off: views from the signed-off layout, each read back, the
+# timing models against the block, the pin order and the abstract's pins
+# against release 1.1's, and the list of spares for a later change
+handoff-spare: spare-layout
+	$(MAKE) --no-print-directory handoff $(SPARE_VIEW_VARS)
+	$(MAKE) --no-print-directory check-pin-order model-timing views-readback $(SPARE_VIEW_VARS)
+	$(MAKE) --no-print-directory check-spare-pins
+	$(MAKE) --no-print-directory runs/spare_list.tsv
+
+check-spare-pins:
+	test -f $(ECO_RESULTS)/views/pwc.lef || $(MAKE) --no-print-directory handoff $(ECO_VIEW_VARS)
+	$(PYTHON_EXE) checks/lef_pins.py $(SPARE_RESULTS)/views/pwc.lef $(ECO_RESULTS)/views/pwc.lef
+
+$(SPARE_NETLIST): $(SPARE_RESULTS)/8_spare.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ OUT_FUNCTIONAL=$(@:.v=.functional.v) \
+	    $(call run_layout_check,checks/write_netlist.tcl,$(@:.v=.log))
+
+# The frozen table's exceptions against the stage's record
+check-frozen-names-spare: $(SPARE_RESULTS)/8_spare.odb
+	$(PYTHON_EXE) checks/frozen_names.py signoff/pwc_spare.toml $(SPARE_REPORTS)/spare_frozen.txt
+
+check-frozen-names-spare-selftest: $(SPARE_RESULTS)/8_spare.odb
+	@mkdir -p $(SELFTEST)
+	sed -e "s/'spare_g\*_flop_?',/'spare_g*_latch_?',/" signoff/pwc_spare.toml > $(SELFTEST)/pwc_spare_pattern.toml
+	! cmp -s signoff/pwc_spare.toml $(SELFTEST)/pwc_spare_pattern.toml
+	! $(PYTHON_EXE) checks/frozen_names.py $(SELFTEST)/pwc_spare_pattern.toml $(SPARE_REPORTS)/spare_frozen.txt \
+	    > $(SELFTEST)/frozen_names_spare.log 2>&1
+	grep -q "^FAIL spare_g00_flop_a changed in the ECO but is not listed" $(SELFTEST)/frozen_names_spare.log
+	grep -q "^FAIL spare_g\*_latch_? is listed but did not change in the ECO" $(SELFTEST)/frozen_names_spare.log
+	@echo "check-frozen-names-spare-selftest: the check failed on a pattern that matches no spare flop"
+
+# The release 1.0 scripts on the spare layout, with release 1.1's RTL and
+# synthesis, and the spares' own checks
+check-own-spare: spare-layout check-frozen-names-spare check-frozen-names-spare-selftest
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SPARE_NETLIST) SCAN_DIR=$(SPARE)/own/scan OWN=$(SPARE)/own
+	$(MAKE) --no-print-directory check-xprop OWN=$(SPARE)/own XPROP_RTL="$(filter %.sv,$(ECO_RTL))"
+	$(MAKE) --no-print-directory check-slvt SLVT_DEF=$(SPARE_RESULTS)/8_spare.def
+	$(PYTHON_EXE) checks/utilization.py final $(SPARE_RESULTS)/8_spare.def $(CELL_LEFS)
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(SPARE_RESULTS)/8_spare.def TARGETS_NETLIST=$(ECO_RESULTS)/1_synth.v
+
+clock-report-spare: $(SPARE_RESULTS)/8_spare.odb
+	@test -s $(BUILD)/signoff/pwc_spare/parasitics/SS.spef && test -s $(BUILD)/signoff/pwc_spare/parasitics/FF.spef \
+	    || { echo "clock-report-spare: no SPEF of release 1.3's sign-off run"; exit 1; }
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) SPEF_SS=$(BUILD)/signoff/pwc_spare/parasitics/SS.spef \
+	    SPEF_FF=$(BUILD)/signoff/pwc_spare/parasitics/FF.spef \
+	    $(call run_layout_check,flow/clock_tree_report.tcl,$(SPARE_LOGS)/clock_tree_report.log)
+	@grep "^clock_tree\|^  level" $(SPARE_LOGS)/clock_tree_report.log
+
+runs/spare_list.tsv: $(SPARE_RESULTS)/8_spare.odb flow/spare_list.py
+	$(PYTHON_EXE) flow/spare_list.py $(SPARE_REPORTS)/spare_cells.tsv $(SPARE_REPORTS)/spare_groups.tsv $@
+
+# Layout of release 1.3 with its spare groups marked
+picture-spare: runs/pwc_spare_layout.png
+
+runs/pwc_spare_layout.png: $(SPARE_RESULTS)/8_spare.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(SPARE_RESULTS)/8_spare.def $@ 1000 $(SPARE_REPORTS)/spare_cells.tsv \
+	    > $(SPARE_LOGS)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Speed grade pwc_1g2
 # ----------------------------------------------------------------------------
 # Release 1.1's function closed at 832 ps (limit 833.3 ps) from synthesis, in
@@ -766,6 +868,7 @@ signoff: eco handoff
 	$(MAKE) --no-print-directory check-selftest check-own-selftest port-timing-selftest views-readback-selftest
 	$(MAKE) --no-print-directory gate-checks gate-checks-selftest
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-spare
 	$(MAKE) --no-print-directory signoff-grade
 
 # Release 1.1: the ECO on the database just built, its views, the sign-off
@@ -1043,7 +1146,7 @@ CI_LOG := $(BUILD)/ci
 # Mutants run since the testbench passed, and coverage since RTL freeze.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-signoff ci-eco ci-grade place place-gate equivalence equivalence-selftest ci-early check check-scan \
+CI_STEPS := ci-signoff ci-eco ci-spare ci-grade place place-gate equivalence equivalence-selftest ci-early check check-scan \
             check-selftest check-own-selftest
 
 ci-signoff:
@@ -1052,6 +1155,11 @@ ci-signoff:
 # Release 1.1's patched RTL against its design description and its benches
 ci-eco: eco-sources
 	signoff run signoff/pwc_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+
+# Release 1.3's description, which is release 1.1's; its benches are
+# release 1.1's, which ci-eco runs
+ci-spare: eco-sources
+	signoff run signoff/pwc_spare.toml --only lock,design --out $(BUILD)/signoff/ci_spare
 
 # The 1.2 GHz grade's description and benches at its period
 ci-grade: eco-sources

@@ -6,9 +6,11 @@
 
 The frozen table's exceptions must be exactly the cells that the ECO's
 record names, one a line: the start cells it removed and the registers it
-added. A name missing from either side fails.
+added. A name missing from either side fails, and so does an entry with
+* or ? that matches no name of the record.
 """
 
+import fnmatch
 import sys
 import tomllib
 
@@ -33,9 +35,13 @@ def main(argv):
     if not record:
         print(f"FAIL frozen_names: {record_path} names no cell")
         return 1
-    listed = set(listed)
-    missing = sorted(record - listed)
+    # An entry with * or ? is a pattern, which must match some name
+    patterns = {entry for entry in listed if "*" in entry or "?" in entry}
+    listed = set(listed) - patterns
+    missing = sorted(name for name in record - listed
+                     if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
     extra = sorted(listed - record)
+    extra += sorted(pattern for pattern in patterns if not any(fnmatch.fnmatchcase(name, pattern) for name in record))
     for name in missing:
         print(f"FAIL {name} changed in the ECO but is not listed")
     for name in extra:
