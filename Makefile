@@ -633,17 +633,50 @@ check-frozen-names-spare: $(SPARE_RESULTS)/8_spare.odb
 
 check-frozen-names-spare-selftest: $(SPARE_RESULTS)/8_spare.odb
 	@mkdir -p $(SELFTEST)
-	sed -e "s/'spare_g\*_flop_?',/'spare_g*_latch_?',/" signoff/pwc_spare.toml > $(SELFTEST)/pwc_spare_pattern.toml
+	sed -e "s/'spare_g\*_flop_\*',/'spare_g*_latch_*',/" signoff/pwc_spare.toml > $(SELFTEST)/pwc_spare_pattern.toml
 	! cmp -s signoff/pwc_spare.toml $(SELFTEST)/pwc_spare_pattern.toml
 	! $(PYTHON_EXE) checks/frozen_names.py $(SELFTEST)/pwc_spare_pattern.toml $(SPARE_REPORTS)/spare_frozen.txt \
 	    > $(SELFTEST)/frozen_names_spare.log 2>&1
 	grep -q "^FAIL spare_g00_flop_a changed in the ECO but is not listed" $(SELFTEST)/frozen_names_spare.log
-	grep -q "^FAIL spare_g\*_latch_? is listed but did not change in the ECO" $(SELFTEST)/frozen_names_spare.log
+	grep -q "^FAIL spare_g\*_latch_\* is listed but did not change in the ECO" $(SELFTEST)/frozen_names_spare.log
 	@echo "check-frozen-names-spare-selftest: the check failed on a pattern that matches no spare flop"
 
+# Reach and count on the spare layout
+SPARE_DEF  ?= $(SPARE_RESULTS)/8_spare.def
+SPARE_TEST := $(SPARE)/own/selftest
+
+.PHONY: check-spare-reach check-spare-count check-spare-selftest
+check-spare-reach: $(SPARE_DEF) $(PLATFORM)/.ready
+	$(PYTHON_EXE) checks/spare_reach.py $(SPARE_DEF) $(CELL_LEFS)
+
+check-spare-count: $(SPARE_DEF)
+	$(PYTHON_EXE) checks/spare_count.py $(SPARE_DEF)
+
+# Each spare check on a copy of the spare layout made to break it, and the
+# reach check on release 1.1, which has no group
+check-spare-selftest: $(SPARE_DEF) $(SPARE_NETLIST) $(ECO_RESULTS)/7_eco.odb $(PLATFORM)/.ready
+	@mkdir -p $(SPARE_TEST)
+	$(PYTHON_EXE) tests/cases/spare_edit.py group $(SPARE_DEF) $(SPARE_TEST)/group.def
+	! $(PYTHON_EXE) checks/spare_reach.py $(SPARE_TEST)/group.def $(CELL_LEFS) > $(SPARE_TEST)/reach.log 2>&1
+	grep -q "^FAIL spare reach [0-9.]* um, limit 25 um" $(SPARE_TEST)/reach.log
+	! $(PYTHON_EXE) checks/spare_reach.py $(ECO_RESULTS)/7_eco.def $(CELL_LEFS) > $(SPARE_TEST)/reach_none.log 2>&1
+	grep -q "^FAIL spare reach: no complete spare group" $(SPARE_TEST)/reach_none.log
+	$(PYTHON_EXE) tests/cases/spare_edit.py slot $(SPARE_DEF) $(SPARE_TEST)/slot.def
+	! $(PYTHON_EXE) checks/spare_count.py $(SPARE_TEST)/slot.def > $(SPARE_TEST)/count.log 2>&1
+	grep -q "^FAIL group g[0-9]* (.*): missing nor2" $(SPARE_TEST)/count.log
+	! $(PYTHON_EXE) checks/spare_count.py $(SPARE_TEST)/missing.def > $(SPARE_TEST)/count_missing.log 2>&1
+	grep -q "^FAIL .* cannot be read" $(SPARE_TEST)/count_missing.log
+	$(PYTHON_EXE) tests/cases/spare_edit.py clock $(SPARE_NETLIST) $(SPARE_TEST)/clock.v
+	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SPARE_TEST)/clock.v SCAN_DIR=$(SPARE_TEST)/scan_clock \
+	    OWN=$(SPARE)/own > $(SPARE_TEST)/clock.log 2>&1
+	grep -q "^FAIL spare flop spare_g[0-9]*_flop_[ab]: CLK on .*, not tied low" $(SPARE_TEST)/clock.log
+	@echo "check-spare-selftest: each spare check failed on its bad input"
+
 # The release 1.0 scripts on the spare layout, with release 1.1's RTL and
-# synthesis, and the spares' own checks
+# synthesis, and the spares' own checks. The chain check lists the tied
+# spare flops apart.
 check-own-spare: spare-layout check-frozen-names-spare check-frozen-names-spare-selftest
+	$(MAKE) --no-print-directory check-spare-reach check-spare-count check-spare-selftest
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SPARE_NETLIST) SCAN_DIR=$(SPARE)/own/scan OWN=$(SPARE)/own
 	$(MAKE) --no-print-directory check-xprop OWN=$(SPARE)/own XPROP_RTL="$(filter %.sv,$(ECO_RTL))"
 	$(MAKE) --no-print-directory check-slvt SLVT_DEF=$(SPARE_RESULTS)/8_spare.def

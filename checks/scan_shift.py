@@ -130,9 +130,46 @@ def trace_chains(instances, aliases):
             if net is None:
                 raise CheckError(f"chain {chain}: flop {flop} drives nothing")
         chains.append({"chain": chain, "length": length, "invert": (length + inverters) % 2})
-    if seen != scan_flops:
-        raise CheckError(f"{len(scan_flops - seen)} scan flops on no chain")
-    return chains
+    spares, faults, unchained = split_spares(instances, scan_flops - seen)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if unchained:
+        raise CheckError(f"{len(unchained)} scan flops on no chain")
+    if faults:
+        raise CheckError(f"{len(faults)} spare flops on no chain without every pin tied low")
+    return chains, spares
+
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# The spares of release 1.3 include scan flops on no chain, with clock, data,
+# scan-in and scan-enable on a net driven by a tie-low cell. They are listed
+# apart. A spare with any of those pins elsewhere fails, because a spare in
+# use that stays off the chains is an unscanned register.
+SPARE_PINS = ("CLK", "D", "SI", "SE")
+
+
+def split_spares(instances, flops):
+    tied_low = {pins["L"] for master, pins in instances.values() if master.startswith("TIELO") and pins.get("L")}
+    spares = []
+    faults = []
+    unchained = []
+    for name in sorted(flops):
+        if not name.startswith("spare_"):
+            unchained.append(name)
+            continue
+        pins = instances[name][1]
+        loose = [f"{pin} on {pins.get(pin) or 'no net'}" for pin in SPARE_PINS if pins.get(pin) not in tied_low]
+        if loose:
+            faults.append(f"spare flop {name}: {', '.join(loose)}, not tied low, on no chain (an unscanned register)")
+        else:
+            spares.append(name)
+    return spares, faults, unchained
+
+
+def spare_line(name):
+    return f"SPARE {name}: {', '.join(SPARE_PINS)} tied low, on no chain (spare of release 1.3)"
 
 
 # ----------------------------------------------------------------------------
@@ -142,18 +179,22 @@ def prepare(netlist, out_dir):
     out = Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
     instances, aliases = read_netlist(netlist)
-    chains = trace_chains(instances, aliases)
+    chains, spares = trace_chains(instances, aliases)
     (out / "chains.json").write_text(json.dumps(chains, indent=1))
+    (out / "spares.json").write_text(json.dumps(spares, indent=1))
     with open(out / "chains.args", "w") as args:
         for entry in chains:
             args.write(f"+length{entry['chain']}={entry['length']} +invert{entry['chain']}={entry['invert']}\n")
     for entry in chains:
         print(f"scan chain {entry['chain']}: {entry['length']} flops, "
               f"{'inverts' if entry['invert'] else 'keeps polarity'}")
+    for name in spares:
+        print(spare_line(name))
 
 
 def judge(log, out_dir):
     chains = json.loads((Path(out_dir) / "chains.json").read_text())
+    spares = json.loads((Path(out_dir) / "spares.json").read_text())
     try:
         text = Path(log).read_text()
     except OSError as error:
@@ -175,7 +216,11 @@ def judge(log, out_dir):
         passed = min(passed, CHAINS - 1)
     failed = CHAINS - passed
     longest = max(entry["length"] for entry in chains)
+    for name in spares:
+        print(spare_line(name))
     print(f"FIGURE scan_chains_shifted {passed} of {CHAINS}, longest {longest} flops")
+    if spares:
+        print(f"FIGURE scan_spare_flops {len(spares)}")
     print(f"scan_shift: {passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -31,7 +31,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
           '_086050_', '_086052_', '_086053_', '_086054_', '_086055_',
           '_086056_', '_086057_', '_086058_', '_086059_',
-          'spare_g*_flop_?',
+          'spare_g*_flop_*',
 ]
 reason = "The listed tie cell and its eight buffers drove nothing since the scan chains took the scan outputs, and are removed. The spare flops have a clock pin, which the clock tree's item counts as an added sink, though it is tied low. Spare groups take the place of fill. No other start cell moved or was removed, and the ports, pins, outline and tree stay as released."
 
