@@ -423,40 +423,6 @@ and the layout picture and IR map were rebuilt from this run.
 .. image:: pwc_1g2_ir.png
    :width: 700
 
-8.8 Release bars and hand-off
------------------------------
-
-Run ``release_1_2_1`` applied the release bars to the grade's layout of
-``signoff_1_2_1`` (``signoff run signoff/pwc_1g2.toml --release``, in the
-same checkout):
-
-.. code-block:: text
-
-   PASS  bench        16 of 16 items passed, 178 s
-   PASS  gatesim      24 of 24 items passed, 905 s
-   PASS  mutants      2 of 2 items passed, 1070 s
-   PASS  goals        7 of 7 items passed, 0 s
-   PASS  record       22 of 22 items passed, 0 s
-   SIGNOFF PASS pwc_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-``make handoff-grade`` then rebuilt the grade's views at 832 ps, one corner
-and mode a session: the timing models lie within -0.7 to +0.4 ps of the
-block over every timed arc at SS, TT and FF (tolerance 2.0 ps), the SDC,
-netlists and SPEF read back (6 of 6 in each corner and mode), the pin order
-passed (10 of 10), and the abstract's pins equal release 1.1's (4 of 4).
-``release_1_2_1.txt`` holds the excerpt.
-
-8.9 Not run or not met
-----------------------
-
-- The sign-off command's simulator fault at coinciding rising clock edges
-  stays (design review, finding 46); ``make grade-bench`` alone runs that
-  case, at 834 ps.
-- The grade was simulated at 832 and 834 ps, not at 833.3 ps.
-- The survivors of the mutant draw are those of releases 1.0 and 1.1, and
-  no case was added, since the bench is locked.
-- No step bounds the clock tree's depth (section 8.6).
-
 8.5 The grade at 832 ps against release 1.1 and release 1.2
 -----------------------------------------------------------
 
@@ -568,3 +534,37 @@ memories, which the grade's power figure, taken at the limits' values, does
 not carry. The static drop scales by the same 0.16% at most, under 0.01
 points, against the grade's margin of 1.16 points to the 3% limit on VDD
 (1.84%, run ``signoff_1_2_1``) and 1.31 points on VSS.
+
+8.8 Release bars and hand-off
+-----------------------------
+
+Run ``release_1_2_1`` applied the release bars to the grade's layout of
+``signoff_1_2_1`` (``signoff run signoff/pwc_1g2.toml --release``, in the
+same checkout):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 178 s
+   PASS  gatesim      24 of 24 items passed, 905 s
+   PASS  mutants      2 of 2 items passed, 1070 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pwc_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff-grade`` then rebuilt the grade's views at 832 ps, one corner
+and mode a session: the timing models lie within -0.7 to +0.4 ps of the
+block over every timed arc at SS, TT and FF (tolerance 2.0 ps), the SDC,
+netlists and SPEF read back (6 of 6 in each corner and mode), the pin order
+passed (10 of 10), and the abstract's pins equal release 1.1's (4 of 4).
+``release_1_2_1.txt`` holds the excerpt.
+
+8.9 Not run or not met
+----------------------
+
+- The sign-off command's simulator fault at coinciding rising clock edges
+  stays (design review, finding 46); ``make grade-bench`` alone runs that
+  case, at 834 ps.
+- The grade was simulated at 832 and 834 ps, not at 833.3 ps.
+- The survivors of the mutant draw are those of releases 1.0 and 1.1, and
+  no case was added, since the bench is locked.
+- No step bounds the clock tree's depth (section 8.6).
