@@ -19,8 +19,14 @@ A review of the 1.2 GHz grade's implementation plan, from the requirements,
 the specification, the plan and the grade's limits alone and under the same
 rules, added findings 37 to 45, and the grade's sign-off run finding 46.
 The choice of the grade's simulated clock added findings 47 and 48.
+A review of section 13 of the specification (spare cells, release 1.3),
+from the requirements and the whole specification, by one reviewer who had
+no part in it, looked for faults in normal operation, at limits and mode changes, and against the
+budgets, and added findings S1 to S7.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
+serious findings of section 13 concern the layout, so runs of the spare
+layout and the project's own checks cover them instead. The
 table lists every finding, its fix and what covers it.
 
 .. table:: Findings
@@ -158,6 +164,38 @@ table lists every finding, its fix and what covers it.
    48   The crossing term A of the command bound is 40 ns, 48.002    minor     Bound restated at 832 ps as 8,945 cycles (specification,    goal bench_command_flush_cycles; make
         cycles at 833.3 ps and 48.08 at 832 ps, which is 49 in                 section 12); the goal keeps 8,936, the smaller              grade-bench (6,088 cycles at 832 ps)
         whole cycles, not 48
+   S1   Release 1.1 holds 367 SLVT cells whose neighbouring filler  serious   Release 1.1's fill keeps its names, and only the gaps next   make spare-layout; sign-off of pwc_spare
+        takes their implant, and the flow's filler list had no SLVT           to spares are filled again, with filler of every flavour     (placement, drc)
+        filler. Refilling the gaps next to the spares, or every               that the layout holds, SLVT included (specification, section
+        gap, stopped at the first gap right of an SLVT cell, so               13)
+        release 1.3 got no database
+   S2   The spare flops are SDFH cells on no chain, so the chain    serious   The chain check lists spare flops apart by name and tie,     make check-scan on the spare layout; make
+        check stopped with "scan flops on no chain" before the                with a reason. A spare flop that a metal-only change uses    check-spare-selftest (spare flop with its
+        shift simulation, and make signoff failed. A used spare               joins the nearest chain of its clock (section 13.4)          clock not tied)
+        flop left on its ties would be a register outside scan
+   S3   A change from synthesis uses OR2, AND2, AO and OA cells, as serious   The stage first maps the changed cones onto the kit's types  spare exercise: the OR replay through the
+        release 1.1's patch of OR2x4 trees, NOR3 gates and four               by synthesis with only those types allowed, then assigns     mapping step (make spare-exercise)
+        registers did. No group holds them and the kit has no                 each cone to the nearest group that can hold it. The mix is
+        multiplexer, so no spare could take the first OR2                     sized from that decomposition, with inverters the most
+                                                                              numerous
+   S4   Release 1.1's change of one OR per request cost about       serious   Groups near paths with less than 50 ps of setup slack hold   spare exercise timing; setup slack by
+        127 ps of setup and was recovered only by 367 SLVT swaps. A           SLVT cells in x2 and x4. The spare exercise replays an OR on region in the run record of release 1.3
+        metal-only change can neither resize nor swap, and a NOR2             such a path and records its cost, and the run record of
+        and inverter of x1 spares 20 um away cost well over 100 ps            release 1.3 gives a metal-only fix's slack by region.
+        at SS against +24.7 ps of slack, so such a fix could not              Release 1.3 can still swap cells on those paths to a faster
+        close                                                                 flavour in place
+   S5   Structure reports nothing for spares (tied inputs are       minor     No allow entry is written in advance. A frozen exception     sign-off of pwc_spare (structure, frozen)
+        driven, open outputs have no net), so an allow entry for              names the spares only where a check lists them (release
+        ``spare_*`` fails as matching nothing, and a metal-only               1.3's clock tree), with its reason, and the metal-only check
+        frozen exception for spares matches no change. Release                has none
+        1.3's clock-tree item lists every cell with a clock pin,
+        spare flops among them
+   S6   A reach of 20 um named no distance. About 38 groups meet it minor     Every placed standard cell within 25 um Manhattan of a       make check-spare-reach; make
+        in a straight line, but about 64 in routed (Manhattan)                complete group, and a group in each channel between macro    check-spare-selftest (one group removed)
+        distance, the whole 2% ceiling, and both channels between             columns (section 13.2)
+        macro columns lie about 21 um from other free area
+   S7   The grade pwc_1g2 carries the same function without spares, note      Stated in section 13. Spares in the grade would be a change  None
+        so a fault there still needs new base masks                           of their own
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

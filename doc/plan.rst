@@ -706,3 +706,149 @@ The memories' active power in the limits (4.8 mW per 256x64, 2.4 mW per
 64x64, 3.6 mW per 256x34) is stated for 1.2 GHz, and is 0.16% higher at
 832 ps. The grade's implementation plan gives the synthesis, threshold
 voltage, clock tree and power grid choices.
+
+13 Spare cells
+==============
+
+The level ``pwc_spare`` (release 1.3) carries spare cells, so that a fault
+found after tape-out can be fixed by changing only metal and via masks.
+Each of the 64 slices of the die holds one coalescer, and releases 1.0 and
+1.1 have no spares, so every fix of their function needs new base masks.
+Release 1.3 is the final layout of release 1.1 with spare groups added and
+nothing else changed, except that release 1.1's eight unloaded tie buffers
+(``_086052_`` to ``_086059_``) are removed with their tie cell, as in the
+grade ``pwc_1g2`` (*Partial-write coalescer: design review*, finding 36).
+Every other start cell keeps its place, and the ports, pins, pin order,
+outline and clock tree stay as released. Fill gives way where a group
+stands and keeps its names elsewhere. Only the gaps next to spares are
+filled again, with filler of every flavour that the layout holds, SLVT
+included. The function, testbench, clocks, modes and limits are those of
+release 1.1. The grade ``pwc_1g2`` has no spares.
+
+13.1 Groups
+-----------
+
+The spares come in identical groups of 19 cells, and each group is a
+complete small kit for a fix, with a tie-high and a tie-low cell of its
+own. Standard groups hold RVT cells. A group within 25 um Manhattan of a
+cell on a path with less than 50 ps of setup slack at SS in release 1.1 is
+a fast group, which holds SLVT cells in x2 and x4 strengths in six slots,
+because a metal-only change can neither resize nor swap a cell. Where the
+run record of release 1.3 shows too little slack for a fix in a region, the
+cells on those paths can still be swapped in place to a faster flavour
+before release 1.3 is taped out, because its base masks are new anyway. The
+table gives each slot, its master in either kind of group, and the tie net
+that its inputs take.
+
+.. table:: Spare group
+
+   ========  ===================  ====================  =======
+   Slot      Standard             Fast                  Inputs
+   ========  ===================  ====================  =======
+   inv_a     INVx1_ASAP7_75t_R    INVx1_ASAP7_75t_R     low
+   inv_b     INVx1_ASAP7_75t_R    INVx2_ASAP7_75t_SL    low
+   inv_c     INVx2_ASAP7_75t_R    INVx4_ASAP7_75t_SL    low
+   buf_a     BUFx2_ASAP7_75t_R    BUFx2_ASAP7_75t_SL    low
+   buf_b     BUFx4_ASAP7_75t_R    BUFx4_ASAP7_75t_SL    low
+   nand2     NAND2x1_ASAP7_75t_R  NAND2x2_ASAP7_75t_SL  high
+   nor2      NOR2x1_ASAP7_75t_R   NOR2x2_ASAP7_75t_SL   low
+   nand3     NAND3x1_ASAP7_75t_R  NAND3x1_ASAP7_75t_R   high
+   nor3      NOR3x1_ASAP7_75t_R   NOR3x1_ASAP7_75t_R    low
+   aoi21     AOI21x1_ASAP7_75t_R  AOI21x1_ASAP7_75t_R   high
+   oai21     OAI21x1_ASAP7_75t_R  OAI21x1_ASAP7_75t_R   low
+   aoi22     AOI22x1_ASAP7_75t_R  AOI22x1_ASAP7_75t_R   high
+   oai22     OAI22x1_ASAP7_75t_R  OAI22x1_ASAP7_75t_R   low
+   xor2      XOR2x2_ASAP7_75t_R   XOR2x2_ASAP7_75t_R    low
+   xnor2     XNOR2x2_ASAP7_75t_R  XNOR2x2_ASAP7_75t_R   low
+   flop_a    SDFHx1_ASAP7_75t_R   SDFHx1_ASAP7_75t_R    low
+   flop_b    SDFHx1_ASAP7_75t_R   SDFHx1_ASAP7_75t_R    low
+   tie_high  TIEHIx1_ASAP7_75t_R  TIEHIx1_ASAP7_75t_R   ..
+   tie_low   TIELOx1_ASAP7_75t_R  TIELOx1_ASAP7_75t_R   ..
+   ========  ===================  ====================  =======
+
+The kit has no multiplexer and no AND, OR or AO cell, so a fix is built
+from inverting gates. The table gives the decomposition of typical fixes,
+from which the mix is sized.
+
+.. table:: Fixes built from a group
+
+   ====================  ================================================
+   Fix                   Spares used
+   ====================  ================================================
+   OR2                   NOR2, INV
+   AND2                  NAND2, INV
+   2:1 select            AOI22, two INV (select and output)
+   AO21                  AOI21, INV
+   OA21                  OAI21, INV
+   OR of three inputs    NOR3, INV
+   Added register        SDFH (QN only), INV
+   Polarity              INV
+   Drive                 BUF
+   ====================  ================================================
+
+Nearly every fix needs an inverter, so inverters are the most numerous
+slot, three a group, and each two- and three-input gate is held once.
+Release 1.1's netlist points the same way. Among its 58,065 placed cells
+are 10,800 INVx1 and about 13,000 inverters in all, 10,126 scan flops,
+about 7,400 buffers, 743 NOR2x1, 250 NAND2x1, 585 OAI21, 231 AOI21, 603
+OAI22 and 91 AOI22. Its own patch, OR2x4 trees, NOR3 gates and four
+registers (design review, finding S3), decomposes into NOR2, NOR3 and
+inverters alone.
+
+13.2 Grid
+---------
+
+Each group has one place on a regular grid over the standard-cell area.
+The columns are found from the columns of tall macros (staging data,
+metadata codes and tags). One column runs over the middle of each macro
+column and one in the middle of each channel between macro columns, with
+two in the wide centre channel and one in the port band. Rows are 21.6 um
+(80 placement rows) apart. Places inside a macro halo are dropped, which
+leaves 66 places. A group on each would make about 1,250 spares, 2.1% of
+the placed cells and above the 2% ceiling, so places that no cell needs
+are then dropped one at a time. A place is dropped only while every placed
+standard cell keeps another place within 21.5 um Manhattan, which leaves
+3.5 um for the spread of a group's own cells inside the 25 um reach.
+
+The layout must meet these limits:
+
+- Every placed standard cell lies within 25 um Manhattan of a complete
+  group, measured to the group's farthest cell, because a fix is routed
+  on that distance.
+- Each channel between macro columns holds a group.
+- The spares are 1 to 2% of the placed cells.
+
+The number of groups and spares, the reach measured, and the leakage and
+tie wire that the spares add are those of run ``spare_1_3``, given in the
+run record of release 1.3.
+
+13.3 Names and ties
+-------------------
+
+A spare is named ``spare_gNN_SLOT``, where ``NN`` is its group's number in
+two digits from 00 and ``SLOT`` its slot (``spare_g07_nor2``). The tie nets
+of a group are ``spare_gNN_low``, driven by pin L of ``spare_gNN_tie_low``,
+and ``spare_gNN_high``, driven by pin H of ``spare_gNN_tie_high``. A frozen
+exception can therefore name the spares by pattern where a check lists
+them.
+
+Every spare input is on its own group's tie net as the group table gives.
+The NAND and AOI gates take tie-high and every other input tie-low, so a
+NAND3 or NOR3 used for two inputs keeps its third input at the
+non-controlling level. The flops have CLK, D, SI and SE on
+``spare_gNN_low``, are on no scan chain and are no sink of ``clk_core``,
+and the chain check lists them apart by name and tie. Every spare output
+(Y, QN) is open.
+
+13.4 Metal-only changes
+-----------------------
+
+A metal-only change is made by a scripted stage on a routed database with
+spares. The stage maps the changed cones onto the kit's types by synthesis
+with only those types allowed, and assigns each cone to the nearest group
+that can hold it. It reconnects the spare pins from the tie nets to the
+change's nets, removes the wires of every net that it touches, and routes
+those nets incrementally. It adds, moves, resizes and removes no cell, fill
+included. A spare flop that is used joins the nearest chain of its clock,
+with SE on the ``scan_en`` net. The stage records the spares it uses, so
+that the next change knows which remain.
