@@ -702,6 +702,50 @@ runs/pwc_spare_layout.png: $(SPARE_RESULTS)/8_spare.odb flow/layout_image.py
 	    > $(SPARE_LOGS)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Metal-only change on the spare layout
+# ----------------------------------------------------------------------------
+# A gate-level change in tests/cases/spare_change_NAME.v with its binding to
+# the layout's nets, mapped onto the spare kit and made on a scratch copy of
+# release 1.3's database. The exercise makes two changes and judges each
+# with the sign-off command on a scratch configuration; one sign-off run at
+# a time.
+include tools/spare_map.mk
+
+SPARE_BASE     := $(SPARE_RESULTS)/8_spare.odb
+SPARE_EXERCISE := $(BUILD)/spare_exercise
+CHANGE         ?= neutral
+
+.PHONY: spare-change spare-exercise
+.PRECIOUS: $(SPARE_EXERCISE)/%/change.v $(SPARE_EXERCISE)/%/9_metal.odb
+
+spare-change: $(SPARE_EXERCISE)/$(CHANGE)/9_metal.gds
+
+$(SPARE_EXERCISE)/%/change.v: tests/cases/spare_change_%.v $(call stamp,tools/spare_map.tcl flow/spare_kit.tsv) \
+    $(PLATFORM)/.ready
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(call run_spare_map,$<,$@,$(@D)/logs/map.log)
+
+$(SPARE_EXERCISE)/%/9_metal.odb: $(SPARE_BASE) $(SPARE_EXERCISE)/%/change.v \
+    $(call stamp,tests/cases/spare_change_%.bind flow/metal_change.tcl flow/metal_change.py $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	IN_DB=$< CHANGE_NAME=$* CHANGE_NETLIST=$(@D)/change.v CHANGE_BINDING=tests/cases/spare_change_$*.bind \
+	    CELL_VTS="LVT RVT SLVT" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+	    REPORT_DIR=$(@D)/reports $(call run_layout,flow/metal_change.tcl,$(@D)/logs/9_metal.log)
+	@grep "^metal_change" $(@D)/logs/9_metal.log
+
+$(SPARE_EXERCISE)/%/9_metal.gds: $(SPARE_EXERCISE)/%/9_metal.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM) $(<:.odb=.def) $@ > $(<D)/logs/9_metal.gds.log 2>&1
+
+# The OR replay changes the function, so equiv and rtl judge only the
+# neutral pairs.
+SPARE_EXERCISE_CHECKS := frozen,routing,drc,lvs,slack,electrical
+
+spare-exercise: $(SPARE_EXERCISE)/neutral/9_metal.gds $(SPARE_EXERCISE)/or/9_metal.gds eco-sources $(ECO_RESULTS)/1_synth.v
+	signoff run tests/cases/spare_exercise.toml -D change=neutral \
+	    --only $(SPARE_EXERCISE_CHECKS),equiv,rtl --out $(BUILD)/signoff/spare_exercise_neutral
+	signoff run tests/cases/spare_exercise.toml -D change=or \
+	    --only $(SPARE_EXERCISE_CHECKS) --out $(BUILD)/signoff/spare_exercise_or
+
+# ----------------------------------------------------------------------------
 # Speed grade pwc_1g2
 # ----------------------------------------------------------------------------
 # Release 1.1's function closed at 832 ps (limit 833.3 ps) from synthesis, in
