@@ -618,7 +618,7 @@ handoff-spare: spare-layout
 	$(MAKE) --no-print-directory check-spare-pins
 	$(MAKE) --no-print-directory runs/spare_list.tsv
 
-check-spare-pins:
+check-spare-pins: eco-layout
 	test -f $(ECO_RESULTS)/views/pwc.lef || $(MAKE) --no-print-directory handoff $(ECO_VIEW_VARS)
 	$(PYTHON_EXE) checks/lef_pins.py $(SPARE_RESULTS)/views/pwc.lef $(ECO_RESULTS)/views/pwc.lef
 
