@@ -476,3 +476,34 @@ budgets, which the parent uses with the grade's views.
 The supply straps of the grade are denser on M6 and M8 than release 1.1's,
 and M9, where the parent connects, is unchanged. The parent's exceptions of
 section 6 take the grade's bounds from the table.
+
+13 Release 1.3
+==============
+
+Release 1.3, the level ``pwc_spare``, is release 1.1's layout with 55
+groups of spare cells for metal-only fixes (specification, section 13). Its
+function, clocks, budgets, outline, pins, pin order, pin shapes and supply
+straps are release 1.1's, so sections 1 to 11 hold for it and its abstract
+is interchangeable with release 1.1's. ``make handoff-spare`` builds its
+views under ``build/spare/pwc/views`` with the same file names and the list
+of spares, ``runs/spare_list.tsv``, which a later change starts from. The
+table gives what changes for the parent.
+
+.. table:: Changes of release 1.3 (run spare_1_3)
+
+   ================================  ==========================================================
+   Item                              Release 1.3
+   ================================  ==========================================================
+   Placed cells                      59,101, of them 1,045 spares (1.77%) and 595 SLVT
+   Spare outputs, ties               Every spare output open, every input on its group's
+                                     tie net; spare flops on no chain and no clock
+   Scan chains                       As release 1.1; the 110 spare flops are on none
+   Setup, hold, IR drop              As release 1.1 within 1.3 ps at every mode and
+                                     corner; 2.69% on VDD and 2.49% on VSS
+   Power                             121.24 mW on the workload, leakage 4.2 uW above
+                                     release 1.1's at the power check's corner
+   ================================  ==========================================================
+
+A metal-only change on release 1.3 keeps the base masks, the abstract and
+the pin shapes. It changes the netlist, the SPEF, the timing models and the
+metal and via layers of the GDS, which the parent takes again.

@@ -736,7 +736,8 @@ a fast group, which holds SLVT cells in x2 and x4 strengths in six slots,
 because a metal-only change can neither resize nor swap a cell. Where the
 run record of release 1.3 shows too little slack for a fix in a region, the
 cells on those paths can still be swapped in place to a faster flavour
-before release 1.3 is taped out, because its base masks are new anyway. The
+before release 1.3 is taped out, because its base masks are new anyway. Release
+1.3 as built swaps none, so its base equals release 1.1's but for the spares. The
 table gives each slot, its master in either kind of group, and the tie net
 that its inputs take.
 
