@@ -95,6 +95,12 @@ views are typical only.
    rel12_rebuild       release 1.2 commit layouts  n/a         n/a   n/a          n/a        n/a     n/a        grade_1g2.rst
    signoff_1_2_1       make signoff, three levels  +11.1       n/a   +8.2         n/a        0       18,564     signoff_1_2_1.txt
    release_1_2_1       release bars, 1.2.1 layout  +11.1       n/a   +8.2         n/a        0       18,564     release_1_2_1.txt
+   spare_plan_first    spare grid, stopped         n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
+   spare_1_3a          sign-off of release 1.3     +24.7       n/a   +9.7         n/a        0       18,694     spare_1_3.rst
+   spare_1_3           make signoff-spare          +24.7       n/a   +9.7         n/a        0       18,694     spare_1_3.rst
+   spare_ex_or_first   OR replay, first path       n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
+   spare_ex_neutral    exercise, neutral pairs     +24.7       n/a   +9.7         n/a        0       n/a        spare_1_3.rst
+   spare_ex_or         exercise, OR replay         -8.3        -8.3  +9.7         n/a        0       n/a        spare_1_3.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
