@@ -58,3 +58,23 @@ pwc_eco,setup_slack_ns,0.024697
 pwc_eco,synth_cells,47636
 pwc_eco,timed_endpoints,44106
 pwc_eco,wire_length_um,565490
+pwc_spare,bench_command_flush_cycles,6059
+pwc_spare,bench_cycles,30156
+pwc_spare,bench_flush_latency_cycles,46
+pwc_spare,bench_interleaved_beats_per_kcycle,1000
+pwc_spare,bench_partial_beats_per_kcycle,744
+pwc_spare,bench_probe_latency_cycles,4
+pwc_spare,bench_same_bank_beats_per_kcycle,610
+pwc_spare,cell_area_um2,8580.45
+pwc_spare,core_area_um2,31719.2
+pwc_spare,die_area_um2,33307.3
+pwc_spare,excepted_endpoints,3744
+pwc_spare,exceptions,17
+pwc_spare,hold_slack_ns,0.009731
+pwc_spare,max_delays_ns,20.95
+pwc_spare,period_ns,1
+pwc_spare,power_mw,121.24
+pwc_spare,setup_slack_ns,0.024692
+pwc_spare,synth_cells,47636
+pwc_spare,timed_endpoints,44106
+pwc_spare,wire_length_um,566223
