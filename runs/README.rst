@@ -101,6 +101,8 @@ views are typical only.
    spare_ex_or_first   OR replay, first path       n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
    spare_ex_neutral    exercise, neutral pairs     +24.7       n/a   +9.7         n/a        0       n/a        spare_1_3.rst
    spare_ex_or         exercise, OR replay         -8.3        -8.3  +9.7         n/a        0       n/a        spare_1_3.rst
+   signoff_1_3         make signoff, stopped       +24.7       n/a   +9.7         n/a        0       18,694     signoff_1_3.txt
+   handoff_spare       views of release 1.3        n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
