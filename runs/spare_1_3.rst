@@ -237,7 +237,7 @@ Four attempts led to the signed-off level. Each cause and change follows.
   the sign-off parasitics. The first sign-off of the exercise was stopped
   by the machine's memory limit while another sign-off ran, and ran again.
 
-Run ``spare_1_3`` (``make signoff-spare`` on this build) ended ``SIGNOFF
+Run ``spare_1_3`` (``make signoff-spare`` on the working build) ended ``SIGNOFF
 PASS pwc_spare: 29 passed``, with bench, coverage (99.8% of lines, 99.3%
 of branches), mutants (93.3% and 95.0% of control), gatesim, equivalence,
 rtl, frozen and the goal of the command bound (6,059 cycles against 8,936)
@@ -266,6 +266,26 @@ back in every corner and mode, and the abstract equals release 1.1's pin
 by pin and shape by shape (637 pins, 677 shapes). The clk_core tree has
 registers at depth 7 to 9 and the memories at 5 to 6, as release 1.1's.
 
+
+``make signoff`` in a clean checkout of commit 5824c20 (run
+``signoff_1_3``, ``runs/signoff_1_3.txt``) rebuilt releases 1.0 and 1.1
+and built release 1.3 and the grade's layout. It ended ``SIGNOFF PASS pwc:
+28 passed``, ``SIGNOFF PASS pwc_eco: 29 passed`` and ``SIGNOFF PASS
+pwc_spare: 29 passed`` with ``--record``, and every own script and
+self-test of the three levels passed. The final DEFs of releases 1.0, 1.1
+and 1.2.1 are byte for byte those of run ``signoff_1_2_1`` (cmp), and
+release 1.3's equals the one of run ``spare_1_3``. The run was stopped by
+hand as it reached the grade's views, to leave the machine to the release
+bars below, so the grade was not signed off again in it. ``make
+handoff-spare`` (run ``handoff_spare``) built the views again and passed:
+19 views, pin order 10 of 10, the models within 1.0 ps of the block, the
+read-back 6 of 6 per corner and mode, and the abstract's pins.
+
+The release bars on release 1.3 (``signoff run signoff/pwc_spare.toml
+--release``, run ``release_1_3``, its own ``--out``, after the row of run
+``signoff_1_3`` was committed) ended ``SIGNOFF PASS pwc_spare: 30 passed``,
+the record check holding all 22 recorded figures (``runs/release_1_3.txt``).
+
 7 Not run or not met
 ====================
 
@@ -275,5 +295,10 @@ registers at depth 7 to 9 and the memories at 5 to 6, as release 1.1's.
   name unused) stop the run with an error; none was shown to fail on a bad
   input.
 - No scan shift was simulated with a used spare flop.
+- Run ``signoff_1_3`` did not sign off the grade again: it was stopped at
+  the grade's views for time. The grade's final DEF, rebuilt in that
+  checkout, equals the one signed off in run ``signoff_1_2_1``.
+- CI runs the early sign-off on release 1.0's placed design only, not on
+  release 1.3, whose layout starts from a routed database.
 - Release 1.1's open items hold for release 1.3; figures that rest on the
   memories are estimates.
