@@ -745,6 +745,54 @@ spare-exercise: $(SPARE_EXERCISE)/neutral/9_metal.gds $(SPARE_EXERCISE)/or/9_met
 	signoff run tests/cases/spare_exercise.toml -D change=or \
 	    --only $(SPARE_EXERCISE_CHECKS) --out $(BUILD)/signoff/spare_exercise_or
 
+# A used spare flop in the chains: the register case's netlist through the
+# chain check. Every chain must shift, the used flop on one of them, since a
+# spare flop on no chain with a pin not tied low fails the check, and one
+# spare flop fewer listed apart than in release 1.3.
+SPARE_FLOP_NETLIST := $(SPARE_EXERCISE)/flop/netlist/9_metal.v
+
+.PHONY: spare-flop-shift spare-change-selftest
+spare-flop-shift: $(SPARE_FLOP_NETLIST)
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$< SCAN_DIR=$(SPARE_EXERCISE)/flop/scan OWN=$(SPARE)/own \
+	    > $(SPARE_EXERCISE)/flop/scan.log 2>&1 || { cat $(SPARE_EXERCISE)/flop/scan.log; exit 1; }
+	@grep "^PASS\|^FAIL\|^FIGURE\|^scan_shift" $(SPARE_EXERCISE)/flop/scan.log
+	@grep -q "^scan_shift: 8 passed, 0 failed" $(SPARE_EXERCISE)/flop/scan.log
+	@grep -q "^FIGURE scan_spare_flops 109$$" $(SPARE_EXERCISE)/flop/scan.log
+	@grep "^metal_change: spare_g[0-9]*_flop_[ab] on " $(SPARE_EXERCISE)/flop/logs/9_metal.log
+
+$(SPARE_FLOP_NETLIST): $(SPARE_EXERCISE)/flop/9_metal.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ $(call run_layout_check,checks/write_netlist.tcl,$(@:.v=.log))
+
+# The stage's guards, each seen to stop it on a bad input: a binding that
+# names no net; the neutral change made again on its own result; a used
+# flop whose clock input is a data net; and one cell moved by a site ahead
+# of the last guard, the fault that METAL_CHANGE_FAULT puts in.
+METAL_TEST := $(SPARE_EXERCISE)/selftest
+
+# $(call metal_change_try,database,change,binding,case[,fault cell])
+metal_change_try = IN_DB=$(1) CHANGE_NAME=$(2) CHANGE_NETLIST=$(SPARE_EXERCISE)/$(2)/change.v CHANGE_BINDING=$(3) \
+    CELL_VTS="LVT RVT SLVT" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) METAL_CHANGE_FAULT=$(5) \
+    OUT_DB=$(METAL_TEST)/$(4)/9_metal.odb OUT_DEF=$(METAL_TEST)/$(4)/9_metal.def REPORT_DIR=$(METAL_TEST)/$(4)/reports \
+    $(call run_layout,flow/metal_change.tcl,$(METAL_TEST)/$(4).log)
+
+spare-change-selftest: $(SPARE_BASE) $(SPARE_EXERCISE)/neutral/9_metal.odb $(SPARE_EXERCISE)/flop/change.v
+	@mkdir -p $(addprefix $(METAL_TEST)/,net again clock moved)
+	sed -e 's/_027568_/_no_such_net_/' tests/cases/spare_change_neutral.bind > $(METAL_TEST)/net.bind
+	! cmp -s tests/cases/spare_change_neutral.bind $(METAL_TEST)/net.bind
+	! $(call metal_change_try,$(SPARE_BASE),neutral,$(METAL_TEST)/net.bind,net)
+	grep -q "metal_change: no net _no_such_net_ for input port_band_in" $(METAL_TEST)/net.log
+	! $(call metal_change_try,$(SPARE_EXERCISE)/neutral/9_metal.odb,neutral,tests/cases/spare_change_neutral.bind,again)
+	grep -q "metal_change: net metal_neutral_[0-9]* exists already" $(METAL_TEST)/again.log
+	sed -e 's/clknet_leaf_135_clk_core/_018538_/' tests/cases/spare_change_flop.bind > $(METAL_TEST)/clock.bind
+	! cmp -s tests/cases/spare_change_flop.bind $(METAL_TEST)/clock.bind
+	! $(call metal_change_try,$(SPARE_BASE),flop,$(METAL_TEST)/clock.bind,clock)
+	grep -q "metal_change: spare flop spare_g[0-9]*_flop_[ab] is on no clock tree leaf" $(METAL_TEST)/clock.log
+	! $(call metal_change_try,$(SPARE_BASE),neutral,tests/cases/spare_change_neutral.bind,moved,_085720_)
+	grep -q "metal_change: cells differ from the start: .*_085720_ changed" $(METAL_TEST)/moved.log
+	@test ! -e $(METAL_TEST)/moved/9_metal.odb
+	@echo "spare-change-selftest: the stage stopped on each of its 4 bad inputs"
+
 # ----------------------------------------------------------------------------
 # Speed grade pwc_1g2
 # ----------------------------------------------------------------------------

@@ -340,6 +340,14 @@ check_antennas -report_file $report_dir/metal_${change}_antenna.rpt
 # ----------------------------------------------------------------------------
 # Cells unchanged
 # ----------------------------------------------------------------------------
+# METAL_CHANGE_FAULT names a cell that the self-test moves by one site here,
+# so that the guard below is seen to stop the stage. A change leaves it unset.
+if {[info exists ::env(METAL_CHANGE_FAULT)] && $::env(METAL_CHANGE_FAULT) ne ""} {
+    set inst [find_inst $::env(METAL_CHANGE_FAULT)]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [[[$inst getMaster] getSite] getWidth]}] $y
+    puts "metal_change: self-test fault, [$inst getName] moved by one site"
+}
 set changed {}
 set end_count 0
 foreach inst [$block getInsts] {
