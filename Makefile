@@ -751,7 +751,7 @@ spare-exercise: $(SPARE_EXERCISE)/neutral/9_metal.gds $(SPARE_EXERCISE)/or/9_met
 # spare flop fewer listed apart than in release 1.3.
 SPARE_FLOP_NETLIST := $(SPARE_EXERCISE)/flop/netlist/9_metal.v
 
-.PHONY: spare-flop-shift spare-change-selftest
+.PHONY: spare-flop-shift spare-guards
 spare-flop-shift: $(SPARE_FLOP_NETLIST)
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$< SCAN_DIR=$(SPARE_EXERCISE)/flop/scan OWN=$(SPARE)/own \
 	    > $(SPARE_EXERCISE)/flop/scan.log 2>&1 || { cat $(SPARE_EXERCISE)/flop/scan.log; exit 1; }
@@ -776,7 +776,7 @@ metal_change_try = IN_DB=$(1) CHANGE_NAME=$(2) CHANGE_NETLIST=$(SPARE_EXERCISE)/
     OUT_DB=$(METAL_TEST)/$(4)/9_metal.odb OUT_DEF=$(METAL_TEST)/$(4)/9_metal.def REPORT_DIR=$(METAL_TEST)/$(4)/reports \
     $(call run_layout,flow/metal_change.tcl,$(METAL_TEST)/$(4).log)
 
-spare-change-selftest: $(SPARE_BASE) $(SPARE_EXERCISE)/neutral/9_metal.odb $(SPARE_EXERCISE)/flop/change.v
+spare-guards: $(SPARE_BASE) $(SPARE_EXERCISE)/neutral/9_metal.odb $(SPARE_EXERCISE)/flop/change.v
 	@mkdir -p $(addprefix $(METAL_TEST)/,net again clock moved)
 	sed -e 's/_027568_/_no_such_net_/' tests/cases/spare_change_neutral.bind > $(METAL_TEST)/net.bind
 	! cmp -s tests/cases/spare_change_neutral.bind $(METAL_TEST)/net.bind
@@ -791,7 +791,7 @@ spare-change-selftest: $(SPARE_BASE) $(SPARE_EXERCISE)/neutral/9_metal.odb $(SPA
 	! $(call metal_change_try,$(SPARE_BASE),neutral,tests/cases/spare_change_neutral.bind,moved,_085720_)
 	grep -q "metal_change: cells differ from the start: .*_085720_ changed" $(METAL_TEST)/moved.log
 	@test ! -e $(METAL_TEST)/moved/9_metal.odb
-	@echo "spare-change-selftest: the stage stopped on each of its 4 bad inputs"
+	@echo "spare-guards: the stage stopped on each of its 4 bad inputs"
 
 # ----------------------------------------------------------------------------
 # Speed grade pwc_1g2

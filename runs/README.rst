@@ -104,6 +104,8 @@ views are typical only.
    signoff_1_3         make signoff, stopped       +24.7       n/a   +9.7         n/a        0       18,694     signoff_1_3.txt
    handoff_spare       views of release 1.3        n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
    release_1_3         release bars, release 1.3   +24.7       n/a   +9.7         n/a        0       18,694     release_1_3.txt
+   spare_flop_shift    used spare flop, chains     n/a         n/a   n/a          n/a        0       n/a        spare_1_3.rst
+   spare_guards        metal-only stage guards     n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

@@ -209,11 +209,34 @@ staging channel's critical ends. No cell on a critical path was swapped in
 place in ``pwc_spare`` to give a fix room. Section 13 of the specification
 allows such swaps before release 1.3 is taped out.
 
-A spare flop was used once on a scratch copy outside the exercise. It
-joined the chain of the nearest clk_core register with its clock on that
-register's leaf and routed clean. Hold read -7 ps while its clock stayed on
-the leaf that the change named, about 60 um away, and +10.3 ps on the
-nearest leaf. No scan shift was simulated on it.
+A spare flop was used on a scratch copy outside the exercise (``make
+spare-flop-shift``, run ``spare_flop_shift``). The register case
+(``tests/cases/spare_change_flop.v``) puts one scan flop between a port
+band net and one of its sinks; it changes the function, so the sign-off
+command did not judge it. The stage took ``spare_g05_flop_a``, moved its
+clock to ``clknet_leaf_96_clk_core``, the leaf of the clk_core register
+that it now precedes 0.9 um away, put it into that register's chain with
+that chain's scan enable, and routed 7 nets clean with every cell
+unchanged. Hold read -7 ps in an earlier try that left its clock on the
+leaf that the change named, about 60 um away, and +10.33 ps (the layout's
+worst, unchanged) on the nearest leaf. The chain check on its netlist
+traced chain 1 at 1,437 flops against 1,436 in release 1.3, with its
+polarity turned since the SDFH cell has only QN, shifted all 8 chains
+(96 of 96 bits each) in the simulator and listed 109 spare flops apart
+against 110.
+
+The stage's guards were each seen to stop it on a bad input (``make
+spare-guards``, run ``spare_guards``): a binding that
+names no net (``no net _no_such_net_ for input port_band_in``); the
+neutral change made again on its own result (``net metal_neutral_1 exists
+already``); the register case with its clock bound to a data net (``spare
+flop spare_g05_flop_a is on no clock tree leaf``); and one cell moved by a
+site ahead of the last guard, a fault that the self-test puts in through
+``METAL_CHANGE_FAULT`` (``cells differ from the start``; no database
+written). With the fault's code added and the variable unset, the neutral
+change's DEF came out byte-identical to the exercise's. The guard that a
+planned spare is free was not made to fail: the plan takes only spares that
+the stage lists as free, so no input reaches it.
 
 6 Sign-off and hand-off
 =======================
@@ -291,10 +314,10 @@ the record check holding all 22 recorded figures (``runs/release_1_3.txt``).
 
 - The OR replay misses setup (section 5); no cell was swapped to give it
   room.
-- The stage's own guards (every cell unchanged, a spare free, a new net's
-  name unused) stop the run with an error; none was shown to fail on a bad
-  input.
-- No scan shift was simulated with a used spare flop.
+- The guard that a planned spare is free was not shown to fail (section 5);
+  the stage's other four guards were.
+- The register case that shifted a used spare flop was not judged by the
+  sign-off command, since it changes the function.
 - Run ``signoff_1_3`` did not sign off the grade again: it was stopped at
   the grade's views for time. The grade's final DEF, rebuilt in that
   checkout, equals the one signed off in run ``signoff_1_2_1``.
