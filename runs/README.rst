@@ -106,6 +106,7 @@ views are typical only.
    release_1_3         release bars, release 1.3   +24.7       n/a   +9.7         n/a        0       18,694     release_1_3.txt
    spare_flop_shift    used spare flop, chains     n/a         n/a   n/a          n/a        0       n/a        spare_1_3.rst
    spare_guards        metal-only stage guards     n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
+   signoff_1_3b        make signoff, four levels   +24.7       n/a   +9.7         n/a        0       18,694     signoff_1_3b.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

@@ -304,6 +304,16 @@ handoff-spare`` (run ``handoff_spare``) built the views again and passed:
 19 views, pin order 10 of 10, the models within 1.0 ps of the block, the
 read-back 6 of 6 per corner and mode, and the abstract's pins.
 
+``make signoff`` in a clean checkout of commit 18b8c86 (run
+``signoff_1_3b``, ``runs/signoff_1_3b.txt``, 4 h 30 min) built and signed off
+all four levels: ``SIGNOFF PASS pwc: 28 passed``, ``SIGNOFF PASS pwc_eco: 29
+passed``, ``SIGNOFF PASS pwc_spare: 29 passed`` and ``SIGNOFF PASS pwc_1g2:
+29 passed``, each with ``--record``; the recorded rows came out as those
+already committed. Every own script and self-test of the four levels and the
+grade's bench in the simulator at 833.3 and 832 ps passed. The final DEFs of
+releases 1.0, 1.1 and 1.2.1 equal run ``signoff_1_2_1``'s byte for byte
+(cmp), and release 1.3's equals run ``spare_1_3``'s.
+
 The release bars on release 1.3 (``signoff run signoff/pwc_spare.toml
 --release``, run ``release_1_3``, its own ``--out``, after the row of run
 ``signoff_1_3`` was committed) ended ``SIGNOFF PASS pwc_spare: 30 passed``,
@@ -318,9 +328,6 @@ the record check holding all 22 recorded figures (``runs/release_1_3.txt``).
   the stage's other four guards were.
 - The register case that shifted a used spare flop was not judged by the
   sign-off command, since it changes the function.
-- Run ``signoff_1_3`` did not sign off the grade again: it was stopped at
-  the grade's views for time. The grade's final DEF, rebuilt in that
-  checkout, equals the one signed off in run ``signoff_1_2_1``.
 - CI runs the early sign-off on release 1.0's placed design only, not on
   release 1.3, whose layout starts from a routed database.
 - Release 1.1's open items hold for release 1.3; figures that rest on the
