@@ -143,6 +143,20 @@ Release 1.0
 ranked a probe hit first at every selection, so a command could wait
 without bound under steady probe hits.
 
+In release 1.3.1, CTRL.PROBE_FIRST chooses between the two orders. With 0,
+its reset value, the order is the one above. With 1, a probe-hit block ranks
+first at every selection, as in release 1.0: the command takes no turn, and
+its blocks wait for as long as probe hits keep naming other collecting
+blocks. The bit reaches the core with CTRL and AGE and takes effect within
+the time that section 8 states for them, counted to the ``clk_core`` edge at
+which the command's turn is cleared: every selection after that edge ranks
+probe hits first, also when a probe-hit selection had given the next
+selection to the command just before. The turn stays clear while the bit is
+1. When the bit returns to 0, the next probe-hit selection during a command
+gives the command its turn again. The other reasons and their order, and the
+start of the clean sweep once the command's last block has left, are the
+same with either value.
+
 The age of a block counts the ticks of a free-running tick that comes every
 16 ``clk_core`` cycles. It is 0 when the first beat of the block takes its
 tracker entry and stops at 255, so a block is due for age more than
@@ -273,6 +287,13 @@ The registers are 32 bits wide at byte addresses on ``apb_paddr``. Bits that
 a register does not define read 0 and ignore writes. An access to any other
 address ends with ``apb_pslverr`` high, and a read of it returns 0.
 
+CTRL bit 3 read 0 and ignored writes in releases 1.0, 1.1, 1.2.1 and 1.3 and
+in the grade ``pwc_1g2``, and still does there. Release 1.3.1 gives it a
+meaning, PROBE_FIRST. A driver must write 0 to it unless it wants the strict
+probe order: a driver that writes ones to undefined bits (CTRL =
+0xFFFFFFFF, say) sets the strict order on release 1.3.1, and its wait for
+BUSY then has no bound under steady probe hits.
+
 .. table:: Register map
 
    =======  ==========  ======  =====  ========  =====================================================
@@ -281,6 +302,8 @@ address ends with ``apb_pslverr`` high, and a read of it returns 0.
    0x000    CTRL        RW      0      1         COMPRESS_EN, packed formats allowed
    ..       ..          ..      1      1         FULL_EN, flush a block when fully covered
    ..       ..          ..      2      0         AGE_EN, flush a block by age
+   ..       ..          ..      3      0         PROBE_FIRST, a probe-hit block ranks first at every flush
+                                                 selection (release 1.3.1 only, section 4)
    0x004    AGE         RW      7:0    0x10      THRESHOLD, in units of 16 clk_core cycles
    0x008    FLUSH       WO      0      ..        Write 1 to flush every held block and metadata line
    0x00C    STATUS      RO      0      0         BUSY, a flush command is in progress
@@ -372,7 +395,11 @@ to FLUSH does nothing.
 BUSY clears at most 8,936 ``clk_core`` cycles after the core takes the
 command, however the probes hit, when the slice answers each fill request
 4 cycles after it is accepted, holds ``wb_ready`` high and writes only the
-beats that open the blocks it probes. *Partial-write coalescer:
+beats that open the blocks it probes, and when CTRL.PROBE_FIRST is 0 in the
+core for the whole command: left at its reset value or written 0 at least 8
+``clk_core`` cycles plus 3 ``clk_apb`` cycles before the FLUSH write, and
+not written 1 before BUSY clears. With PROBE_FIRST at 1 at any time in that
+span, BUSY has no bound under steady probe hits, as in release 1.0. *Partial-write coalescer:
 specification*, section 8, derives this bound, so driver code that polls
 BUSY needs no time-out shorter than it. In release 1.0 BUSY had no such
 bound.

@@ -846,10 +846,96 @@ and the chain check lists them apart by name and tie. Every spare output
 
 A metal-only change is made by a scripted stage on a routed database with
 spares. The stage maps the changed cones onto the kit's types by synthesis
-with only those types allowed, and assigns each cone to the nearest group
-that can hold it. It reconnects the spare pins from the tie nets to the
-change's nets, removes the wires of every net that it touches, and routes
-those nets incrementally. It adds, moves, resizes and removes no cell, fill
-included. A spare flop that is used joins the nearest chain of its clock,
-with SE on the ``scan_en`` net. The stage records the spares it uses, so
-that the next change knows which remain.
+with only those types allowed. Registers (SDFHx1) and repeaters (BUFx4)
+stay as the change writes them. Each register, and each cell that the
+change places in a named group, stands alone. The logic that feeds only a
+register goes to that register's group, and every other cone to the
+nearest group that can hold it. The stage reconnects the spare pins from
+the tie nets to the change's nets, removes the wires of every net that it
+touches, and routes those nets incrementally. It adds, moves, resizes and
+removes no cell, fill included.
+
+A spare flop that is used keeps the clock leaf that the change names, which
+must be the leaf of the registers that the new one sits with, because a
+leaf behind another unit's clock gate would miss their loads. It enters the
+chain ahead of the nearest scan flop on that leaf, with the scan enable of
+the flop that it then follows, and the stage fails when a used flop ends on
+any other leaf. The stage records the spares it uses and those left, and
+the list of those left is the hand-off's spare list for the next change.
+
+14 Strict probe order (release 1.3.1)
+=====================================
+
+Release 1.1 bounds a flush command's wait by giving the command the
+selection after a probe-hit block, and so reads "a probe hit flushes that
+entry first" as a hit that is served within a bounded number of
+selections. Which reading the slice wants is the driver's choice, so
+release 1.3.1, the level ``pwc_metal``, makes it CTRL bit 3, PROBE_FIRST
+(RW, reset 0). With 0, the flush order and the command bound (8,936 cycles,
+section 8) are release 1.1's. With 1, a probe-hit block ranks first at every
+selection, as in release 1.0, and a command's wait has no bound under steady
+probe hits. Release 1.1's start of the clean sweep is kept either way. The
+interface gives the register and the order, sections 4 and 8.
+
+Release 1.3.1 is made in metal and via masks only, on release 1.3's final
+layout, through the spares of section 13. Its RTL, testbench and reference
+model are release 1.1's with one more patch each. The grade ``pwc_1g2`` has
+no spares and does not take the bit.
+
+14.1 Logic
+----------
+
+The new state is two flops, both without asynchronous reset and each
+cleared through its data input like the other configuration registers.
+Neither output is gated by a reset, because that would put the APB reset's
+edge onto a ``clk_core`` path as an unsynchronized crossing.
+
+.. table:: New registers
+
+   ====================  =============  ======================================  ===========================
+   Register              Clock          Loaded                                  Cleared
+   ====================  =============  ======================================  ===========================
+   ``u_apb.ctrl_q[3]``   APB, gated     At the end of a CTRL write, with bit 3  While the APB side's reset
+                                        of ``apb_pwdata``                       register is set
+   ``cfg_probe_first``   Core, ungated  With CTRL and AGE, when the             With the core's other
+                                        configuration toggle arrives            configuration copies
+   ====================  =============  ======================================  ===========================
+
+No APB access completes during a reset, and the reset synchronizers give
+at least two clock edges before the release, so the bit is 0 before it can
+be read or used. After a core reset alone the APB side sends the
+configuration again, so the core copy follows CTRL as before the reset.
+
+In the tracker the core copy joins the synchronous clear of the command's
+turn register beside the unit's reset, so the turn is held clear while the
+bit is 1 and no selection gives the command a turn. That leg lies off the
+selection paths, whose turn masks are near the clock in release 1.1, and a
+gate between the turn and its masks would cost 50 to 75 ps there (run
+record of release 1.3). A gate on the turn's set term alone would leave a
+turn that is already set, so the next selection could take a command block
+after the bit is 1. The effect time is therefore counted to the edge at
+which the turn is cleared, one ``clk_core`` edge after the core copy loads,
+and lies within the interface's time for CTRL and AGE. The APB read
+multiplexer returns ``ctrl_q[3]`` in bit 3 of a CTRL read.
+
+14.2 Metal-only form
+--------------------
+
+The gate-level change is the cones of the RTL patch on release 1.3's
+netlist: the data input of each new flop, built as ``ctrl_q[2]`` and
+``cfg_age_en`` are, the data input of ``prdata_q[3]`` with the CTRL term of
+bit 3 added, and the tracker's reset term of the turn register's data
+input with the core copy added. The rest of release 1.3's netlist is
+untouched. Both flops take groups beside the configuration crossing, the
+APB copy on the leaf of the APB registers behind their clock gate, and the
+core copy on the ungated leaf of the crossing's own registers. The core
+copy's output runs about 170 um to the tracker, so it passes through a
+BUFx4 repeater in each of three groups on the way, about one every 65 um,
+because an x1 driver on that wire would exceed the kit's 320 ps transition
+at SS.
+
+The frozen check holds release 1.3's base layers, ports, pins, pin order,
+outline, clock tree and the supply layers above M7, with the two used flops
+as the clock tree's only new sinks. The run record of release 1.3.1 gives
+the spares used, the masks that the change alters, and the slack of every
+new path.
