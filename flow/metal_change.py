@@ -11,6 +11,12 @@ layout, one port a line:
     input   PORT  NET                  layout net that drives the input
     output  PORT  INSTANCE/PIN ...     sink pins that move onto the output
     fast    PORT                       the output's cone takes SLVT first
+    at      INSTANCE  GROUP            a register or kept cell of the change
+                                       goes to this spare group
+
+Registers and the cells named by 'at' are placed one by one. The logic
+in front of a register that feeds nothing else goes to the register's
+group, and every other cone to the nearest group that can hold it.
 
 STATE is the layout stage's list of spares and end points, and PLAN is
 written for the layout stage to carry out.
@@ -51,7 +57,7 @@ def words_of(path):
 
 
 def read_binding(path):
-    inputs, outputs, fast = {}, {}, set()
+    inputs, outputs, fast, pinned = {}, {}, set(), {}
     for number, words in words_of(path):
         kind = words[0]
         if kind == "input" and len(words) == 3:
@@ -60,12 +66,14 @@ def read_binding(path):
             outputs[words[1]] = words[2:]
         elif kind == "fast" and len(words) == 2:
             fast.add(words[1])
+        elif kind == "at" and len(words) == 3:
+            pinned[words[1]] = words[2]
         else:
             raise PlanError(f"{path}:{number}: not understood: {' '.join(words)}")
     for port in fast:
         if port not in outputs:
             raise PlanError(f"{path}: fast names {port}, which is no bound output")
-    return inputs, outputs, fast
+    return inputs, outputs, fast, pinned
 
 
 def read_state(path):
@@ -140,21 +148,45 @@ def resolve(net, assigns):
     return net
 
 
-def find_cones(inputs, outputs, cells, assigns, bound_outputs):
+def is_register(cell):
+    return cell_kind(cell["master"])[0] == "SDFH"
+
+
+def data_pins(cell):
+    """Input pins that carry the change's logic (a register's clock and
+    scan pins are wired by the layout stage)."""
+    skip = ("CLK", "SE", "SI") if is_register(cell) else ()
+    return [(pin, net) for pin, net in sorted(cell["pins"].items()) if pin not in OUTPUT_PINS and pin not in skip]
+
+
+def find_cones(inputs, outputs, cells, assigns, bound_outputs, pinned):
+    """Registers and pinned cells stand alone. The logic cells between them,
+    the module inputs and the bound outputs form cones, and cones that share
+    a cell are one."""
+    for name in pinned:
+        if name not in [cell["name"] for cell in cells]:
+            raise PlanError(f"'at' names {name}, which the change does not hold")
+    anchors = [cell for cell in cells if is_register(cell) or cell["name"] in pinned]
+    anchor_names = {cell["name"] for cell in anchors}
     driver = {}
     for cell in cells:
         for pin, net in cell["pins"].items():
             if pin in OUTPUT_PINS:
                 driver[net] = cell
 
-    # Cells behind each bound output, back to the module inputs
-    behind = {}
+    # Cells behind each sink: a bound output or an input pin of an anchor
+    sinks = [("output", port, resolve(port, assigns)) for port in bound_outputs]
     for port in bound_outputs:
         if port not in outputs:
             raise PlanError(f"the binding names output {port}, which the module lacks")
-        members, reached = [], set()
-        stack = [resolve(port, assigns)]
-        visited = set()
+    for cell in anchors:
+        for pin, net in data_pins(cell):
+            sinks.append(("anchor", f"{cell['name']}/{pin}", resolve(net, assigns)))
+
+    pieces = []
+    for kind, name, net in sinks:
+        members, reached, sources = [], set(), set()
+        stack, visited = [net], set()
         while stack:
             net = resolve(stack.pop(), assigns)
             if net in visited:
@@ -166,30 +198,33 @@ def find_cones(inputs, outputs, cells, assigns, bound_outputs):
             cell = driver.get(net)
             if cell is None:
                 if re.match(r"^\d+'[bB]", net):
-                    raise PlanError(f"output {port} depends on the constant {net}")
-                raise PlanError(f"net {net} behind output {port} has no driver")
+                    raise PlanError(f"{name} depends on the constant {net}")
+                raise PlanError(f"net {net} behind {name} has no driver")
             if cell_kind(cell["master"])[0].startswith("TIE"):
-                raise PlanError(f"output {port} needs a constant ({cell['name']}): bind that input to a tie net")
+                raise PlanError(f"{name} needs a constant ({cell['name']}): bind that input to a tie net")
+            if cell["name"] in anchor_names:
+                sources.add(cell["name"])
+                continue
             if cell not in members:
                 members.append(cell)
-                for pin, source in cell["pins"].items():
-                    if pin not in OUTPUT_PINS and not (cell_kind(cell["master"])[0] == "SDFH" and pin in ("SE", "SI")):
-                        stack.append(source)
-        behind[port] = (members, reached)
+                stack.extend(source for _, source in data_pins(cell))
+        pieces.append({"outputs": [name] if kind == "output" else [],
+                       "feeds": [name] if kind == "anchor" else [],
+                       "cells": members, "inputs": reached, "sources": sources})
 
-    # Outputs that share a cell form one cone
+    # Pieces that share a cell form one cone
     cones = []
-    for port in bound_outputs:
-        members, reached = behind[port]
-        joined = [cone for cone in cones if any(cell in cone["cells"] for cell in members)]
-        cone = {"outputs": [port], "cells": list(members), "inputs": set(reached)}
+    for piece in pieces:
+        joined = [cone for cone in cones if any(cell in cone["cells"] for cell in piece["cells"])]
         for other in joined:
             cones.remove(other)
-            cone["outputs"] = other["outputs"] + cone["outputs"]
-            cone["cells"] += [cell for cell in other["cells"] if cell not in cone["cells"]]
-            cone["inputs"] |= other["inputs"]
-        cones.append(cone)
-    return cones
+            piece["outputs"] = other["outputs"] + piece["outputs"]
+            piece["feeds"] = other["feeds"] + piece["feeds"]
+            piece["cells"] = other["cells"] + [cell for cell in piece["cells"] if cell not in other["cells"]]
+            piece["inputs"] |= other["inputs"]
+            piece["sources"] |= other["sources"]
+        cones.append(piece)
+    return anchors, cones
 
 
 # ----------------------------------------------------------------------------
@@ -222,7 +257,7 @@ def pick_spares(cone, free, fast):
 
 def plan_change(change, netlist, binding, state):
     inputs, outputs, cells, assigns = netlist
-    bound_inputs, bound_outputs, fast_outputs = binding
+    bound_inputs, bound_outputs, fast_outputs, pinned = binding
     spares, places = state
 
     for port in bound_inputs:
@@ -235,82 +270,117 @@ def plan_change(change, netlist, binding, state):
         if port not in bound_outputs:
             raise PlanError(f"module output {port} is not bound")
 
-    cones = find_cones(inputs, outputs, cells, assigns, list(bound_outputs))
+    anchors, cones = find_cones(inputs, outputs, cells, assigns, list(bound_outputs), pinned)
     groups = defaultdict(list)
     for spare in spares:
         groups[spare["group"]].append(spare)
     centres = {group: (sum(s["x"] for s in members) / len(members), sum(s["y"] for s in members) / len(members))
                for group, members in groups.items()}
+    for name, group in pinned.items():
+        if group not in groups:
+            raise PlanError(f"'at' puts {name} in {group}, which is no spare group")
     taken_cells = set()
+    placed = {}
 
-    plan, report = [], []
-    counter = 0
-    net_of = {port: bound_inputs[port] for port in bound_inputs}
-
-    for index, cone in enumerate(cones, 1):
-        # A clock input is left out of the centre: its driver is a tree leaf
-        clocks = {net for net in cone["inputs"]
-                  if all(pin == "CLK" for cell in cells for pin, source in cell["pins"].items() if source == net)}
-        keys = [("input", port, bound_inputs[port]) for port in sorted(cone["inputs"] - clocks)]
-        keys += [("output", port, pin) for port in cone["outputs"] for pin in bound_outputs[port]]
+    def points_of(input_ports, output_ports, neighbours):
+        keys = [("input", port, bound_inputs[port]) for port in sorted(input_ports)]
+        keys += [("output", port, pin) for port in output_ports for pin in bound_outputs[port]]
         missing = [key for key in keys if key not in places]
         if missing:
             raise PlanError(f"the layout's state has no place for {missing[0][1]} on {missing[0][2]}")
-        points = [places[key] for key in keys]
-        centre_x = sum(x for x, _ in points) / len(points)
-        centre_y = sum(y for _, y in points) / len(points)
-        fast = any(port in fast_outputs for port in cone["outputs"])
+        return [places[key] for key in keys] + [centres[placed[name]] for name in neighbours if name in placed]
 
-        choice = None
-        if cone["cells"]:
-            ranked = sorted(groups, key=lambda group: (abs(centres[group][0] - centre_x)
-                                                       + abs(centres[group][1] - centre_y), group))
-            for group in ranked:
-                free = [spare for spare in groups[group] if spare["free"] and spare["cell"] not in taken_cells]
-                taken = pick_spares(cone, free, fast)
-                if taken:
-                    choice = (group, taken)
-                    break
-            if choice is None:
-                raise PlanError(f"no group has free spares for cone {index} ({', '.join(cone['outputs'])})")
-            group, taken = choice
-            taken_cells.update(spare["cell"] for spare in taken.values())
-            distance = abs(centres[group][0] - centre_x) + abs(centres[group][1] - centre_y)
-            report.append(f"metal_change: cone {index} ({' '.join(cone['outputs'])}) to {group}, "
-                          f"{distance:.1f} um from its end points, {len(taken)} cells"
-                          f"{', fast' if fast else ''}")
+    def distance_to(group, centre):
+        return abs(centres[group][0] - centre[0]) + abs(centres[group][1] - centre[1])
 
-            # New nets, in the order of the cone's cells
-            for cell in reversed(cone["cells"]):
-                for pin, net in cell["pins"].items():
-                    if pin in OUTPUT_PINS and net not in net_of:
-                        counter += 1
-                        net_of[net] = f"metal_{change}_{counter}"
-                        plan.append(["net", net_of[net]])
-            for cell in reversed(cone["cells"]):
-                spare = taken[cell["name"]]
-                for pin, net in sorted(cell["pins"].items()):
-                    function = cell_kind(cell["master"])[0]
-                    if function == "SDFH" and pin in ("SE", "SI"):
-                        continue
-                    net = resolve(net, assigns)
-                    if net not in net_of:
-                        raise PlanError(f"{cell['name']}/{pin} is on {net}, which is neither bound nor driven")
-                    plan.append(["connect", spare["cell"], pin, net_of[net]])
-                if cell_kind(cell["master"])[0] == "SDFH":
-                    plan.append(["flop", spare["cell"]])
-                plan.append(["use", spare["cell"], spare["master"], cell["name"], cell["master"], group,
-                             ",".join(cone["outputs"]), f"{distance:.1f}"])
+    def take(unit, points, fast, first, label):
+        centre = None
+        if points:
+            centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        order = [first] if first else []
+        if centre is not None:
+            order += sorted(groups, key=lambda group: (distance_to(group, centre), group))
+        if not order:
+            raise PlanError(f"{label} has no end point in the layout: name its group with 'at'")
+        for group in order:
+            free = [spare for spare in groups[group] if spare["free"] and spare["cell"] not in taken_cells]
+            taken = pick_spares({"cells": unit}, free, fast)
+            if taken:
+                break
+            if first and group == first and any(cell["name"] in pinned for cell in unit):
+                raise PlanError(f"{group} has no free spare for {label}")
         else:
-            report.append(f"metal_change: cone {index} ({' '.join(cone['outputs'])}) needs no cell")
+            raise PlanError(f"no group has free spares for {label}")
+        taken_cells.update(spare["cell"] for spare in taken.values())
+        distance = distance_to(group, centre) if centre is not None else 0.0
+        return group, taken, distance
 
-        for port in cone["outputs"]:
-            source = resolve(port, assigns)
-            if source not in net_of:
-                raise PlanError(f"output {port} is on {source}, which is neither bound nor driven")
-            for pin in bound_outputs[port]:
-                instance, _, pin_name = pin.rpartition("/")
-                plan.append(["move", instance, pin_name, net_of[source], port])
+    assignments = []
+
+    # Registers and pinned cells, pinned ones first
+    output_net = {cell["name"]: net for cell in cells for pin, net in cell["pins"].items() if pin in OUTPUT_PINS}
+    for cell in sorted(anchors, key=lambda cell: (cell["name"] not in pinned, cell["name"])):
+        direct_inputs = {resolve(net, assigns) for _, net in data_pins(cell)} & set(bound_inputs)
+        direct_outputs = [port for port in bound_outputs if resolve(port, assigns) == output_net.get(cell["name"])]
+        group, taken, distance = take([cell], points_of(direct_inputs, direct_outputs, []), False,
+                                      pinned.get(cell["name"]), cell["name"])
+        placed[cell["name"]] = group
+        assignments.append((cell["name"], [cell], group, taken, distance))
+
+    # Logic between them
+    report = []
+    for index, cone in enumerate(cones, 1):
+        label = " ".join(cone["outputs"] + cone["feeds"])
+        if not cone["cells"]:
+            if cone["outputs"]:
+                report.append(f"metal_change: cone {index} ({label}) needs no cell")
+            continue
+        fed = [name.rpartition("/")[0] for name in cone["feeds"]]
+        first = placed[fed[0]] if fed and not cone["outputs"] else None
+        points = points_of(cone["inputs"], cone["outputs"], sorted(cone["sources"]) + fed)
+        fast = any(port in fast_outputs for port in cone["outputs"])
+        group, taken, distance = take(cone["cells"], points, fast, first, f"cone {index} ({label})")
+        assignments.append((label, cone["cells"], group, taken, distance))
+        report.append(f"metal_change: cone {index} ({label}) to {group}, "
+                      f"{distance:.1f} um from its end points, {len(taken)} cells{', fast' if fast else ''}")
+    for name, unit, group, taken, distance in assignments:
+        if len(unit) == 1 and unit[0]["name"] == name:
+            report.append(f"metal_change: {name} to {group}{' (at)' if name in pinned else ''}, "
+                          f"{distance:.1f} um from its end points")
+
+    # New nets, then the pins onto them
+    plan = []
+    counter = 0
+    net_of = {port: bound_inputs[port] for port in bound_inputs}
+    for _, unit, _, _, _ in assignments:
+        for cell in reversed(unit):
+            for pin, net in cell["pins"].items():
+                if pin in OUTPUT_PINS and net not in net_of:
+                    counter += 1
+                    net_of[net] = f"metal_{change}_{counter}"
+                    plan.append(["net", net_of[net]])
+    for label, unit, group, taken, distance in assignments:
+        for cell in reversed(unit):
+            spare = taken[cell["name"]]
+            for pin, net in sorted(cell["pins"].items()):
+                if is_register(cell) and pin in ("SE", "SI"):
+                    continue
+                net = resolve(net, assigns)
+                if net not in net_of:
+                    raise PlanError(f"{cell['name']}/{pin} is on {net}, which is neither bound nor driven")
+                plan.append(["connect", spare["cell"], pin, net_of[net]])
+            if is_register(cell):
+                plan.append(["flop", spare["cell"]])
+            plan.append(["use", spare["cell"], spare["master"], cell["name"], cell["master"], group,
+                         label.replace(" ", ","), f"{distance:.1f}"])
+
+    for port in bound_outputs:
+        source = resolve(port, assigns)
+        if source not in net_of:
+            raise PlanError(f"output {port} is on {source}, which is neither bound nor driven")
+        for pin in bound_outputs[port]:
+            instance, _, pin_name = pin.rpartition("/")
+            plan.append(["move", instance, pin_name, net_of[source], port])
     return plan, report
 
 

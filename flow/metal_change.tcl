@@ -242,60 +242,68 @@ foreach row $plan {
 # ----------------------------------------------------------------------------
 # Scan of a used spare flop
 # ----------------------------------------------------------------------------
-# It enters the chain ahead of the nearest scan flop of the same clock, and
-# takes the scan enable of the flop that it then follows. Its clock moves to
-# that flop's tree leaf, because the leaf that the binding names may lie far
-# from the group.
-proc clock_of {net} {
-    if {$net eq "NULL" || ![regexp {_(clk_[a-z]+)$} [$net getName] -> clock]} {
-        return ""
+# It keeps the clock leaf that the change names, because a leaf behind
+# another unit's gate would miss the loads of its own registers. It enters
+# the chain ahead of the nearest scan flop on that leaf and takes the scan
+# enable of the flop that it then follows.
+proc leaf_registers {net} {
+    set registers {}
+    if {$net eq "NULL"} {
+        return {}
     }
-    return $clock
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]
+            && ![string match spare_* [$inst getName]]} {
+            lappend registers $inst
+        }
+    }
+    return $registers
 }
 
+proc chain_previous {inst} {
+    set chain_in [[$inst findITerm SI] getNet]
+    if {$chain_in eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$chain_in getITerms] {
+        if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc gap {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set named_leaf {}
 foreach inst $flops {
-    set clock [clock_of [[find_iterm $inst CLK] getNet]]
-    if {$clock eq ""} {
+    set leaf [[find_iterm $inst CLK] getNet]
+    set registers [leaf_registers $leaf]
+    if {[llength $registers] == 0} {
         fail "spare flop [$inst getName] is on no clock tree leaf"
     }
-    lassign [$inst getLocation] x y
+    dict set named_leaf [$inst getName] [$leaf getName]
     set nearest ""
     set best 1e12
-    foreach other [$block getInsts] {
-        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]
-            || [string match spare_* [$other getName]] || [clock_of [[$other findITerm CLK] getNet]] ne $clock} {
+    foreach other $registers {
+        set previous [chain_previous $other]
+        if {$previous eq "" || [gap $inst $other] >= $best} {
             continue
         }
-        set chain_in [[$other findITerm SI] getNet]
-        if {$chain_in eq "NULL"} {
-            continue
-        }
-        set previous ""
-        foreach iterm [$chain_in getITerms] {
-            if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                set previous [$iterm getInst]
-            }
-        }
-        if {$previous eq ""} {
-            continue
-        }
-        lassign [$other getLocation] other_x other_y
-        set gap [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$gap < $best} {
-            set best $gap
-            set nearest $other
-            set follows $previous
-        }
+        set best [gap $inst $other]
+        set nearest $other
+        set follows $previous
     }
     if {$nearest eq ""} {
-        fail "no scan flop of $clock near [$inst getName]"
+        fail "no scan flop on [$leaf getName] for [$inst getName]"
     }
     set chain_in [[$nearest findITerm SI] getNet]
     set enable   [[$follows findITerm SE] getNet]
-    set leaf     [[$nearest findITerm CLK] getNet]
-    touch [[$inst findITerm CLK] getNet]
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $leaf
     set own_out  [[$inst findITerm QN] getNet]
     if {$own_out eq "NULL"} {
         set own_out [odb::dbNet_create $block metal_${change}_[$inst getName]_scan]
@@ -317,6 +325,33 @@ foreach inst $flops {
         after [$follows getName], [format %.1f [expr {$best / 1000.0}]] um away"
 }
 
+# METAL_CHANGE_LEAF_FAULT=1 puts each used flop on the leaf of the nearest
+# scan flop that is not on its named leaf, as a rule of the nearest register
+# would, so that the leaf guard below is seen to stop the stage. A change
+# leaves it unset.
+if {[info exists ::env(METAL_CHANGE_LEAF_FAULT)] && $::env(METAL_CHANGE_LEAF_FAULT) ne ""} {
+    foreach inst $flops {
+        set foreign ""
+        set best 1e12
+        foreach other [$block getInsts] {
+            if {![string match SDFH* [[$other getMaster] getName]] || [string match spare_* [$other getName]]} {
+                continue
+            }
+            set net [[$other findITerm CLK] getNet]
+            if {$net eq "NULL" || [$net getName] eq [dict get $named_leaf [$inst getName]]
+                || [gap $inst $other] >= $best} {
+                continue
+            }
+            set best [gap $inst $other]
+            set foreign $net
+        }
+        touch $foreign
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $foreign
+        puts "metal_change: self-test fault, [$inst getName] moved to [$foreign getName]"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
@@ -336,6 +371,17 @@ detailed_route \
     -output_drc $report_dir/metal_${change}_drc.rpt \
     -verbose 1
 check_antennas -report_file $report_dir/metal_${change}_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Leaves kept
+# ----------------------------------------------------------------------------
+dict for {name leaf} $named_leaf {
+    set net [[find_iterm [find_inst $name] CLK] getNet]
+    if {$net eq "NULL" || [$net getName] ne $leaf} {
+        fail "spare flop $name ends on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on its named leaf $leaf"
+    }
+}
+puts "metal_change: [dict size $named_leaf] used flops on their named leaves"
 
 # ----------------------------------------------------------------------------
 # Cells unchanged
@@ -398,6 +444,14 @@ foreach inst [spare_cells] {
 close $record
 close $left
 puts "metal_change: [dict size $used] spares used by $change, $left_count left"
+
+# The used flops are the clock tree's new sinks, which the frozen check's
+# exceptions must name
+set record [open $report_dir/metal_frozen.txt w]
+foreach name [lsort [dict keys $named_leaf]] {
+    puts $record $name
+}
+close $record
 
 set record [open $report_dir/metal_${change}_nets.txt w]
 puts $record [join [lsort [dict keys $touched]] "\n"]
