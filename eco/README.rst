@@ -1,10 +1,10 @@
 .. ============================================================================
-.. README.rst  Release 1.1 patches of the coalescer
+.. README.rst  Release 1.1 and 1.3.1 patches of the coalescer
 .. ============================================================================
 
-======================================
-Partial-write coalescer: release 1.1
-======================================
+=================================================
+Partial-write coalescer: releases 1.1 and 1.3.1
+=================================================
 
 1 Sources
 =========
@@ -227,3 +227,215 @@ the intake, so that part holds them only to the allowance of 13. The third
 part holds blocks to the rule without it. The flush run takes about 2 s in
 the project's simulator and 10 s in Verilator, most of it to make every
 metadata line dirty.
+
+8 Release 1.3.1 bench
+=====================
+
+Release 1.3.1 gives CTRL bit 3, PROBE_FIRST, a meaning. With 1 a probe-hit
+block ranks first at every flush selection, as in release 1.0, and with 0
+the order and the command bound are those of release 1.1. The bench and the
+reference model of release 1.1 take one more patch each from
+``eco/probe_first``, beside the RTL's. ``make metal-sources`` copies rtl/,
+tb/ and the model to ``build/metal/src``, applies the patches of this folder
+and then those of ``eco/probe_first`` in name order, all with
+``patch -p1 -F0``. The patches of ``eco/probe_first`` are taken against
+release 1.1's copy. The table lists the files.
+
+.. table:: Files of release 1.3.1
+
+   ===================  ==================================================================
+   File                 Change
+   ===================  ==================================================================
+   rtl.patch            CTRL bit 3 in the APB registers and the read multiplexer, its
+                        core copy on the configuration crossing, and the copy in the
+                        synchronous clear of the tracker's command turn
+   model.patch          CTRL's defined bits (3:0) and its value after rst_apb_n (0x3),
+                        and the flush order as a function of PROBE_FIRST at each
+                        selection
+   tb.patch             Bit 3 in the register model, the checks of release 1.1 that
+                        hold only with the bit at 0, a hold on the slice's last fill
+                        beat, and the cases of section 8.2 in
+                        ``tb/pwc_tb_probe_first.sv``
+   probe_first.v,       The gate-level change of rtl.patch on release 1.3's netlist and
+   probe_first.bind     its binding to that netlist's nets, for the metal-only stage
+   ===================  ==================================================================
+
+8.1 Bench changes
+-----------------
+
+The register model keeps CTRL bits 3:0, and a read must return them with
+bits 31:4 at 0. The core may hold a written 1 until 8 ``clk_core`` cycles
+plus 3 ``clk_apb`` cycles after the next write of 0 or the next APB reset.
+A flush command open at any time in that span has neither the command's
+turn nor the bound, so the alternation check of section 2, the wait of
+probe-hit blocks and the figure ``command_flush_cycles`` leave it out. Every
+other command is held to them as before.
+
+Release 1.1's cases run with the bit at 0. The new cases come last in each
+run, so the earlier cases keep their stimulus and random numbers, and the
+runs without new cases end on the same cycle as before. apb_read_write
+writes 0xFFFFFFF8 and 0xFFFFFFFF to CTRL, which now read back as 0x8 and
+0xF. Only the register model was changed for it, and no command runs while
+the bit is 1 there.
+
+The order cases check one command selection by selection. C1 to C4 are
+written with two partial beats each and covered by the command. With fill
+requests held, C1 waits in pass 1 and C2 is selected behind it. Z1 to Z3 are
+then opened with one partial beat each and probed, and every probe must hit.
+Once the fills are let through, the packets after C2 leave in the order of
+the remaining selections, which the reference model gives from the value of
+PROBE_FIRST at each of them. Both metadata lines are cached first, so that
+no code update waits for a line fill while fills are held. The table gives
+the orders.
+
+.. table:: Packet orders of the order cases
+
+   ==================================  ==========================
+   PROBE_FIRST at the selections       Packets
+   ==================================  ==========================
+   0                                   C1 C2 Z1 C3 Z2 C4 Z3
+   1                                   C1 C2 Z1 Z2 Z3 C3 C4
+   0 at Z1, then 1                     C1 C2 Z1 Z2 Z3 C3 C4
+   1 at Z1, then 0 or an APB reset     C1 C2 Z1 Z2 C3 Z3 C4
+   ==================================  ==========================
+
+For a change during the command, only C1's fill is let through, so that C2
+waits in pass 1 with Z1 selected behind it. With the bit at 0 that
+selection sets the command's turn. CTRL is written once C1's packet has
+started, which is after Z1's selection. The slice then holds C2's last fill
+beat until the first ``clk_core`` edge at or after the end of the write plus
+8 ``clk_core`` and 3 ``clk_apb`` cycles (39 cycles at the bench's clocks),
+so the next selection comes after the time that *Partial-write coalescer:
+interface*, section 8, states. In the simulator that selection came 2
+edges after that time, and the design had cleared the turn 4 edges after
+the write ended. For an APB reset the beat is held for 8 edges after
+rst_apb_n falls, because the interface gives no time for the reset to reach
+the core.
+
+flush_probe_first_behind_probe_hits is release 1.0's check of the strict
+order. One block is written and probed in every cycle, so that a probe hit
+waits at every selection, and the command's block of one partial beat must
+not be written back in the 2,000 cycles of the stream. BUSY must clear with
+memory complete once the stream stops.
+
+8.2 Cases
+---------
+
+The table lists the cases and the finding of the design review of release
+1.3.1 that each covers. Finding M3 is a matter of slew and slack, which the
+sign-off's electrical and slack checks of ``pwc_metal`` cover.
+
+.. table:: Cases of release 1.3.1
+
+   ===================================  ==========  =======  ========================================================
+   Case                                 Run         Finding  Outcome checked
+   ===================================  ==========  =======  ========================================================
+   apb_probe_first_bit                  apb         ..       CTRL written 0x8, 0xB, 0x0, 0xFFFFFFF7, 0xFFFFFFF8, 0x10
+                                                             and 0x3 reads back bits 3:0, bits 31:4 at 0
+   apb_probe_first_idle                 apb         M1       CTRL written 0xB and then 0x3 with the core at rest,
+                                                             each followed by the order of its bit
+   apb_ctrl_all_ones                    apb         M5       CTRL written 0xFFFFFFFF reads 0x0000000F, and the order
+                                                             is strict
+   flush_probe_first_behind_probe_hits  flush       ..       Release 1.0's stream with the bit at 1: the command's
+                                                             block stays for 2,000 cycles
+   flush_probe_first_order              flush       ..       Strict order with the bit at 1
+   flush_probe_first_after_turn         flush       M2       Bit set after Z1's selection has set the turn: strict
+                                                             from the stated time on
+   flush_probe_first_cleared            flush       ..       Bit cleared after Z1's selection: the next probe-hit
+                                                             selection gives the command its turn again
+   reset_core_probe_first               reset_core  M4       With the bit at 1, CTRL reads 0xB and the order is
+                                                             strict after a core reset at rest and after one in a
+                                                             command in traffic; with 0 the order after a core reset
+                                                             is release 1.1's
+   reset_apb_probe_first_idle           reset_apb   M1, M4   Bit set in traffic, order strict, then an APB reset with
+                                                             the core at rest: CTRL reads 0x3, order of release 1.1
+   reset_apb_probe_first_in_command     reset_apb   M4       APB reset between Z1's selection and the next with the
+                                                             bit at 1: the next selections take 0
+   reset_apb_probe_first_write          reset_apb   M4       APB reset at 11 points, every 3 cycles from the setup
+                                                             phase of a CTRL write of 0xB until after the core has
+                                                             loaded it (7 cut the write off, 4 came after it): CTRL
+                                                             reads 0x3, order of release 1.1
+   ===================================  ==========  =======  ========================================================
+
+8.3 Results
+-----------
+
+Run bench_pf_1 is the sign-off's design and bench checks of ``pwc_metal``,
+in Verilator. All twelve runs passed, and the runs took 96 s in all, against
+95 s for release 1.1's bench on the same design. The new cases add 45,365
+``clk_core`` cycles to 1.42 million, in four runs. The table gives them.
+
+.. table:: Cycles of the runs that take new cases (Verilator)
+
+   ==========  ==============  ===============
+   Run         Release 1.1     Release 1.3.1
+   ==========  ==============  ===============
+   apb         15,411          20,617
+   flush       55,822          64,137
+   reset_core  391,988         398,878
+   reset_apb   404,255         429,209
+   ==========  ==============  ===============
+
+The figure ``command_flush_cycles`` stays at 6,059, because the commands
+with the bit at 1 are left out of it. Run bench_pf_mut_1 passed coverage
+with 99.8% of lines and 99.3% of branches, and mutants with 28 of 30 over
+all modules and 19 of 20 in control logic. No mutant of the draw lies in
+the new logic. The survivors are 1, 4 and 98, which the record of run
+mutants_seed0 explains.
+
+The twelve runs of the patched bench on release 1.1's design, where bit 3
+reads 0 and does nothing, failed in the cases below. Each failed for the
+reason that its outcome differs in release 1.1: CTRL read 0x0, 0x3 or 0x7
+where the bit should read 1, and the packets left as C1 C2 Z1 C3 Z2 C4 Z3
+where another order was due. reset_apb_probe_first_write passed there,
+as it must, because its outcome is that of release 1.1.
+
+.. table:: Cases of the patched bench that fail on release 1.1's design
+
+   ==========  ===================================================================
+   Run         Cases
+   ==========  ===================================================================
+   apb         apb_read_write, apb_probe_first_bit, apb_probe_first_idle,
+               apb_ctrl_all_ones
+   flush       flush_probe_first_behind_probe_hits (the command's block left
+               after 223 cycles), flush_probe_first_order,
+               flush_probe_first_after_turn, flush_probe_first_cleared
+   reset_core  reset_core_probe_first
+   reset_apb   reset_apb_probe_first_idle, reset_apb_probe_first_in_command
+   ==========  ===================================================================
+
+Four copies of the patched design show that the cases of the findings can
+fail. The table lists them and the cases that failed in the runs apb,
+flush, reset_apb and reset_core.
+
+.. table:: Copies of the patched design
+
+   ==============================================  ==================================================
+   Copy                                            Cases that failed
+   ==============================================  ==================================================
+   Core copy on the counters' gated clock (M1)     apb_probe_first_idle, apb_ctrl_all_ones, the four
+                                                   flush cases, reset_apb_probe_first_idle,
+                                                   reset_core_probe_first
+   Bit gates only the turn's set term (M2)         flush_probe_first_after_turn
+   APB copy of bit 3 kept through an APB reset     apb_reset_values, reset_apb_probe_first_idle,
+                                                   reset_apb_probe_first_in_command,
+                                                   reset_apb_probe_first_write
+   Core copy reset to 1                            reset_apb_probe_first_in_command
+   ==============================================  ==================================================
+
+8.4 Misses
+----------
+
+The bench does not see the edge of a selection. The effect time is held
+only to the next selection after it, which came 2 edges later, so a design
+that took up to about 2 edges longer than the interface states would pass.
+The APB reset's reach into the core is not timed by the interface, and the
+bench allows 8 edges. The order cases use four command blocks and three
+probe-hit blocks with the engine held by fill requests. Under steady probe
+hits the strict order is checked only by the 2,000-cycle stream, and the
+random run keeps the bit at 0. Release 1.1's alternation check and the
+bound figure skip every command during which the bit may be 1. M1's
+netlist part, the bench on the metal-only netlist with the core at rest, is
+the sign-off's gatesim check and was not run here. The runs take 96 s in
+all against the bench's aim of 40 s, which release 1.1's bench already
+exceeds on this design, mostly in the three reset runs.
