@@ -31,7 +31,7 @@ export PLATFORM_DIR := $(PLATFORM)
 
 .PHONY: all synth floorplan place cts grt route final gds eco image picture congestion check check-selftest clean
 .PHONY: check-scan check-xprop check-slvt check-utilization check-targets check-own
-.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-eco ci-spare ci-grade ci-early handoff model signoff
+.PHONY: check-own-selftest equivalence equivalence-selftest place-gate ci ci-signoff ci-eco ci-spare ci-metal ci-grade ci-early handoff model signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -600,14 +600,17 @@ SPARE_VIEW_VARS = VIEWS=$(SPARE_RESULTS)/views HANDOFF_DB=$(SPARE_RESULTS)/8_spa
                   LOGS=$(SPARE_LOGS) REPORTS=$(SPARE_REPORTS) OWN=$(SPARE)/own
 SPARE_NETLIST   = $(SPARE)/own/netlist/8_spare.v
 
-.PHONY: signoff-spare handoff-spare check-own-spare check-spare-pins clock-report-spare picture-spare
+.PHONY: signoff-spare judge-spare handoff-spare check-own-spare check-spare-pins clock-report-spare picture-spare
 .PHONY: check-frozen-names-spare check-frozen-names-spare-selftest
 signoff-spare: spare-layout
 	$(MAKE) --no-print-directory handoff $(SPARE_VIEW_VARS)
-	signoff run signoff/pwc_spare.toml --record --out $(BUILD)/signoff/pwc_spare
-	$(MAKE) --no-print-directory check-own-spare
-	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback $(SPARE_VIEW_VARS)
-	$(MAKE) --no-print-directory check-spare-pins clock-report-spare picture-spare
+	$(MAKE) --no-print-directory judge-spare
+
+judge-spare:
+	signoff run signoff/pwc_spare.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/pwc_spare
+	$(MAKE) --no-print-directory -j 1 check-own-spare
+	$(MAKE) --no-print-directory -j 1 check-pin-order port-timing model-timing views-readback $(SPARE_VIEW_VARS)
+	$(MAKE) --no-print-directory -j 1 check-spare-pins clock-report-spare picture-spare
 
 # The hand-off: views from the signed-off layout, each read back, the
 # timing models against the block, the pin order and the abstract's pins
@@ -794,6 +797,244 @@ spare-guards: $(SPARE_BASE) $(SPARE_EXERCISE)/neutral/9_metal.odb $(SPARE_EXERCI
 	@echo "spare-guards: the stage stopped on each of its 4 bad inputs"
 
 # ----------------------------------------------------------------------------
+# Release 1.3.1: CTRL.PROBE_FIRST as a metal-only change on release 1.3
+# ----------------------------------------------------------------------------
+# Release 1.1's sources with one more patch each for the RTL, the bench and
+# the reference model, from eco/probe_first. rtl/ and release 1.1's patches
+# stay as they are.
+METAL          := $(BUILD)/metal
+METAL_SRC      := $(METAL)/src
+METAL_RESULTS  := $(METAL)/pwc
+METAL_LOGS     := $(METAL_RESULTS)/logs
+METAL_REPORTS  := $(METAL_RESULTS)/reports
+METAL_PATCHES  := $(sort $(wildcard eco/probe_first/*.patch))
+
+.PHONY: metal-sources metal-synth
+metal-sources: $(METAL_SRC)/.ready
+
+$(METAL_SRC)/.ready: $(call stamp,$(ECO_INPUTS) $(METAL_PATCHES))
+	rm -rf $(METAL_SRC)
+	@mkdir -p $(METAL_SRC)/model
+	cp -r rtl tb $(METAL_SRC)/
+	cp -r model/pwc_ref_pkg.sv model/macros $(METAL_SRC)/model/
+	@for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+	    echo "metal-sources: $$patch"; \
+	    patch -p1 -F0 -s --no-backup-if-mismatch -d $(METAL_SRC) < $$patch || exit 1; \
+	done
+	sed -i -e 's#^rtl/#$(METAL_SRC)/rtl/#' $(METAL_SRC)/rtl/pwc.f
+	sed -i -e 's#^+incdir+tb#+incdir+$(METAL_SRC)/tb#' -e 's#^-f rtl/#-f $(METAL_SRC)/rtl/#' \
+	    -e 's#^-f tb/#-f $(METAL_SRC)/tb/#' -e 's#^\(model\|tb\)/#$(METAL_SRC)/\1/#' $(METAL_SRC)/tb/*.f
+	sed -e 's#"\(rtl\|tb\)/#"$(METAL_SRC)/\1/#' -e 's#"model/pwc_ref_pkg.sv"#"$(METAL_SRC)/model/pwc_ref_pkg.sv"#' \
+	    -e 's#^\(  *\)"tb"#\1"$(METAL_SRC)/tb"#' design.json > $(METAL_SRC)/design.json
+	touch $@
+
+# The patched RTL, synthesized only to give the netlist that equivalence
+# compares the metal-only netlist with
+METAL_RTL := $(addprefix $(METAL_SRC)/,rtl/pwc.f $(shell sed -e 's://.*$$::' rtl/pwc.f | grep -v '^[[:space:]]*[-+]' | grep .))
+
+$(METAL_RTL): $(METAL_SRC)/.ready
+	@test -f $@
+
+metal-synth: $(METAL_RESULTS)/1_synth.v
+
+$(METAL_RESULTS)/1_synth.v: RTL_LIST := $(METAL_SRC)/rtl/pwc.f
+$(METAL_RESULTS)/1_synth.v: $(call stamp,$(METAL_RTL) tools/synth.tcl $(SDC_FILES)) $(PLATFORM)/.ready
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	$(call run_synth,$@,$(METAL_RESULTS)/synth_stages,$(METAL_REPORTS),$(METAL_LOGS)/1_synth.log)
+
+# The change on release 1.3's final database: the cones of rtl.patch, mapped
+# onto the kit's types and made in spares, metal and vias only
+METAL_CHANGE := eco/probe_first/probe_first
+
+.PHONY: metal-layout
+.PRECIOUS: $(METAL_RESULTS)/change.v
+metal-layout: $(METAL_RESULTS)/9_metal.gds
+
+$(METAL_RESULTS)/change.v: $(call stamp,$(METAL_CHANGE).v tools/spare_map.tcl tools/spare_map.mk flow/spare_kit.tsv) \
+    $(PLATFORM)/.ready
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	$(call run_spare_map,$(METAL_CHANGE).v,$@,$(METAL_LOGS)/map.log)
+
+$(METAL_RESULTS)/9_metal.odb: private THREADS := 8
+$(METAL_RESULTS)/9_metal.odb: $(SPARE_BASE) $(METAL_RESULTS)/change.v \
+    $(call stamp,$(METAL_CHANGE).bind flow/metal_change.tcl flow/metal_change.py $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	IN_DB=$< CHANGE_NAME=probe_first CHANGE_NETLIST=$(METAL_RESULTS)/change.v CHANGE_BINDING=$(METAL_CHANGE).bind \
+	    CELL_VTS="LVT RVT SLVT" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+	    REPORT_DIR=$(METAL_REPORTS) PYTHON_EXE=$(PYTHON_EXE) $(call run_layout,flow/metal_change.tcl,$(METAL_LOGS)/9_metal.log)
+	@grep "^metal_change" $(METAL_LOGS)/9_metal.log
+
+$(METAL_RESULTS)/9_metal.gds: $(METAL_RESULTS)/9_metal.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM) $(<:.odb=.def) $@ > $(METAL_LOGS)/9_metal.gds.log 2>&1
+
+# The leaf guard of design review finding M1, seen to stop the stage: each
+# used flop moved to the leaf of the nearest scan flop off its named leaf,
+# as a rule of the nearest register would place it
+METAL_SELFTEST := $(METAL)/selftest
+
+.PHONY: metal-leaf-guard
+metal-leaf-guard: $(SPARE_BASE) $(METAL_RESULTS)/change.v
+	@mkdir -p $(METAL_SELFTEST)/leaf
+	! IN_DB=$(SPARE_BASE) CHANGE_NAME=probe_first CHANGE_NETLIST=$(METAL_RESULTS)/change.v \
+	    CHANGE_BINDING=$(METAL_CHANGE).bind CELL_VTS="LVT RVT SLVT" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	    METAL_CHANGE_LEAF_FAULT=1 OUT_DB=$(METAL_SELFTEST)/leaf/9_metal.odb OUT_DEF=$(METAL_SELFTEST)/leaf/9_metal.def \
+	    REPORT_DIR=$(METAL_SELFTEST)/leaf/reports PYTHON_EXE=$(PYTHON_EXE) \
+	    $(call run_layout,flow/metal_change.tcl,$(METAL_SELFTEST)/leaf.log)
+	@grep "metal_change: self-test fault" $(METAL_SELFTEST)/leaf.log
+	grep -q "metal_change: spare flop spare_g[0-9]*_flop_[ab] ends on .*, not on its named leaf" $(METAL_SELFTEST)/leaf.log
+	@test ! -e $(METAL_SELFTEST)/leaf/9_metal.odb
+	@echo "metal-leaf-guard: the stage stopped on a used flop moved to a foreign leaf"
+
+# Release 1.3.1's views, sign-off and own scripts. The pin comparison reads
+# release 1.3's abstract, which is built first where it is missing.
+METAL_VIEW_VARS = VIEWS=$(METAL_RESULTS)/views HANDOFF_DB=$(METAL_RESULTS)/9_metal.odb \
+                  HANDOFF_DEF=$(METAL_RESULTS)/9_metal.def HANDOFF_GDS=$(METAL_RESULTS)/9_metal.gds \
+                  LOGS=$(METAL_LOGS) REPORTS=$(METAL_REPORTS) OWN=$(METAL)/own
+METAL_NETLIST   = $(METAL)/own/netlist/9_metal.v
+METAL_SPARE_LIST := runs/spare_list_1_3_1.tsv
+
+.PHONY: signoff-metal judge-metal handoff-metal check-own-metal check-metal-pins check-frozen-names-metal
+.PHONY: check-spare-left check-metal-selftest
+signoff-metal: metal-layout metal-synth metal-sources
+	$(MAKE) --no-print-directory handoff $(METAL_VIEW_VARS)
+	$(MAKE) --no-print-directory judge-metal
+
+judge-metal:
+	signoff run signoff/pwc_metal.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/pwc_metal
+	$(MAKE) --no-print-directory -j 1 check-own-metal
+	$(MAKE) --no-print-directory -j 1 check-pin-order port-timing model-timing views-readback $(METAL_VIEW_VARS)
+	$(MAKE) --no-print-directory -j 1 check-metal-pins metal-paths mask-diff mask-diff-selftest picture-metal
+
+# The hand-off: views from the signed-off layout, each read back, the
+# timing models against the block, the pin order and the abstract's pins
+# against release 1.3's, and the list of the spares left
+handoff-metal: metal-layout
+	$(MAKE) --no-print-directory handoff $(METAL_VIEW_VARS)
+	$(MAKE) --no-print-directory check-pin-order model-timing views-readback $(METAL_VIEW_VARS)
+	$(MAKE) --no-print-directory check-metal-pins
+	$(MAKE) --no-print-directory $(METAL_SPARE_LIST)
+
+check-metal-pins: spare-layout
+	test -f $(SPARE_RESULTS)/views/pwc.lef || $(MAKE) --no-print-directory handoff $(SPARE_VIEW_VARS)
+	$(PYTHON_EXE) checks/lef_pins.py $(METAL_RESULTS)/views/pwc.lef $(SPARE_RESULTS)/views/pwc.lef
+
+$(METAL_SPARE_LIST): $(METAL_RESULTS)/9_metal.odb flow/spare_list.py
+	$(PYTHON_EXE) flow/spare_list.py $(SPARE_REPORTS)/spare_cells.tsv $(SPARE_REPORTS)/spare_groups.tsv $@ \
+	    --left $(METAL_REPORTS)/metal_spares_left.tsv --release 1.3.1
+
+$(METAL_NETLIST): $(METAL_RESULTS)/9_metal.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ OUT_FUNCTIONAL=$(@:.v=.functional.v) \
+	    $(call run_layout_check,checks/write_netlist.tcl,$(@:.v=.log))
+
+# The frozen table's exceptions against the stage's record of new sinks
+check-frozen-names-metal: $(METAL_RESULTS)/9_metal.odb
+	$(PYTHON_EXE) checks/frozen_names.py signoff/pwc_metal.toml $(METAL_REPORTS)/metal_frozen.txt
+
+# The free spares of the layout against the list of those left
+check-spare-left: $(METAL_RESULTS)/9_metal.odb
+	$(PYTHON_EXE) checks/spare_left.py $(METAL_RESULTS)/9_metal.def $(METAL_REPORTS)/metal_spares_left.tsv
+
+# Release 1.3.1's own checks on inputs made to break them: a frozen table
+# that names another spare flop, lists of those left with one spare missing
+# and with a used one, and RTL whose core copy of PROBE_FIRST has no clear
+check-metal-selftest: $(METAL_RESULTS)/9_metal.odb $(METAL)/own/cells.v metal-sources
+	@mkdir -p $(METAL_SELFTEST)/rtl
+	sed -e 's/"spare_g46_flop_a"/"spare_g46_flop_b"/' signoff/pwc_metal.toml > $(METAL_SELFTEST)/pwc_metal_flop.toml
+	! $(PYTHON_EXE) checks/frozen_names.py $(METAL_SELFTEST)/pwc_metal_flop.toml $(METAL_REPORTS)/metal_frozen.txt \
+	    > $(METAL_SELFTEST)/frozen_names.log 2>&1
+	grep -q "^FAIL spare_g46_flop_a changed in the ECO but is not listed" $(METAL_SELFTEST)/frozen_names.log
+	sed -e '/\tspare_g00_inv_a\t/d' $(METAL_REPORTS)/metal_spares_left.tsv > $(METAL_SELFTEST)/left_missing.tsv
+	! $(PYTHON_EXE) checks/spare_left.py $(METAL_RESULTS)/9_metal.def $(METAL_SELFTEST)/left_missing.tsv \
+	    > $(METAL_SELFTEST)/left_missing.log 2>&1
+	grep -q "^FAIL every free spare listed (1 not: spare_g00_inv_a)" $(METAL_SELFTEST)/left_missing.log
+	printf 'spare_g46\tflop_a\tspare_g46_flop_a\tSDFHx1_ASAP7_75t_R\n' | cat $(METAL_REPORTS)/metal_spares_left.tsv - \
+	    > $(METAL_SELFTEST)/left_used.tsv
+	! $(PYTHON_EXE) checks/spare_left.py $(METAL_RESULTS)/9_metal.def $(METAL_SELFTEST)/left_used.tsv \
+	    > $(METAL_SELFTEST)/left_used.log 2>&1
+	grep -q "^FAIL every listed spare free in the layout (1 not: spare_g46_flop_a)" $(METAL_SELFTEST)/left_used.log
+	sed -e "/cfg_probe_first   <= 1'b0;/d" $(METAL_SRC)/rtl/pwc_cdc.sv > $(METAL_SELFTEST)/rtl/pwc_cdc.sv
+	! cmp -s $(METAL_SRC)/rtl/pwc_cdc.sv $(METAL_SELFTEST)/rtl/pwc_cdc.sv
+	! $(MAKE) --no-print-directory check-xprop OWN=$(METAL_SELFTEST)/xprop_build XPROP_DEFINES=+define+PROBE_FIRST \
+	    XPROP_OUTPUTS=14 XPROP_RTL="$(patsubst $(METAL_SRC)/rtl/pwc_cdc.sv,$(METAL_SELFTEST)/rtl/pwc_cdc.sv,$(filter %.sv,$(METAL_RTL)))" \
+	    > $(METAL_SELFTEST)/xprop.log 2>&1
+	grep -q "^cfg_probe_first: [0-9]* samples, [1-9][0-9]* unknown" $(METAL_SELFTEST)/xprop_build/xprop/sim.log
+	@echo "check-metal-selftest: each check failed on its bad input"
+
+# The masks that the change alters, layer by layer from the GDS, for the
+# mask order. A change on a layer other than metal, via or text fails.
+.PHONY: mask-diff mask-diff-selftest picture-metal
+mask-diff: $(METAL_REPORTS)/metal_masks.tsv
+
+$(METAL_REPORTS)/metal_masks.tsv: $(SPARE_RESULTS)/8_spare.gds $(METAL_RESULTS)/9_metal.gds flow/mask_diff.py
+	$(PYTHON_EXE) flow/mask_diff.py --platform $(PLATFORM) --metal-only \
+	    $(SPARE_RESULTS)/8_spare.gds $(METAL_RESULTS)/9_metal.gds $@ > $(METAL_LOGS)/mask_diff.log 2>&1 \
+	    || { cat $(METAL_LOGS)/mask_diff.log; exit 1; }
+	@cat $(METAL_LOGS)/mask_diff.log
+
+# The comparison on copies made to break it: a shape on the active layer, a
+# layer that the kit does not name, another top cell and a cut-off file
+MASK_TEST := $(METAL)/mask_test
+MASK_DIFF  = $(PYTHON_EXE) flow/mask_diff.py --platform $(PLATFORM) --metal-only $(SPARE_RESULTS)/8_spare.gds
+
+mask-diff-selftest: $(SPARE_RESULTS)/8_spare.gds $(METAL_RESULTS)/9_metal.gds
+	@mkdir -p $(MASK_TEST)
+	$(PYTHON_EXE) tests/cases/gds_add_shape.py $(METAL_RESULTS)/9_metal.gds $(MASK_TEST)/active_shape.gds 11/0
+	! $(MASK_DIFF) $(MASK_TEST)/active_shape.gds $(MASK_TEST)/active_shape.tsv > $(MASK_TEST)/active_shape.log 2>&1
+	grep -q "^FAIL mask_diff: Active (11/0, base) changes in a metal-only change" $(MASK_TEST)/active_shape.log
+	$(PYTHON_EXE) tests/cases/gds_add_shape.py $(METAL_RESULTS)/9_metal.gds $(MASK_TEST)/unmapped_shape.gds 250/0
+	! $(MASK_DIFF) $(MASK_TEST)/unmapped_shape.gds $(MASK_TEST)/unmapped_shape.tsv > $(MASK_TEST)/unmapped_shape.log 2>&1
+	grep -q "^FAIL mask_diff: no name in the kit's layer map for 250/0" $(MASK_TEST)/unmapped_shape.log
+	$(PYTHON_EXE) tests/cases/gds_rename_top.py $(METAL_RESULTS)/9_metal.gds $(MASK_TEST)/renamed_top.gds pwc_renamed
+	! $(MASK_DIFF) $(MASK_TEST)/renamed_top.gds $(MASK_TEST)/renamed_top.tsv > $(MASK_TEST)/renamed_top.log 2>&1
+	grep -q "^FAIL mask_diff: .* has no top cell pwc " $(MASK_TEST)/renamed_top.log
+	head -c 1000000 $(METAL_RESULTS)/9_metal.gds > $(MASK_TEST)/truncated.gds
+	! $(MASK_DIFF) $(MASK_TEST)/truncated.gds $(MASK_TEST)/truncated.tsv > $(MASK_TEST)/truncated.log 2>&1
+	grep -q "^FAIL mask_diff: cannot read .*truncated.gds" $(MASK_TEST)/truncated.log
+	@echo "mask-diff-selftest: mask_diff stopped on each of its 4 bad inputs"
+
+# Layout of release 1.3.1 with the used spares and the change's wires
+picture-metal: runs/pwc_metal_layout.png
+
+runs/pwc_metal_layout.png: $(METAL_RESULTS)/9_metal.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(METAL_RESULTS)/9_metal.def $@ 1000 $(METAL_REPORTS)/metal_spares_used.tsv \
+	    $(METAL_REPORTS)/metal_probe_first_nets.txt > $(METAL_LOGS)/picture.log 2>&1
+
+# Setup and hold of every path through a used spare, with the sign-off
+# run's parasitics, and the path along the repeated PROBE_FIRST net
+METAL_SIGNOFF ?= $(BUILD)/signoff/pwc_metal
+
+.PHONY: metal-paths
+metal-paths: $(METAL_RESULTS)/9_metal.odb
+	@test -s $(METAL_SIGNOFF)/parasitics/SS.spef && test -s $(METAL_SIGNOFF)/parasitics/FF.spef \
+	    || { echo "metal-paths: no SPEF of release 1.3.1's sign-off run in $(METAL_SIGNOFF)"; exit 1; }
+	IN_DB=$< CELL_VTS="LVT RVT SLVT" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	    SPEF_SS=$(METAL_SIGNOFF)/parasitics/SS.spef SPEF_FF=$(METAL_SIGNOFF)/parasitics/FF.spef \
+	    USED_LIST=$(METAL_REPORTS)/metal_spares_used.tsv OUT_TABLE=$(METAL_REPORTS)/metal_paths.tsv \
+	    TRACE_PIN=eco11_command_turn_102/A1 OUT_TRACE=$(METAL_REPORTS)/metal_trace \
+	    $(call run_layout_check,flow/metal_paths.tcl,$(METAL_LOGS)/metal_paths.log)
+	@grep "^metal_paths" $(METAL_LOGS)/metal_paths.log
+	@! grep -q "untimed" $(METAL_REPORTS)/metal_paths.tsv || { echo "metal-paths: a used spare is on no timed path"; exit 1; }
+
+$(METAL)/own/cells.v: checks/cell_models.py $(PLATFORM)/.ready
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) checks/cell_models.py $(PLATFORM)/verilog/stdcell $@
+
+# Release 1.0's scripts on the metal-only layout with release 1.3.1's RTL and
+# synthesis. Every chain must shift with both used flops on it, and two
+# spare flops fewer are listed apart than in release 1.3.
+check-own-metal: metal-layout metal-leaf-guard check-frozen-names-metal check-spare-left check-metal-selftest
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(METAL_NETLIST) SCAN_DIR=$(METAL)/own/scan OWN=$(METAL)/own \
+	    > $(METAL)/own/scan.log 2>&1 || { cat $(METAL)/own/scan.log; exit 1; }
+	@grep "^PASS\|^FAIL\|^FIGURE\|^scan_shift" $(METAL)/own/scan.log
+	@grep -q "^scan_shift: 8 passed, 0 failed" $(METAL)/own/scan.log
+	@grep -q "^FIGURE scan_spare_flops 108$$" $(METAL)/own/scan.log
+	$(MAKE) --no-print-directory check-xprop OWN=$(METAL)/own XPROP_RTL="$(filter %.sv,$(METAL_RTL))" \
+	    XPROP_DEFINES=+define+PROBE_FIRST XPROP_OUTPUTS=14
+	$(MAKE) --no-print-directory check-slvt SLVT_DEF=$(METAL_RESULTS)/9_metal.def
+	$(PYTHON_EXE) checks/utilization.py final $(METAL_RESULTS)/9_metal.def $(CELL_LEFS)
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(METAL_RESULTS)/9_metal.def TARGETS_NETLIST=$(METAL_RESULTS)/1_synth.v
+
+# ----------------------------------------------------------------------------
 # Speed grade pwc_1g2
 # ----------------------------------------------------------------------------
 # Release 1.1's function closed at 832 ps (limit 833.3 ps) from synthesis, in
@@ -913,18 +1154,21 @@ GRADE_CHECKS    = SCAN_NETLIST=$(GRADE)/own/netlist/7_eco.v SLVT_DEF=$(GRADE)/7_
                   TARGETS_NETLIST=$(GRADE)/1_synth.v OWN=$(GRADE)/own XPROP_RTL="$(filter %.sv,$(ECO_RTL))" \
                   TARGETS_ARGS="$(ECO_SRC)/rtl/pwc.sv $(ECO_SRC)/rtl/pwc_staging.sv $(TARGETS_LIBS)"
 
-.PHONY: signoff-grade grade-views check-own-grade check-grade-pins clock-report-grade
+.PHONY: signoff-grade judge-grade grade-views check-own-grade check-grade-pins clock-report-grade
 signoff-grade: grade-layout eco-layout
 	$(MAKE) --no-print-directory grade-views
-	signoff run signoff/pwc_1g2.toml --record --out $(BUILD)/signoff/pwc_1g2
-	$(MAKE) --no-print-directory check-own-grade
+	$(MAKE) --no-print-directory judge-grade
+
+judge-grade:
+	signoff run signoff/pwc_1g2.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/pwc_1g2
+	$(MAKE) --no-print-directory -j 1 check-own-grade
 	$(call grade_make,check-pin-order $(GRADE_VIEW_VARS))
 	$(call grade_make,port-timing $(GRADE_VIEW_VARS))
 	$(call grade_make,model-timing $(GRADE_VIEW_VARS))
 	$(call grade_make,views-readback $(GRADE_VIEW_VARS))
-	$(MAKE) --no-print-directory check-grade-pins clock-report-grade
-	$(MAKE) --no-print-directory grade-bench grade-bench-selftest
-	$(MAKE) --no-print-directory picture-grade
+	$(MAKE) --no-print-directory -j 1 check-grade-pins clock-report-grade
+	$(MAKE) --no-print-directory -j 1 grade-bench grade-bench-selftest
+	$(MAKE) --no-print-directory -j 1 picture-grade
 
 grade-views:
 	$(call grade_make,handoff $(GRADE_VIEW_VARS))
@@ -981,20 +1225,47 @@ clock-report-grade:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage to the ECO's GDS and the views, then the sign-off command, which
-# records its figures in runs/signoff.csv, and the own scripts on the final
-# layout.
-FINAL_CHECKS = SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def TARGETS_DEF=$(RESULTS)/7_eco.def
+# Release 1.0's layout and views first. Then two lanes: one builds the other
+# levels' layouts and views, stage after stage with their own thread counts,
+# while the other judges release 1.0, and each level is judged once its
+# layout and views are built, two at a time. A sign-off run on every core
+# peaks near 30 GB, so each takes SIGNOFF_CORES cores in make signoff. Every
+# run records its figures in runs/signoff.csv, and each level's own scripts
+# follow its run.
+FINAL_CHECKS   = SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def TARGETS_DEF=$(RESULTS)/7_eco.def
+SIGNOFF_CORES ?= 15
+SIGNOFF_LANE_CORES := 6
 
+.PHONY: signoff-levels signoff-layouts judge-pwc
 signoff: eco handoff
-	signoff run signoff/pwc.toml --record --out $(BUILD)/signoff/pwc
-	$(MAKE) --no-print-directory check-own $(FINAL_CHECKS)
-	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback clock-report
-	$(MAKE) --no-print-directory check-selftest check-own-selftest port-timing-selftest views-readback-selftest
-	$(MAKE) --no-print-directory gate-checks gate-checks-selftest
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory signoff-spare
-	$(MAKE) --no-print-directory signoff-grade
+	$(MAKE) --no-print-directory -j 2 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) SIGNOFF_LANES=2
+	@for level in pwc pwc_eco pwc_spare pwc_metal pwc_1g2; do \
+	    grep -q "^$$level," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no row of $$level"; exit 1; }; \
+	done
+
+signoff-levels: judge-pwc judge-eco judge-spare judge-metal judge-grade
+
+ifdef SIGNOFF_LANES
+judge-eco judge-spare judge-metal judge-grade: signoff-layouts
+endif
+
+# The other levels' layouts and views, one make at a time
+signoff-layouts:
+	$(MAKE) --no-print-directory -j 1 eco-layout
+	$(MAKE) --no-print-directory -j 1 handoff $(ECO_VIEW_VARS)
+	$(MAKE) --no-print-directory -j 1 spare-layout
+	$(MAKE) --no-print-directory -j 1 handoff $(SPARE_VIEW_VARS)
+	$(MAKE) --no-print-directory -j 1 metal-layout metal-synth metal-sources
+	$(MAKE) --no-print-directory -j 1 handoff $(METAL_VIEW_VARS)
+	$(MAKE) --no-print-directory -j 1 grade-layout
+	$(MAKE) --no-print-directory -j 1 grade-views
+
+judge-pwc:
+	signoff run signoff/pwc.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/pwc
+	$(MAKE) --no-print-directory -j 1 check-own $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory -j 1 check-pin-order port-timing model-timing views-readback clock-report
+	$(MAKE) --no-print-directory -j 1 check-selftest check-own-selftest port-timing-selftest views-readback-selftest
+	$(MAKE) --no-print-directory -j 1 gate-checks gate-checks-selftest
 
 # Release 1.1: the ECO on the database just built, its views, the sign-off
 # command on its own configuration and the own scripts on its layout. The
@@ -1003,13 +1274,16 @@ signoff: eco handoff
 ECO_VIEW_VARS = VIEWS=$(ECO_RESULTS)/views HANDOFF_DB=$(ECO_RESULTS)/7_eco.odb HANDOFF_DEF=$(ECO_RESULTS)/7_eco.def \
                 HANDOFF_GDS=$(ECO_RESULTS)/7_eco.gds LOGS=$(ECO_LOGS) REPORTS=$(ECO_REPORTS) OWN=$(ECO)/own
 
-.PHONY: signoff-eco check-own-eco clock-report-eco
+.PHONY: signoff-eco judge-eco check-own-eco clock-report-eco
 signoff-eco: eco-layout
 	$(MAKE) --no-print-directory handoff $(ECO_VIEW_VARS)
-	signoff run signoff/pwc_eco.toml --record --out $(BUILD)/signoff/pwc_eco
-	$(MAKE) --no-print-directory check-own-eco
-	$(MAKE) --no-print-directory check-pin-order port-timing model-timing views-readback $(ECO_VIEW_VARS)
-	$(MAKE) --no-print-directory clock-report-eco
+	$(MAKE) --no-print-directory judge-eco
+
+judge-eco:
+	signoff run signoff/pwc_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/pwc_eco
+	$(MAKE) --no-print-directory -j 1 check-own-eco
+	$(MAKE) --no-print-directory -j 1 check-pin-order port-timing model-timing views-readback $(ECO_VIEW_VARS)
+	$(MAKE) --no-print-directory -j 1 clock-report-eco
 
 clock-report-eco: $(ECO_RESULTS)/7_eco.odb
 	@test -s $(BUILD)/signoff/pwc_eco/parasitics/SS.spef && test -s $(BUILD)/signoff/pwc_eco/parasitics/FF.spef \
@@ -1113,14 +1387,17 @@ check-scan: $(SCAN_NETLIST) $(OWN)/cells.v
 	-$(call run_gate_sim,scan_shift_tb,$(OWN)/cells.v,$(MACRO_MODELS) $(SCAN_NETLIST) checks/scan_shift_tb.sv +seed=1,$(SCAN_DIR)/chains.args,$(SCAN_DIR)/sim.log)
 	$(PYTHON_EXE) checks/scan_shift.py judge $(SCAN_DIR)/sim.log $(SCAN_DIR)
 
-# Control outputs known after each reset, on the RTL in four states
-XPROP_RTL ?= $(RTL_SOURCES)
+# Control outputs known after each reset, on the RTL in four states. Release
+# 1.3.1 adds CTRL's read data and the core copy of PROBE_FIRST with its turn.
+XPROP_RTL     ?= $(RTL_SOURCES)
+XPROP_DEFINES ?=
+XPROP_OUTPUTS ?= 11
 
 check-xprop: $(OWN)/cells.v
 	@mkdir -p $(OWN)/xprop
-	-$(call run_sim,xprop_tb,$(OWN)/cells.v,$(XPROP_RTL) $(MACRO_MODELS) checks/xprop_tb.sv,$(OWN)/xprop/sim.log)
-	@grep -v "warning" $(OWN)/xprop/sim.log | tail -n 16
-	@grep -q "^xprop: 11 passed, 0 failed" $(OWN)/xprop/sim.log
+	-$(call run_sim,xprop_tb,$(OWN)/cells.v,$(XPROP_DEFINES) $(XPROP_RTL) $(MACRO_MODELS) checks/xprop_tb.sv,$(OWN)/xprop/sim.log)
+	@grep -v "warning" $(OWN)/xprop/sim.log | tail -n $$(( $(XPROP_OUTPUTS) + 5 ))
+	@grep -q "^xprop: $(XPROP_OUTPUTS) passed, 0 failed" $(OWN)/xprop/sim.log
 
 # SLVT share and utilization of a layout
 SLVT_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_place.def)
@@ -1271,7 +1548,7 @@ CI_LOG := $(BUILD)/ci
 # Mutants run since the testbench passed, and coverage since RTL freeze.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-signoff ci-eco ci-spare ci-grade place place-gate equivalence equivalence-selftest ci-early check check-scan \
+CI_STEPS := ci-signoff ci-eco ci-spare ci-metal ci-grade place place-gate equivalence equivalence-selftest ci-early check check-scan \
             check-selftest check-own-selftest
 
 ci-signoff:
@@ -1285,6 +1562,10 @@ ci-eco: eco-sources
 # release 1.1's, which ci-eco runs
 ci-spare: eco-sources
 	signoff run signoff/pwc_spare.toml --only lock,design --out $(BUILD)/signoff/ci_spare
+
+# Release 1.3.1's patched RTL against its description and its bench
+ci-metal: metal-sources
+	signoff run signoff/pwc_metal.toml --only lock,design,bench --out $(BUILD)/signoff/ci_metal
 
 # The 1.2 GHz grade's description and benches at its period
 ci-grade: eco-sources

@@ -63,10 +63,20 @@ module xprop_tb;
   // ==========================================================================
   // A domain's outputs are judged in every cycle from the end of its first
   // reset on, except while its reset input is low.
+  // PROBE_FIRST adds CTRL's read data at each CTRL read, and the core copy
+  // of CTRL bit 3 with the turn that it clears, for release 1.3.1.
+`ifdef PROBE_FIRST
+  localparam int OUTPUTS = 14;
+  string names [OUTPUTS] = '{"wr_ready", "fill_req_valid", "fill_ready", "wb_valid", "probe_ready",
+                             "probe_rsp_valid", "wb_last", "fill_req_kind", "wb_kind",
+                             "apb_pready", "apb_pslverr", "apb_prdata CTRL", "cfg_probe_first",
+                             "command_turn_q"};
+`else
   localparam int OUTPUTS = 11;
   string names [OUTPUTS] = '{"wr_ready", "fill_req_valid", "fill_ready", "wb_valid", "probe_ready",
                              "probe_rsp_valid", "wb_last", "fill_req_kind", "wb_kind",
                              "apb_pready", "apb_pslverr"};
+`endif
   int    unknown [OUTPUTS];
   int    samples [OUTPUTS];
   bit    core_judged = 1'b0;
@@ -115,6 +125,34 @@ module xprop_tb;
     end
   end
 
+`ifdef PROBE_FIRST
+  always @(negedge clk_apb) begin
+    if (apb_judged && rst_apb_n === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1
+        && apb_pwrite === 1'b0 && apb_paddr === 12'h000) begin
+      samples[11]++;
+      if ($isunknown(apb_prdata)) begin
+        if (unknown[11] == 0) $display("%t: apb_prdata of a CTRL read unknown", $realtime);
+        unknown[11]++;
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (core_judged && rst_core_n === 1'b1) begin
+      samples[12]++;
+      samples[13]++;
+      if ($isunknown(dut.u_cdc.cfg_probe_first)) begin
+        if (unknown[12] == 0) $display("%t: cfg_probe_first unknown", $realtime);
+        unknown[12]++;
+      end
+      if ($isunknown(dut.u_tracker.command_turn_q)) begin
+        if (unknown[13] == 0) $display("%t: command_turn_q unknown", $realtime);
+        unknown[13]++;
+      end
+    end
+  end
+
+`endif
   // Transfers, to show that the traffic ran
   int beats = 0;
   int fills = 0;
@@ -274,6 +312,11 @@ module xprop_tb;
     fork
       traffic(1);
       begin
+`ifdef PROBE_FIRST
+        apb_access(1'b0, 12'h000, 32'h0);
+        apb_access(1'b1, 12'h000, 32'hb);
+        apb_access(1'b0, 12'h000, 32'h0);
+`endif
         apb_access(1'b1, 12'h000, 32'h3);
         apb_access(1'b0, 12'h00c, 32'h0);
         apb_access(1'b0, 12'h010, 32'h0);
@@ -294,6 +337,11 @@ module xprop_tb;
     join
     write_beat({20'd3, 7'd1, 4'd0}, 16'hffff);
     core_cycles(64);
+`ifdef PROBE_FIRST
+    apb_access(1'b0, 12'h000, 32'h0);
+    apb_access(1'b1, 12'h000, 32'hb);
+    core_cycles(32);
+`endif
 
     // Register reset alone during an access
     fork
@@ -323,6 +371,9 @@ module xprop_tb;
       apb_access(1'b0, 12'h00c, 32'h0);
     join
     core_cycles(64);
+`ifdef PROBE_FIRST
+    apb_access(1'b0, 12'h000, 32'h0);
+`endif
 
     report();
     $finish;

@@ -22,7 +22,11 @@ The choice of the grade's simulated clock added findings 47 and 48.
 A review of section 13 of the specification (spare cells, release 1.3),
 from the requirements and the whole specification, by one reviewer who had
 no part in it, looked for faults in normal operation, at limits and mode changes, and against the
-budgets, and added findings S1 to S7.
+budgets, and added findings S1 to S7. A review of section 14 (the strict
+probe order as a metal-only change, release 1.3.1), under the same rules,
+looked for faults in normal operation, at resets, mode changes and
+crossings, and against the timing and electrical budgets, and added findings
+M1 to M5.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 serious findings of section 13 concern the layout, so runs of the spare
@@ -113,9 +117,11 @@ table lists every finding, its fix and what covers it.
         blocks all left in 2,122 cycles, but the clean sweep never             last covered block has left (release 1.1)                    (second part)
         started: it waited for the flush unit's update queue to
         empty, and each probe-hit block's update refilled it
-   30   The turn lets a command block go ahead of a waiting probe-   serious   Stated: a probe hit flushes its entry first ahead of the     review: review_order_probe_hits; open
-        hit block, against "a probe hit flushes that entry first"              slice's read of the block, with at most one command block    with the customer
-        read as a strict ranking                                               ahead of each probe-hit selection (section 8)
+   30   The turn lets a command block go ahead of a waiting probe-   serious   Stated: a probe hit flushes its entry first ahead of the     review: review_order_probe_hits; closed
+        hit block, against "a probe hit flushes that entry first"              slice's read of the block, with at most one command block    in release 1.3.1 by CTRL.PROBE_FIRST
+        read as a strict ranking                                               ahead of each probe-hit selection (section 8). Release       (flush: flush_probe_first_order); open
+                                                                               1.3.1 lets the driver choose the strict ranking with CTRL    in releases 1.1 and 1.3 and the grade
+                                                                               bit 3, PROBE_FIRST (section 14)
    31   Three probe-hit blocks waiting behind a command see up to    minor     The interface states the wait per waiting block, and the     review: review_order_probe_hits
         three command blocks, not one as the interface said                    94-cycle figure is for a single one
    32   A 3-bit count seemed too small for the eight update places   minor     The specification states that the count covers the flush     review: review_updates_at_last_block
@@ -196,6 +202,26 @@ table lists every finding, its fix and what covers it.
         macro columns lie about 21 um from other free area
    S7   The grade pwc_1g2 carries the same function without spares, note      Stated in section 13. Spares in the grade would be a change  None
         so a fault there still needs new base masks                           of their own
+   M1   The metal-only stage moved a used flop's clock to the leaf  serious   Each used flop keeps the leaf that the change names (the     reset_apb: reset_apb_probe_first_idle and
+        of the nearest scan flop of the same clock, gated or not.             APB registers' gated leaf, the crossing's ungated leaf),     apb: apb_probe_first_idle, in the netlist
+        Beside the configuration crossing that is a leaf behind               enters the chain ahead of the nearest scan flop on it, and   runs of sign-off gatesim on pwc_metal;
+        another unit's clock gate, which misses the one-cycle                 the stage fails when a used flop ends on another leaf        make metal-leaf-guard (the stage stops on
+        configuration load, so CTRL reads 1 while the core keeps 0            (section 13.4)                                               a flop moved to a foreign leaf); make
+                                                                                                                                           check-own-metal (every chain shifts)
+   M2   A gate between the turn and its masks costs 50 to 75 ps on  serious   The core copy joins the turn register's synchronous clear    flush: flush_probe_first_after_turn;
+        paths that release 1.1 closed with SLVT swaps, and a gate             beside the unit's reset, and the effect time counts to the   make metal-paths (slack of the clear leg)
+        on the turn's set term alone leaves a turn already set, so            edge at which the turn is cleared (section 14.1)
+        a command block can follow after the bit is 1
+   M3   The core copy's output runs 150 to 200 um to the tracker,   serious   Both flops sit in groups beside the crossing, and the core   Sign-off electrical and slack on
+        and an x1 driver on that wire exceeds the kit's 320 ps                copy's output passes a spare BUFx4 in each of three groups   pwc_metal; make metal-paths (slew and
+        transition at SS; the stage inserts no repeaters                      on the way (section 14.2)                                    delay of the repeated net)
+   M4   Gating the new flops' outputs with the synchronized reset   serious   Neither output is gated. Both flops clear through their      Sign-off crossings on pwc_metal;
+        puts the APB reset's edge onto the crossing data and a                data inputs, and the crossing entry names only the new       reset_apb: reset_apb_probe_first_write,
+        running core's selection, an unlisted reset-to-clk_core               pair, in pwc_metal's own configuration                       reset_apb_probe_first_in_command;
+        path                                                                                                                               reset_core: reset_core_probe_first
+   M5   A driver that writes ones to undefined bits (CTRL =         serious   The interface and the integration notes state that release   apb: apb_ctrl_all_ones
+        0xFFFFFFFF) now sets the strict order, and its BUSY poll,             1.3.1 gives bit 3 a meaning and that drivers must write 0
+        which relies on the bound, can wait without end                       to it unless they want the strict order
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

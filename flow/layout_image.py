@@ -22,6 +22,14 @@ if len(sys.argv) > 5:
     if not marked_names:
         sys.exit("layout_image: %s names no cell to mark" % sys.argv[5])
 
+# An optional file of nets, one name a line, whose wires are drawn on top
+wire_names = set()
+if len(sys.argv) > 6:
+    with open(sys.argv[6]) as names:
+        wire_names = {line.strip().replace("\\", "") for line in names if line.strip()}
+    if not wire_names:
+        sys.exit("layout_image: %s names no net to draw" % sys.argv[6])
+
 # ----------------------------------------------------------------------------
 # Cell sizes and classes
 # ----------------------------------------------------------------------------
@@ -98,6 +106,59 @@ for entry in section("PINS"):
     if len(tokens) < 2 or place is None or "SPECIAL" in tokens:
         continue
     pins.append((tokens[1].replace("\\", ""), place[0], place[1]))
+
+# ----------------------------------------------------------------------------
+# Wires of the named nets
+# ----------------------------------------------------------------------------
+ROUTING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+
+def routed_paths(tokens):
+    paths = []
+    routing = False
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            routing = index + 1 < len(tokens) and tokens[index + 1] in ROUTING
+        elif routing and token in ROUTING + ("NEW",):
+            paths.append([])
+            index += 1
+        elif routing and token in ("MASK", "STYLE", "TAPERRULE"):
+            index += 1
+        elif routing and token in ("RECT", "VIRTUAL"):
+            # A patch or a jump that leaves no wire: skip its values, and
+            # after a jump start a new wire at its point
+            close = tokens.index(")", index)
+            if token == "VIRTUAL" and paths and paths[-1]:
+                x, y = tokens[index + 2:index + 4]
+                last = paths[-1][-1]
+                paths.append([(last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))])
+            index = close
+        elif routing and token == "(" and paths:
+            x, y = tokens[index + 1:index + 3]
+            last = paths[-1][-1] if paths[-1] else None
+            paths[-1].append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            index = tokens.index(")", index)
+        index += 1
+    return [path for path in paths if len(path) > 1]
+
+
+wires = []
+wired_names = set()
+if wire_names:
+    for entry in section("NETS"):
+        tokens = entry.split()
+        if len(tokens) < 2 or tokens[0] != "-" or tokens[1].replace("\\", "") not in wire_names:
+            continue
+        paths = routed_paths(tokens)
+        if paths:
+            wired_names.add(tokens[1].replace("\\", ""))
+            wires.extend(paths)
+    if len(wired_names) != len(wire_names):
+        missing = sorted(wire_names - wired_names)
+        sys.exit("layout_image: %d of the %d nets to draw have wires in %s, not %s"
+                 % (len(wired_names), len(wire_names), def_path, " ".join(missing[:5])))
 
 # ----------------------------------------------------------------------------
 # Memory groups
@@ -189,6 +250,10 @@ colors = {
     "pin_south": "#7a3b69",
     "marked": "#d00000",
 }
+if wire_names:
+    colors["wires"] = "#e000e0"
+    colors["marked_over_wires"] = "#d00000"
+    colors["marked_edge"] = "#101010"
 layout = db.Layout()
 layout.dbu = 1.0 / dbu
 top = layout.create_cell("picture")
@@ -218,11 +283,14 @@ for (group, label), box in labels:
     top.shapes(layers["text"]).insert(outline(box, line))
     add_text(label, box.center().x, box.center().y, box.height() > box.width())
 
-# Marked cells are drawn as squares of 5 pixels at least, so each shows
+# Marked cells are drawn as squares of 5 pixels at least, so each shows.
+# Over wires they grow to 9 pixels with a dark edge, and are drawn last,
+# because the wires end on them.
 marker = round(max(0.5, 2.5 * um_per_pixel) * dbu)
-for box in marked:
-    center = box.center()
-    top.shapes(layers["marked"]).insert(db.Box(center.x - marker, center.y - marker, center.x + marker, center.y + marker))
+if not wire_names:
+    for box in marked:
+        center = box.center()
+        top.shapes(layers["marked"]).insert(db.Box(center.x - marker, center.y - marker, center.x + marker, center.y + marker))
 
 # Each pin stands on the edge nearest to it, as a tick pointing outward.
 for name, x, y in pins:
@@ -262,6 +330,23 @@ bar = db.Box(die.left, bar_top - round(0.4 * text_height * dbu), die.left + scal
 top.shapes(layers["die"]).insert(bar)
 add_text("%d UM" % scale, bar.right + round(text_height * dbu), bar.center().y, centered=False)
 
+# Wires are drawn 2 pixels wide at least, under the marks alone
+wire_width = round(max(0.1, 2 * um_per_pixel) * dbu)
+for path in wires:
+    for first, second in zip(path, path[1:]):
+        top.shapes(layers["wires"]).insert(db.Path([db.Point(*first), db.Point(*second)],
+                                                   wire_width, wire_width // 2, wire_width // 2))
+
+# Marks over wires
+if wire_names:
+    marker = round(max(0.5, 4.5 * um_per_pixel) * dbu)
+    edge = round(max(0.1, 1.2 * um_per_pixel) * dbu)
+    for box in marked:
+        center = box.center()
+        square = db.Box(center.x - marker, center.y - marker, center.x + marker, center.y + marker)
+        top.shapes(layers["marked_over_wires"]).insert(square)
+        top.shapes(layers["marked_edge"]).insert(outline(square, edge))
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -288,3 +373,6 @@ height = round(width * frame.height() / frame.width())
 view.save_image_with_options(image_path, width, height, 0, 1, 0, frame, False)
 print("layout_image: %d cells, %d marked, %d memories, %d pins, labels %.1f um high, %d x %d px, %s"
       % (cell_count, len(marked), len(memories), len(pins), text_height, width, height, image_path))
+if wire_names:
+    print("layout_image: %d nets drawn, %d wires, %d segments"
+          % (len(wired_names), len(wires), sum(len(path) - 1 for path in wires)))
