@@ -961,12 +961,14 @@ check-metal-selftest: $(METAL_RESULTS)/9_metal.odb $(METAL)/own/cells.v metal-so
 	@echo "check-metal-selftest: each check failed on its bad input"
 
 # The masks that the change alters, layer by layer from the GDS, for the
-# mask order. A change on a layer other than metal, via or text fails.
+# mask order. A change on a layer other than metal, via or text fails. The
+# GDS merge's DEF reader puts the placement blockages on 31/0, a number that
+# the kit's map leaves free, so that layer is named here.
 .PHONY: mask-diff mask-diff-selftest picture-metal
 mask-diff: $(METAL_REPORTS)/metal_masks.tsv
 
 $(METAL_REPORTS)/metal_masks.tsv: $(SPARE_RESULTS)/8_spare.gds $(METAL_RESULTS)/9_metal.gds flow/mask_diff.py
-	$(PYTHON_EXE) flow/mask_diff.py --platform $(PLATFORM) --metal-only \
+	$(PYTHON_EXE) flow/mask_diff.py --platform $(PLATFORM) --metal-only --name 31/0=PLACEMENT_BLK \
 	    $(SPARE_RESULTS)/8_spare.gds $(METAL_RESULTS)/9_metal.gds $@ > $(METAL_LOGS)/mask_diff.log 2>&1 \
 	    || { cat $(METAL_LOGS)/mask_diff.log; exit 1; }
 	@cat $(METAL_LOGS)/mask_diff.log
@@ -974,7 +976,8 @@ $(METAL_REPORTS)/metal_masks.tsv: $(SPARE_RESULTS)/8_spare.gds $(METAL_RESULTS)/
 # The comparison on copies made to break it: a shape on the active layer, a
 # layer that the kit does not name, another top cell and a cut-off file
 MASK_TEST := $(METAL)/mask_test
-MASK_DIFF  = $(PYTHON_EXE) flow/mask_diff.py --platform $(PLATFORM) --metal-only $(SPARE_RESULTS)/8_spare.gds
+MASK_DIFF  = $(PYTHON_EXE) flow/mask_diff.py --platform $(PLATFORM) --metal-only --name 31/0=PLACEMENT_BLK \
+             $(SPARE_RESULTS)/8_spare.gds
 
 mask-diff-selftest: $(SPARE_RESULTS)/8_spare.gds $(METAL_RESULTS)/9_metal.gds
 	@mkdir -p $(MASK_TEST)

@@ -4,12 +4,10 @@
 # ============================================================================
 
 import argparse
-import glob
 import multiprocessing
 import os
 import re
 import sys
-import tempfile
 import time
 import xml.etree.ElementTree as ElementTree
 from concurrent.futures import ProcessPoolExecutor
@@ -57,25 +55,6 @@ def kit_layer_names(platform):
         if match:
             names.setdefault((int(match.group(2)), int(match.group(3))), match.group(1))
 
-    # The DEF reader numbers the placement-blockage layer itself, at a number
-    # that the map leaves free, so a small DEF read with the kit's options
-    # shows the number that the merged GDS carries.
-    options.lefdef_config.lef_files = sorted(glob.glob(os.path.join(platform, "lef", "asap7_tech_*.lef")))
-    options.lefdef_config.read_lef_with_def = False
-    units = round(1.0 / options.lefdef_config.dbu)
-    with tempfile.TemporaryDirectory() as folder:
-        probe_path = os.path.join(folder, "probe.def")
-        with open(probe_path, "w") as probe:
-            probe.write("VERSION 5.8 ;\nDESIGN probe ;\nUNITS DISTANCE MICRONS %d ;\n"
-                        "DIEAREA ( 0 0 ) ( %d %d ) ;\nBLOCKAGES 1 ;\n"
-                        "    - PLACEMENT RECT ( 0 0 ) ( %d %d ) ;\nEND BLOCKAGES\nEND DESIGN\n"
-                        % (units, 10 * units, 10 * units, units, units))
-        probe_layout = db.Layout()
-        probe_layout.read(probe_path, options)
-    for index in probe_layout.layer_indexes():
-        info = probe_layout.get_info(index)
-        if info.name == options.lefdef_config.placement_blockage_layer and info.layer >= 0:
-            names.setdefault((info.layer, info.datatype), info.name)
     return names
 
 
@@ -171,6 +150,8 @@ def main():
     parser.add_argument("--metal-only", action="store_true",
                         help="fail on a change on any layer other than metal, via or text")
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--name", action="append", default=[], metavar="N/D=NAME",
+                        help="a layer that the kit's map lacks, such as the DEF reader's own placement blockages")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -187,6 +168,11 @@ def main():
 
     # Layer names
     names = kit_layer_names(arguments.platform)
+    for entry in arguments.name:
+        match = re.fullmatch(r"(\d+)/(\d+)=(\S+)", entry)
+        if not match:
+            fail(f"--name {entry} is not N/D=NAME")
+        names[int(match.group(1)), int(match.group(2))] = match.group(3)
     keys = set()
     for layout in (start, end):
         for index in layout.layer_indexes():
