@@ -507,3 +507,45 @@ table gives what changes for the parent.
 A metal-only change on release 1.3 keeps the base masks, the abstract and
 the pin shapes. It changes the netlist, the SPEF, the timing models and the
 metal and via layers of the GDS, which the parent takes again.
+
+14 Release 1.3.1
+================
+
+Release 1.3.1, the level ``pwc_metal``, is release 1.3's layout with
+CTRL bit 3, PROBE_FIRST, made in its spare cells (specification, section
+14). Its base layers, outline, pins, pin order, pin shapes, supply straps
+and clock tree are release 1.3's, so sections 1 to 11 and 13 hold for it,
+its abstract is interchangeable with release 1.3's, and only the metal and
+via masks M2 to M7 and V1 to V6 change. ``make handoff-metal`` builds its
+views under ``build/metal/pwc/views`` with the same file names and
+``runs/spare_list_1_3_1.tsv``, the 921 spares left for a later change,
+which replaces release 1.3's list. The table gives what changes for the
+parent.
+
+.. table:: Changes of release 1.3.1 (run metal_1_3_1)
+
+   ================================  ==========================================================
+   Item                              Release 1.3.1
+   ================================  ==========================================================
+   CTRL bit 3                        PROBE_FIRST, RW, reset 0: a probe-hit block ranks first
+                                     at every flush selection when set (*Partial-write
+                                     coalescer: interface*, sections 4 and 8)
+   Flush command with probe hits     BUSY bound of 8,936 cycles only while PROBE_FIRST is 0
+                                     for the whole command; no bound with 1
+   Spares, scan chains               14 used in groups 13, 17, 31, 46, 51 and 52, 921 left;
+                                     the two used flops lengthen chains 3 and 7 to 1,436
+                                     and 73 flops
+   Setup, hold, IR drop, power       Release 1.3's within 4.0 ps at every mode and corner
+                                     (+24.7 ps at SS, +10.2 ps at FF); 2.69% on VDD and
+                                     2.49% on VSS; 121.2 mW on the workload
+   ================================  ==========================================================
+
+Release 1.3.1 gives bit 3 of CTRL a meaning for the first time. In every
+earlier release it read 0 and ignored writes, so driver code that writes
+ones to undefined bits, CTRL = 0xFFFFFFFF for instance, sets the strict
+order on release 1.3.1, and its wait for BUSY can then last as long as
+probe hits keep naming other blocks. Drivers must write 0 to bit 3 unless
+they want the strict order, and a driver that polls BUSY with the bound as
+its time-out must keep the bit at 0 for the whole command. The grade
+``pwc_1g2`` and releases 1.0 to 1.3 do not have the bit. The parent's
+constraints and exceptions of section 6 are unchanged.

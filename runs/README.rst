@@ -107,6 +107,10 @@ views are typical only.
    spare_flop_shift    used spare flop, chains     n/a         n/a   n/a          n/a        0       n/a        spare_1_3.rst
    spare_guards        metal-only stage guards     n/a         n/a   n/a          n/a        n/a     n/a        spare_1_3.rst
    signoff_1_3b        make signoff, four levels   +24.7       n/a   +9.7         n/a        0       18,694     signoff_1_3b.txt
+   metal_try1          sign-off of 1.3.1, bench    +24.7       n/a   +10.2        n/a        0       18,694     metal_1_3_1.rst
+   metal_1_3_1         sign-off of release 1.3.1   +24.7       n/a   +10.2        n/a        0       18,694     metal_1_3_1.rst
+   metal_leaf_guard    metal-only stage, M1 guard  n/a         n/a   n/a          n/a        n/a     n/a        metal_1_3_1.rst
+   bench_pf_1          release 1.3.1 bench         n/a         n/a   n/a          n/a        n/a     n/a        eco/README.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

@@ -58,6 +58,26 @@ pwc_eco,setup_slack_ns,0.024697
 pwc_eco,synth_cells,47636
 pwc_eco,timed_endpoints,44106
 pwc_eco,wire_length_um,565490
+pwc_metal,bench_command_flush_cycles,6059
+pwc_metal,bench_cycles,30156
+pwc_metal,bench_flush_latency_cycles,46
+pwc_metal,bench_interleaved_beats_per_kcycle,1000
+pwc_metal,bench_partial_beats_per_kcycle,744
+pwc_metal,bench_probe_latency_cycles,4
+pwc_metal,bench_same_bank_beats_per_kcycle,610
+pwc_metal,cell_area_um2,8580.45
+pwc_metal,core_area_um2,31719.2
+pwc_metal,die_area_um2,33307.3
+pwc_metal,excepted_endpoints,3753
+pwc_metal,exceptions,17
+pwc_metal,hold_slack_ns,0.010238
+pwc_metal,max_delays_ns,20.95
+pwc_metal,period_ns,1
+pwc_metal,power_mw,121.242
+pwc_metal,setup_slack_ns,0.024659
+pwc_metal,synth_cells,47685
+pwc_metal,timed_endpoints,44114
+pwc_metal,wire_length_um,566522
 pwc_spare,bench_command_flush_cycles,6059
 pwc_spare,bench_cycles,30156
 pwc_spare,bench_flush_latency_cycles,46
