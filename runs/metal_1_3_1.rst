@@ -89,6 +89,16 @@ of the flop that it follows. The chain check found chains 3 and 7 one flop
 longer than in release 1.3 (1,436 and 73 flops). The stage removed the wires of 40 nets and
 routed them again: the 14 new nets, the pins' old nets (among them both
 clock leaves and the two chain links), and the tie nets of the six groups.
+The list below gives them as the stage wrote them.
+
+::
+
+    _000043_ _008094_ _008789_ _010129_ _018762_ _018773_ _018786_ _018841_
+    _019008_ _042743_ _042744_ clknet_leaf_0__011223_ clknet_leaf_21_clk_core
+    metal_probe_first_1 to metal_probe_first_14 net1319 net1323 net18
+    spare_g13_high spare_g13_low spare_g17_low spare_g31_low spare_g46_high
+    spare_g46_low spare_g51_high spare_g51_low spare_g52_high spare_g52_low
+
 The detailed router left 0 violations and 0 antenna violations. The frozen
 check counted 41 rerouted nets, because the router also moved one wire of
 ``_018782_``, a neighbour that the stage did not touch (27 nets changed
@@ -279,9 +289,10 @@ pin by pin and shape by shape (637 pins, 677 shapes).
 8 Not run or not met
 ====================
 
-- Section 7's release bars and the clean-checkout ``make signoff`` of all
-  five levels are recorded in ``runs/release_1_3_1.txt`` and
-  ``runs/signoff_1_3_1.txt`` where they ran.
+- The release bars (run ``release_1_3_1``, ``signoff run
+  signoff/pwc_metal.toml --release`` on the same layout) ended ``SIGNOFF
+  PASS pwc_metal: 30 passed`` with the record check holding 22 of 22
+  figures; ``runs/release_1_3_1.txt`` is the excerpt.
 - The stage's guard that a planned spare is free still cannot be reached
   from an input, as in release 1.3.
 - The bench holds PROBE_FIRST's effect time only to within about 2
