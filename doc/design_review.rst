@@ -178,7 +178,7 @@ table lists every finding, its fix and what covers it.
    S2   The spare flops are SDFH cells on no chain, so the chain    serious   The chain check lists spare flops apart by name and tie,     make check-scan on the spare layout; make
         check stopped with "scan flops on no chain" before the                with a reason. A spare flop that a metal-only change uses    check-spare-selftest (spare flop with its
         shift simulation, and make signoff failed. A used spare               joins the nearest chain of its clock (section 13.4)          clock not tied); make spare-flop-shift (a
-        flop left on its ties would be a register outside scan                                                                             used spare flop shifts in chain 1)
+        flop left on its ties would be a register outside scan                                                                             used spare flop shifts in its chain)
    S3   A change from synthesis uses OR2, AND2, AO and OA cells, as serious   The stage first maps the changed cones onto the kit's types  spare exercise: the OR replay through the
         release 1.1's patch of OR2x4 trees, NOR3 gates and four               by synthesis with only those types allowed, then assigns     mapping step (make spare-exercise)
         registers did. No group holds them and the kit has no                 each cone to the nearest group that can hold it. The mix is

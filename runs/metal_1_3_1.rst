@@ -294,7 +294,17 @@ pin by pin and shape by shape (637 pins, 677 shapes).
   PASS pwc_metal: 30 passed`` with the record check holding 22 of 22
   figures; ``runs/release_1_3_1.txt`` is the excerpt.
 - The stage's guard that a planned spare is free still cannot be reached
-  from an input, as in release 1.3.
+  from an input, as in release 1.3. ``make spare-guards`` passed again with
+  the new stage: its four bad inputs each stopped it.
+- ``make spare-flop-shift`` ran again with the new stage. Its register case
+  now keeps the leaf it names, ``clknet_leaf_135_clk_core``, whose nearest
+  scan flop, ``u_tracker.sel_onehot_q[0]``, lies 73.2 um away, where release
+  1.3's rule had moved the clock to a leaf 0.9 um away. All 8 chains
+  shifted, chain 3 one flop longer, and 109 spare flops were listed apart,
+  but the stage's own timing read setup -15.1 ps after that change (+19.9
+  ps before). The stage mends no timing, so a change must name a leaf near
+  the group that holds its register, as release 1.3.1's do (5.9 and 2.9 um).
+  That scratch change alters the function and was not judged by sign-off.
 - The bench holds PROBE_FIRST's effect time only to within about 2
   clk_core edges and checks the strict order under steady probe hits only
   in one 2,000-cycle stream (``eco/README.rst``, section 8.4).
