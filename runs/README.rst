@@ -111,6 +111,7 @@ views are typical only.
    metal_1_3_1         sign-off of release 1.3.1   +24.7       n/a   +10.2        n/a        0       18,694     metal_1_3_1.rst
    metal_leaf_guard    metal-only stage, M1 guard  n/a         n/a   n/a          n/a        n/a     n/a        metal_1_3_1.rst
    release_1_3_1       release bars, 1.3.1         +24.7       n/a   +10.2        n/a        0       18,694     release_1_3_1.txt
+   signoff_1_3_1       make signoff, five levels   +24.7       n/a   +9.7         n/a        0       18,694     signoff_1_3_1.txt
    bench_pf_1          release 1.3.1 bench         n/a         n/a   n/a          n/a        n/a     n/a        eco/README.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 

@@ -286,6 +286,12 @@ them back in every corner and mode, matched the models to the block within
 1.0 ps, held the pin order and found the abstract equal to release 1.3's
 pin by pin and shape by shape (637 pins, 677 shapes).
 
+``make signoff`` in a clean checkout of commit 03ef4fb (run
+``signoff_1_3_1``, 3 h 26 min, exit 0, ``runs/signoff_1_3_1.txt``) rebuilt
+this layout byte for byte (cmp) and ended ``SIGNOFF PASS`` for all five
+levels, pwc_metal with 29 passed, with the rows of ``runs/signoff.csv``
+unchanged.
+
 8 Not run or not met
 ====================
 
