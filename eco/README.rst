@@ -1,10 +1,10 @@
 .. ============================================================================
-.. README.rst  Release 1.1 and 1.3.1 patches of the coalescer
+.. README.rst  Release 1.1, 1.3.1 and 1.4 patches of the coalescer
 .. ============================================================================
 
-=================================================
-Partial-write coalescer: releases 1.1 and 1.3.1
-=================================================
+=======================================================
+Partial-write coalescer: releases 1.1, 1.3.1 and 1.4
+=======================================================
 
 1 Sources
 =========
@@ -439,3 +439,111 @@ netlist part, the bench on the metal-only netlist with the core at rest, is
 the sign-off's gatesim check and was not run here. The runs take 96 s in
 all against the bench's aim of 40 s, which release 1.1's bench already
 exceeds on this design, mostly in the three reset runs.
+
+9 Release 1.4 bench
+===================
+
+The derivative ``pwc_e64`` (release 1.4) is release 1.3.1's function with 64
+tracker entries. ``eco/e64`` holds two patches, applied after those of
+``eco`` and ``eco/probe_first`` on the same copy by ``make e64-sources``
+(``build/e64/src``). ``rtl.patch`` sets the default of ``ENTRIES`` in
+``rtl/pwc.sv`` to 64 and changes nothing else. ``tb.patch`` gives the bench
+the level's own constants, written from the interface: 64 entries, the
+capacity flush above 59 collecting entries, and the command bound of
+11,604 cycles for ``N = 72`` (*Partial-write coalescer: specification*,
+section 15.3). The worst-case command of the flush run is built over 64
+entries and 8 queued blocks. The reference model holds no figure that
+depends on the number of entries and is not patched. The bench neither
+overrides a parameter nor reaches into the design.
+
+The new cases are called last in the probe and tracker_full runs, so the
+earlier cases keep their stimulus, and the runs stay the twelve of the
+design description. The ports file gains one knob, ``wb_hold_last``, which
+holds back only the last beat of one named block's packet and draws no
+random number. The table lists the cases and the finding of the design
+review (section 12 of the architecture plan) that each covers.
+
+.. table:: Cases of release 1.4
+
+   ===============================  ============  =======  ====================================================
+   Case                             Run           Finding  Outcome checked
+   ===============================  ============  =======  ====================================================
+   capacity_threshold               tracker_full  E2       59 single-beat partial blocks get no writeback for
+                                                           300 cycles. The 60th flushes the oldest block and no
+                                                           other, also with two probe hits holding the engine
+   tracker_all_entries              tracker_full  E2       No fill request while 59 collect, one for the oldest
+                                                           block within 100 cycles of the 60th. 64 blocks held,
+                                                           28 second beats to the blocks of entries 36 to 63
+                                                           taken, probes of those blocks hit and 28 probes one
+                                                           address bit away miss. A 65th block stalls the beats
+                                                           behind it, and its probe hits while it is queued
+   full_stream_held_blocks          tracker_full  ..       120 new fully covered blocks at one beat a cycle hold
+                                                           beats outside memory in at most 5 blocks at once
+   probe_around_last_beat           probe         E3       18 packets of 16, 8 and 4 beats, the last beat in
+                                                           flow or held 1 or 3 cycles. The probe accepted one
+                                                           edge before the last beat hits, those at and after
+                                                           it miss. With a second write of the block one edge
+                                                           before, at or after the last beat, the three probes
+                                                           read hit hit hit, hit miss hit and hit miss miss.
+                                                           In round 2 the block sits in entries 36 to 44
+   flush_command_behind_probe_hits  flush         E2       72 blocks covered, BUSY clears within 11,604 cycles
+                                                           while every probe hits
+   review_command_bound             review        E2       BUSY clears within 11,604 cycles
+   ===============================  ============  =======  ====================================================
+
+9.1 Results
+-----------
+
+Run so_bench_4 is the sign-off's design and bench checks of ``pwc_e64`` in
+Verilator: design 14 of 14 and bench 16 of 16. ``make e64-bench`` passed
+every run and the review run in the simulator. The probe, flush and
+tracker_full runs take 25,652, 71,148 and 22,743 cycles in the simulator,
+against 20,527, 69,614 and 17,488 for release 1.3.1's bench on this design,
+and every other run is unchanged. The twelve runs take 210 s in Verilator,
+four at a time, against the bench's aim of 40 s. The workload figures at 64
+entries are those at 35: 1,000 interleaved and 610 same-bank beats per
+kcycle, 4 cycles of probe latency and 46 of flush latency.
+``command_flush_cycles`` is 7,954 against the bound of 11,604, and the
+review run's command took 3,029 cycles.
+
+Run so_mut_2 passed coverage with 99.8% of lines and 99.3% of branches, and
+mutants with 27 of 30 over all modules and 19 of 20 in control logic.
+Mutant 3 (the last-read term of ``c_to_d`` in the flush unit) delays pass 2's
+next block by a cycle and survived the first draw, because at 64 entries the
+workload's stream still ran at 1,000 beats per kcycle. full_stream_held_blocks
+was added for it and counts 13 held blocks on it. The survivors are 1, 4 and
+98, as in release 1.3.1 (``runs/mutant_draws.rst``).
+
+The new cases fail where they must. On release 1.3.1's design (35 entries)
+``make e64-bench-selftest`` sees tracker_full, probe and flush fail. Copies of
+the patched design, each with one fault, were run in the simulator. The
+table lists them and the cases that failed.
+
+.. table:: Copies of the release 1.4 design
+
+   ===============================================  ==================================================
+   Copy                                             Cases that failed
+   ===============================================  ==================================================
+   Free registered one edge late, without masking   probe_around_last_beat (the probe at the last
+   the entry from the lookups                       beat's edge hits, in 15 variants)
+   Free registered late, entry masked               None, every run passed
+   Probe compare off for entries 36 and above       tracker_all_entries, probe_skid_full_tracker,
+                                                    murphi_read_after_first_packet, probe_random_stream
+   Write hit off for entries 36 and above           tracker_all_entries, probe_around_last_beat
+   Capacity spare count 4                           capacity_threshold, tracker_all_entries
+   Capacity spare count 6                           capacity_threshold, tracker_all_entries
+   Mutant 3                                         full_stream_held_blocks
+   ===============================================  ==================================================
+
+9.2 Misses
+----------
+
+Entry numbers are not visible at the ports, so the cases place blocks in
+entries 36 to 63 by the lowest-free rule of the specification and check
+that every block is still held. The bound of 5 held blocks in
+full_stream_held_blocks is the specification's row with FULL_EN at 0, while
+the case runs with FULL_EN at 1 and measured 4, so a lag of under about one
+cycle in several blocks would pass. The sign-off's bench item runs only the
+design description's twelve runs, and the review run is judged by coverage,
+mutants and ``make e64-bench``. ``tb/README.rst`` in the patched copy still
+gives pwc's 35 entries.
