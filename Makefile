@@ -62,9 +62,11 @@ $(PLATFORM)/.ready: $(call stamp,flow/tech_setup.sh)
 # ----------------------------------------------------------------------------
 synth: $(RESULTS)/1_synth.v
 
+# A level whose layout may use more flavours than its synthesis names the
+# synthesis flavours in SYNTH_CELL_VTS.
 $(RESULTS)/1_synth.v: $(call stamp,$(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(SDC_FILES) $(LEVEL_SETTINGS)) $(PLATFORM)/.ready
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(call run_synth,$@,$(RESULTS)/synth_stages,$(REPORTS),$(LOGS)/1_synth.log)
+	$(if $(SYNTH_CELL_VTS),CELL_VTS="$(SYNTH_CELL_VTS)") $(call run_synth,$@,$(RESULTS)/synth_stages,$(REPORTS),$(LOGS)/1_synth.log)
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
@@ -92,7 +94,11 @@ $(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb $(call stamp,flow/pdn.tcl $(LEVE
 # ----------------------------------------------------------------------------
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_3_pdn.odb $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
+# A level with its spare groups designed in places from the floorplan that
+# holds them (PLACE_START, below).
+PLACE_START ?= $(RESULTS)/2_3_pdn.odb
+
+$(RESULTS)/3_place.odb: $(PLACE_START) $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
 	IN_DB=$< SDC_FILE=$(SDC_FUNC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) \
 	    $(call run_layout,flow/place.tcl,$(LOGS)/3_place.log)
 
@@ -1226,34 +1232,306 @@ clock-report-grade:
 	    RESULTS=$(GRADE) SDC_FUNC=constraints/pwc_1g2_func.sdc)
 
 # ----------------------------------------------------------------------------
+# Derivative pwc_e64: 64 tracker entries (release 1.4)
+# ----------------------------------------------------------------------------
+# Release 1.3.1's function (release 1.0's RTL with release 1.1's and release
+# 1.3.1's patches) with one more patch each from eco/e64, which set the
+# default of ENTRIES to 64 and hold the bench's and model's constants for
+# it. The level is built from synthesis with the stages of release 1.0 and
+# its own settings, in a folder of its own.
+include flow/pwc_e64.mk
+
+E64_SRC     := $(BUILD)/e64/src
+E64         := $(BUILD)/pwc_e64
+E64_LOGS    := $(E64)/logs
+E64_REPORTS := $(E64)/reports
+E64_PATCHES := $(sort $(wildcard eco/e64/*.patch))
+
+.PHONY: e64-sources
+e64-sources: $(E64_SRC)/.ready
+
+$(E64_SRC)/.ready: $(call stamp,$(ECO_INPUTS) $(METAL_PATCHES) $(E64_PATCHES))
+	rm -rf $(E64_SRC)
+	@mkdir -p $(E64_SRC)/model
+	cp -r rtl tb $(E64_SRC)/
+	cp -r model/pwc_ref_pkg.sv model/macros $(E64_SRC)/model/
+	@for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(E64_PATCHES); do \
+	    echo "e64-sources: $$patch"; \
+	    patch -p1 -F0 -s --no-backup-if-mismatch -d $(E64_SRC) < $$patch || exit 1; \
+	done
+	grep -qx "  parameter int ENTRIES = 64" $(E64_SRC)/rtl/pwc.sv
+	sed -i -e 's#^rtl/#$(E64_SRC)/rtl/#' $(E64_SRC)/rtl/pwc.f
+	sed -i -e 's#^+incdir+tb#+incdir+$(E64_SRC)/tb#' -e 's#^-f rtl/#-f $(E64_SRC)/rtl/#' \
+	    -e 's#^-f tb/#-f $(E64_SRC)/tb/#' -e 's#^\(model\|tb\)/#$(E64_SRC)/\1/#' $(E64_SRC)/tb/*.f
+	sed -e 's#"\(rtl\|tb\)/#"$(E64_SRC)/\1/#' -e 's#"model/pwc_ref_pkg.sv"#"$(E64_SRC)/model/pwc_ref_pkg.sv"#' \
+	    -e 's#^\(  *\)"tb"#\1"$(E64_SRC)/tb"#' design.json > $(E64_SRC)/design.json
+	touch $@
+
+E64_RTL := $(addprefix $(E64_SRC)/,rtl/pwc.f $(shell sed -e 's://.*$$::' rtl/pwc.f | grep -v '^[[:space:]]*[-+]' | grep .))
+
+$(E64_RTL): $(E64_SRC)/.ready
+	@test -f $@
+
+E64_ENV  = CELL_VTS="$(E64_CELL_VTS)" CORE_WIDTH=$(E64_CORE_WIDTH) CORE_HEIGHT=$(E64_CORE_HEIGHT) \
+           ECO_SCAN_EN_ELECTRICAL=$(E64_ECO_SCAN_EN_ELECTRICAL)
+E64_VARS = RESULTS=$(E64) RTL_LIST=$(E64_SRC)/rtl/pwc.f LEVEL_SETTINGS="flow/pwc_e64.mk tools/tools.mk" \
+           PLACE_START=$(E64)/2_4_spare.odb SYNTH_CELL_VTS="$(E64_SYNTH_CELL_VTS)"
+
+# Spare groups designed in: the level is placed without spares in plan/,
+# release 1.3's planner sets the groups from that placement and its timing,
+# and the groups are fixed in the floorplan before the placement proper.
+SPARE_PLAN_SCRIPTS := flow/spare_groups.tcl flow/spare_plan.py
+
+$(RESULTS)/plan/3_place.odb: $(RESULTS)/2_3_pdn.odb $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(PORT_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
+	@mkdir -p $(@D)/reports
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(@D)/reports \
+	    $(call run_layout,flow/place.tcl,$(LOGS)/plan_3_place.log)
+
+$(RESULTS)/plan/spare_groups.tsv: $(RESULTS)/plan/3_place.odb $(call stamp,$(SPARE_PLAN_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(@D)/reports WORK_DIR=$(@D)/work SPARE_FAST_SLACK=$(SPARE_FAST_SLACK) \
+	    SPARE_PLAN=flow/spare_plan.py PYTHON_EXE=$(PYTHON_EXE) OUT_GROUPS=$@ \
+	    $(call run_layout,flow/spare_groups.tcl,$(LOGS)/plan_spare_groups.log)
+
+$(RESULTS)/2_4_spare.odb: $(RESULTS)/2_3_pdn.odb $(RESULTS)/plan/spare_groups.tsv $(call stamp,flow/spare_insert.tcl flow/spare_kit.tsv $(LEVEL_SETTINGS))
+	@mkdir -p $(REPORTS)
+	IN_DB=$< SPARE_KIT=flow/spare_kit.tsv SPARE_GROUPS=$(RESULTS)/plan/spare_groups.tsv REPORT_DIR=$(REPORTS) \
+	    OUT_DB=$@ OUT_DEF=$(@:.odb=.def) $(call run_layout,flow/spare_insert.tcl,$(LOGS)/2_4_spare.log)
+	cp $(RESULTS)/plan/spare_groups.tsv $(REPORTS)/spare_groups.tsv
+
+# $(call e64_make,targets): the release's targets on the derivative's folder
+e64_make = env $(E64_ENV) $(MAKE) --no-print-directory $(E64_VARS) $(1)
+
+.PHONY: e64-synth e64-floorplan e64-place e64-grt e64-layout
+e64-synth: e64-sources
+	$(call e64_make,$(E64)/1_synth.v)
+
+e64-floorplan: e64-sources
+	$(call e64_make,$(E64)/2_3_pdn.odb)
+
+e64-place: e64-sources
+	$(call e64_make,$(E64)/3_place.odb)
+
+e64-grt: e64-sources
+	$(call e64_make,$(E64)/5_1_grt.odb)
+
+e64-layout: e64-sources
+	$(call e64_make,$(E64)/7_eco.gds)
+
+# Every run of the derivative's design description and the review run of its
+# sign-off configuration, one thread each. Each must end in BENCH PASS, and
+# the command figure must stay within the bound for 64 entries.
+# E64_BENCH_RTL may name another file list, which the self-test uses.
+E64_BENCH       ?= $(BUILD)/e64/bench
+E64_BENCH_RTL   ?= $(E64_SRC)/rtl/pwc.f
+E64_BENCH_EXTRA := +test=review +seed=1
+E64_BOUND       := 11604
+
+.PHONY: e64-bench e64-bench-selftest
+e64-bench: e64-sources $(PLATFORM)/.ready
+	rm -rf $(E64_BENCH)
+	@mkdir -p $(E64_BENCH)
+	sed -e 's#^-f $(E64_SRC)/rtl/pwc.f$$#-f $(E64_BENCH_RTL)#' $(E64_SRC)/tb/pwc_tb.f > $(E64_BENCH)/pwc_tb.f
+	grep -qx -- "-f $(E64_BENCH_RTL)" $(E64_BENCH)/pwc_tb.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(E64_SRC)/design.json > $(E64_BENCH)/runs.txt
+	echo "$(E64_BENCH_EXTRA)" >> $(E64_BENCH)/runs.txt
+	sed -n 's/^+test=\([^ ]*\).*/\1/p' $(E64_BENCH)/runs.txt > $(E64_BENCH)/names.txt
+	test $$(sort -u $(E64_BENCH)/names.txt | wc -l) -eq $$(wc -l < $(E64_BENCH)/runs.txt)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 4 \
+	    $$(sed -e 's#^#$(E64_BENCH)/#' -e 's#$$#.log#' $(E64_BENCH)/names.txt)
+	@status=0; \
+	for run in $$(cat $(E64_BENCH)/names.txt); do \
+	    log=$(E64_BENCH)/$$run.log; \
+	    verdict=$$(grep "^BENCH" $$log | tail -n 1); \
+	    cycles=$$(sed -n 's/^FIGURE cycles \([0-9]*\)$$/\1/p' $$log); \
+	    echo "e64-bench $$run: $${verdict:-no verdict}, $${cycles:-no} cycles"; \
+	    [ "$$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log || status=1; \
+	done; \
+	grep "^FIGURE" $(E64_BENCH)/workload.log | grep -v "^FIGURE cycles"; \
+	command=$$(sed -n 's/^FIGURE command_flush_cycles \([0-9]*\)$$/\1/p' $(E64_BENCH)/flush.log); \
+	echo "e64-bench command flush: $${command:-no figure} cycles, bound $(E64_BOUND)"; \
+	[ -n "$$command" ] && [ "$$command" -le $(E64_BOUND) ] || status=1; \
+	exit $$status
+
+$(E64_BENCH)/%.log: private THREADS := 1
+$(E64_BENCH)/%.log:
+	-$(call run_sim,pwc_tb,$(SEQ_MODELS),-f $(@D)/pwc_tb.f $$(grep -m 1 '^+test=$*\( \|$$\)' $(@D)/runs.txt),$@)
+
+# On release 1.3.1's design, 35 entries, the runs that hold the cases of 64
+# entries must fail.
+E64_BENCH_SELFTEST := $(BUILD)/e64/bench_selftest
+
+e64-bench-selftest: metal-sources
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) e64-bench E64_BENCH=$(E64_BENCH_SELFTEST) \
+	    E64_BENCH_RTL=$(METAL_SRC)/rtl/pwc.f > $(E64_BENCH_SELFTEST).log 2>&1
+	grep -q "^e64-bench tracker_full: BENCH FAIL" $(E64_BENCH_SELFTEST).log
+	grep -q "^e64-bench probe: BENCH FAIL" $(E64_BENCH_SELFTEST).log
+	grep -q "^e64-bench flush: BENCH FAIL" $(E64_BENCH_SELFTEST).log
+	@echo "e64-bench-selftest: the bench failed on release 1.3.1's design in tracker_full, probe and flush"
+
+# Placed timing at SS of the derivative's tracker path classes, with scan
+# flops, clock gates, OCV and uncertainty, ideal clocks, for the run record.
+# The placement without spares is read as well.
+.PHONY: e64-path-classes
+e64-path-classes: e64-place
+	@for stage in plan/3_place 3_place; do \
+	    table=$(E64_REPORTS)/classes_$$(echo $$stage | tr / _).tsv; \
+	    env $(E64_ENV) IN_DB=$(E64)/$$stage.odb PARASITICS=placement IDEAL_CLOCKS=1 SDC_FILE=$(SDC_FUNC) OUT_TABLE=$$table \
+	        $(call run_layout_check,flow/path_classes.tcl,$(E64_LOGS)/classes_$$(echo $$stage | tr / _).log) || exit 1; \
+	    echo "e64-path-classes: $$stage"; grep "^path_classes" $(E64_LOGS)/classes_$$(echo $$stage | tr / _).log || exit 1; \
+	done
+
+# The derivative's views, sign-off and own scripts
+E64_VIEW_VARS = VIEWS=$(E64)/views HANDOFF_DB=$(E64)/7_eco.odb HANDOFF_DEF=$(E64)/7_eco.def \
+                HANDOFF_GDS=$(E64)/7_eco.gds LOGS=$(E64_LOGS) REPORTS=$(E64_REPORTS) OWN=$(E64)/own
+E64_SIGNOFF   = $(BUILD)/signoff/pwc_e64
+E64_NETLIST   = $(E64)/own/netlist/7_eco.v
+E64_CHECKS    = SCAN_NETLIST=$(E64_NETLIST) SCAN_DIR=$(E64)/own/scan SLVT_DEF=$(E64)/7_eco.def \
+                TARGETS_DEF=$(E64)/7_eco.def TARGETS_NETLIST=$(E64)/1_synth.v OWN=$(E64)/own \
+                XPROP_RTL="$(filter %.sv,$(E64_RTL))" XPROP_DEFINES=+define+PROBE_FIRST XPROP_OUTPUTS=14 \
+                TARGETS_ARGS="$(E64_SRC)/rtl/pwc.sv $(E64_SRC)/rtl/pwc_staging.sv $(TARGETS_LIBS)"
+
+.PHONY: signoff-e64 judge-e64 e64-views handoff-e64 check-own-e64 clock-report-e64 e64-critical e64-lib-compare
+.PHONY: picture-e64 ci-e64 ci-early-e64 e64-selftest
+signoff-e64: e64-layout
+	$(MAKE) --no-print-directory e64-views
+	$(MAKE) --no-print-directory judge-e64
+
+judge-e64:
+	signoff run signoff/pwc_e64.toml -j $(SIGNOFF_CORES) --record --out $(E64_SIGNOFF)
+	$(MAKE) --no-print-directory -j 1 check-own-e64
+	$(call e64_make,check-pin-order port-timing model-timing views-readback $(E64_VIEW_VARS))
+	$(MAKE) --no-print-directory -j 1 clock-report-e64 e64-critical e64-lib-compare e64-selftest
+	$(MAKE) --no-print-directory -j 1 e64-bench e64-bench-selftest picture-e64
+
+e64-views:
+	$(call e64_make,handoff $(E64_VIEW_VARS))
+
+# The hand-off: the views from the signed-off layout, each read back, the
+# timing models against the block and against pwc's port by port, the pin
+# order, and the list of spares
+handoff-e64: e64-layout
+	$(MAKE) --no-print-directory e64-views
+	$(call e64_make,check-pin-order model-timing views-readback $(E64_VIEW_VARS))
+	$(MAKE) --no-print-directory e64-lib-compare runs/spare_list_e64.tsv
+
+# pwc's views, built first where they are missing
+$(VIEWS)/pwc.lef:
+	$(MAKE) --no-print-directory handoff
+
+e64-lib-compare: $(VIEWS)/pwc.lef
+	$(PYTHON_EXE) flow/lib_compare.py $(VIEWS) $(E64)/views $(E64_REPORTS)/lib_compare.tsv
+
+runs/spare_list_e64.tsv: $(E64)/7_eco.odb flow/spare_list.py
+	$(PYTHON_EXE) flow/spare_list.py $(E64_REPORTS)/spare_cells.tsv $(E64_REPORTS)/spare_groups.tsv $@ --release 1.4
+
+# Release 1.0's scripts on the derivative's layout with its own RTL and
+# synthesis: floorplan and placement checks against its own outline, scan
+# shift, four-state reset, SLVT, utilization at every stage, targets, and
+# the spare groups' reach and count
+check-own-e64:
+	$(call e64_make,check check-scan check-xprop check-slvt check-utilization check-targets $(E64_CHECKS))
+	$(MAKE) --no-print-directory check-spare-reach check-spare-count SPARE_DEF=$(E64)/7_eco.def
+
+clock-report-e64:
+	$(call e64_make,clock-report CLOCK_SPEF=$(E64_SIGNOFF)/parasitics LOGS=$(E64_LOGS) RESULTS=$(E64))
+
+# Every cell on a path within 50 ps of the clock at SS, with the sign-off
+# run's parasitics, against the fast groups
+e64-critical: $(E64)/7_eco.odb
+	@test -s $(E64_SIGNOFF)/parasitics/SS.spef || { echo "e64-critical: no SPEF of the sign-off run in $(E64_SIGNOFF)"; exit 1; }
+	env $(E64_ENV) IN_DB=$< SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SPEF_SS=$(E64_SIGNOFF)/parasitics/SS.spef \
+	    SLACK_PS=$(SPARE_FAST_SLACK) OUT_TABLE=$(E64_REPORTS)/critical_cells.tsv \
+	    $(call run_layout_check,flow/critical_cells.tcl,$(E64_LOGS)/critical_cells.log)
+	@grep "^critical_cells" $(E64_LOGS)/critical_cells.log
+	$(PYTHON_EXE) checks/spare_reach.py $(E64)/7_eco.def $(CELL_LEFS) --critical $(E64_REPORTS)/critical_cells.tsv
+
+# The derivative's own scripts on inputs made to break them: a floorplan log
+# without the measure, a timing model with one port renamed, and a table of
+# cells near the clock with one cell moved 40 um from every fast group
+E64_TEST := $(E64)/own/selftest
+
+.PHONY: e64-selftest
+e64-selftest: $(E64)/7_eco.odb $(VIEWS)/pwc.lef
+	@mkdir -p $(E64_TEST)/views
+	grep -v "^floorplan:" $(E64_LOGS)/2_1_floorplan.log > $(E64_TEST)/floorplan.log
+	! $(PYTHON_EXE) flow/outline.py $(E64_TEST)/floorplan.log > $(E64_TEST)/outline.log 2>&1
+	grep -q "^FAIL outline: .* holds 0 floorplan measures, not one" $(E64_TEST)/outline.log
+	cp $(E64)/views/pwc_*.lib $(E64_TEST)/views/
+	sed -i -e 's/pin("wb_ready")/pin("wb_ready_renamed")/' $(E64_TEST)/views/pwc_func_ss.lib
+	! $(PYTHON_EXE) flow/lib_compare.py $(VIEWS) $(E64_TEST)/views $(E64_TEST)/lib_compare.tsv > $(E64_TEST)/lib_compare.log 2>&1
+	grep -q "^FAIL func at ss: 635 and 635 ports, .* 2 ports in one only" $(E64_TEST)/lib_compare.log
+	awk -F'\t' 'NR == 2 { $$3 = "2.500"; $$4 = "2.500" } { print }' OFS='\t' $(E64_REPORTS)/critical_cells.tsv \
+	    > $(E64_TEST)/critical_far.tsv
+	! $(PYTHON_EXE) checks/spare_reach.py $(E64)/7_eco.def $(CELL_LEFS) --critical $(E64_TEST)/critical_far.tsv \
+	    > $(E64_TEST)/critical_far.log 2>&1
+	grep -q "^beyond reach: .* at (2.50, 2.50)" $(E64_TEST)/critical_far.log
+	@echo "e64-selftest: each script failed on its bad input"
+
+# Layout of the derivative with the tracker's cells marked
+picture-e64: runs/pwc_e64_layout.png
+
+runs/pwc_e64_layout.png: $(E64)/7_eco.odb flow/layout_image.py
+	awk 'BEGIN { print "cell" } /^ *- u_tracker\./ { print $$2 }' $(E64)/7_eco.def > $(E64_REPORTS)/tracker_cells.tsv
+	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(E64)/7_eco.def $@ 1000 $(E64_REPORTS)/tracker_cells.tsv \
+	    > $(E64_LOGS)/picture.log 2>&1
+
+# The derivative's patched RTL against its description and its bench, and
+# its constraints and taps on its placement
+ci-e64: e64-sources
+	signoff run signoff/pwc_e64.toml --only lock,design,bench --out $(BUILD)/signoff/ci_e64
+
+ci-early-e64: e64-place
+	signoff run signoff/pwc_e64.toml --early $(E64)/3_place.def --out $(BUILD)/signoff/ci_early_e64
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.0's layout and views first. Then two lanes: one builds the other
-# levels' layouts and views, stage after stage with their own thread counts,
-# while the other judges release 1.0, and each level is judged once its
-# layout and views are built, two at a time. A sign-off run on every core
-# peaks near 30 GB, so each takes SIGNOFF_CORES cores in make signoff. Every
-# run records its figures in runs/signoff.csv, and each level's own scripts
-# follow its run.
+# Release 1.0's layout and views first. Then two lanes, each running one
+# sign-off at a time on SIGNOFF_LANE_CORES cores. Lane A judges releases
+# 1.0, 1.3 and the grade. Lane B builds the other levels' layouts and views,
+# the derivative's first, and then judges releases 1.4, 1.1 and 1.3.1. A
+# run on 8 cores peaked near 21 GB for pwc_e64 (run e64_1_4), so two runs
+# stay within the machine's 47 GB. Lane A waits for lane B's layouts before
+# its second level. Every run records its figures in runs/signoff.csv, and
+# each level's own scripts follow its run.
 FINAL_CHECKS   = SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def TARGETS_DEF=$(RESULTS)/7_eco.def
 SIGNOFF_CORES ?= 15
 SIGNOFF_LANE_CORES := 6
+SIGNOFF_LEVELS     := pwc pwc_eco pwc_spare pwc_metal pwc_1g2 pwc_e64
+LAYOUTS_DONE       := $(BUILD)/signoff/layouts.done
 
-.PHONY: signoff-levels signoff-layouts judge-pwc
+.PHONY: signoff-lanes signoff-lane-a signoff-lane-b signoff-layouts judge-pwc
 signoff: eco handoff
-	$(MAKE) --no-print-directory -j 2 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) SIGNOFF_LANES=2
-	@for level in pwc pwc_eco pwc_spare pwc_metal pwc_1g2; do \
+	@mkdir -p $(dir $(LAYOUTS_DONE))
+	rm -f $(LAYOUTS_DONE) $(LAYOUTS_DONE).failed
+	$(MAKE) --no-print-directory -j 2 signoff-lanes SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
+	@for level in $(SIGNOFF_LEVELS); do \
 	    grep -q "^$$level," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no row of $$level"; exit 1; }; \
 	done
 
-signoff-levels: judge-pwc judge-eco judge-spare judge-metal judge-grade
+signoff-lanes: signoff-lane-a signoff-lane-b
 
-ifdef SIGNOFF_LANES
-judge-eco judge-spare judge-metal judge-grade: signoff-layouts
-endif
+signoff-lane-a:
+	$(MAKE) --no-print-directory judge-pwc
+	@until [ -f $(LAYOUTS_DONE) ]; do \
+	    [ ! -f $(LAYOUTS_DONE).failed ] || { echo "signoff-lane-a: lane B's layouts failed"; exit 1; }; \
+	    sleep 20; \
+	done
+	$(MAKE) --no-print-directory judge-spare
+	$(MAKE) --no-print-directory judge-grade
+
+signoff-lane-b:
+	$(MAKE) --no-print-directory signoff-layouts || { touch $(LAYOUTS_DONE).failed; exit 1; }
+	touch $(LAYOUTS_DONE)
+	$(MAKE) --no-print-directory judge-e64
+	$(MAKE) --no-print-directory judge-eco
+	$(MAKE) --no-print-directory judge-metal
 
 # The other levels' layouts and views, one make at a time
 signoff-layouts:
+	$(MAKE) --no-print-directory -j 1 e64-layout
+	$(MAKE) --no-print-directory -j 1 e64-views
 	$(MAKE) --no-print-directory -j 1 eco-layout
 	$(MAKE) --no-print-directory -j 1 handoff $(ECO_VIEW_VARS)
 	$(MAKE) --no-print-directory -j 1 spare-layout
@@ -1551,8 +1829,8 @@ CI_LOG := $(BUILD)/ci
 # Mutants run since the testbench passed, and coverage since RTL freeze.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-signoff ci-eco ci-spare ci-metal ci-grade place place-gate equivalence equivalence-selftest ci-early check check-scan \
-            check-selftest check-own-selftest
+CI_STEPS := ci-signoff ci-eco ci-spare ci-metal ci-grade ci-e64 place place-gate equivalence equivalence-selftest ci-early \
+            ci-early-e64 check check-scan check-selftest check-own-selftest
 
 ci-signoff:
 	signoff run signoff/pwc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci

@@ -329,9 +329,22 @@ proc source_port {net} {
 if {$stage eq "place"} {
     set scan_flops {}
     set plain_flops {}
+    set spare_flops {}
+    set loose_spares {}
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
-        if {[string match SDFH* $name]} {
+
+        # Spare flops of groups designed in stay off the chains, every input
+        # on their group's tie-low net
+        if {[string match SDFH* $name] && [regexp {^(spare_g\d\d)_flop_} [$inst getName] -> group]} {
+            lappend spare_flops $inst
+            foreach pin {D SI SE CLK} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+                    lappend loose_spares "[$inst getName]/$pin"
+                }
+            }
+        } elseif {[string match SDFH* $name]} {
             lappend scan_flops $inst
         } elseif {[regexp {^DFF} $name] && [$inst findITerm RESETN] eq "NULL" && [$inst findITerm SETN] eq "NULL"} {
             lappend plain_flops [$inst getName]
@@ -339,6 +352,10 @@ if {$stage eq "place"} {
     }
     verdict [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}] \
         "every flop without an asynchronous reset is a scan flop ([llength $scan_flops] scan, [llength $plain_flops] plain)"
+    if {[llength $spare_flops] > 0} {
+        verdict [expr {[llength $loose_spares] == 0}] \
+            "spare flops tied low off the chains ([llength $spare_flops] flops) [lrange $loose_spares 0 2]"
+    }
 
     set bad_enable {}
     foreach inst $scan_flops {

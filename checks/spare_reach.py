@@ -2,12 +2,16 @@
 # ============================================================================
 # spare_reach.py  Distance from every placed cell to a spare group
 # ============================================================================
-"""Usage: spare_reach.py DEF LEF...
+"""Usage: spare_reach.py DEF LEF... [--critical CELLS.tsv]
 
 A group (spare_gNN_*) counts when it holds every slot of the spare kit. The
 reach of a cell is the Manhattan distance from its centre to the farthest
 cell of its best complete group. The largest reach must be at most 25 um,
 and each channel between the tall macro columns must hold a complete group.
+With --critical, each cell of the table (cell, master, x_um, y_um), the
+cells on paths near the clock, must also be within 25 um of a complete fast
+group, one whose slots hold the kit's fast masters; cells farther are
+listed.
 """
 
 import re
@@ -172,7 +176,20 @@ def group_distances(x, y, groups_xy):
     return distance
 
 
-def measure(def_path, lef_paths):
+def read_critical(path):
+    rows = [line.split("\t") for line in read_text(path).splitlines() if line.strip()]
+    if not rows or rows[0][:4] != ["cell", "master", "x_um", "y_um"]:
+        raise CheckError(f"{path} has no header 'cell master x_um y_um'")
+    cells = []
+    for row in rows[1:]:
+        try:
+            cells.append((row[0], float(row[2]), float(row[3])))
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}: unparsed line {chr(9).join(row)!r}")
+    return cells
+
+
+def measure(def_path, lef_paths, critical_path=None):
     results = []
 
     def result(good, text):
@@ -249,6 +266,33 @@ def measure(def_path, lef_paths):
                f"{names[worst]} at ({x[worst]:.2f}, {y[worst]:.2f}), nearest complete group "
                f"{group_names[nearest[worst]]}")
 
+    # Cells near the clock against the fast groups
+    if critical_path is not None:
+        critical = read_critical(critical_path)
+        fast = sorted(group for group, cells in groups.items() if group in complete
+                      and all(master == kit[slot]["fast"] for slot, _, master, _ in cells))
+        print(f"FIGURE spare_fast_groups {len(fast)}")
+        print(f"FIGURE spare_critical_cells {len(critical)}")
+        if not critical:
+            result(False, f"no cell listed in {critical_path}")
+        elif not fast:
+            result(False, "no complete fast group for the cells near the clock")
+        else:
+            crit_x = numpy.array([cell[1] for cell in critical])
+            crit_y = numpy.array([cell[2] for cell in critical])
+            distance = group_distances(crit_x, crit_y, [complete[group] for group in fast])
+            reach = distance.min(axis=1)
+            nearest = distance.argmin(axis=1)
+            far = numpy.flatnonzero(reach > LIMIT_UM)
+            for index in far[numpy.argsort(-reach[far])]:
+                print(f"beyond reach: {critical[index][0]} at ({crit_x[index]:.2f}, {crit_y[index]:.2f}), "
+                      f"{reach[index]:.2f} um to fast group {fast[nearest[index]]}")
+            worst = int(numpy.argmax(reach))
+            print(f"FIGURE spare_fast_reach_um {reach[worst]:.2f}")
+            result(len(far) == 0,
+                   f"cells near the clock within {LIMIT_UM:.0f} um of a fast group, {len(critical) - len(far)} of "
+                   f"{len(critical)}, farthest {critical[worst][0]} at {reach[worst]:.2f} um from {fast[nearest[worst]]}")
+
     # A complete group inside each channel
     if not gaps:
         result(False, f"no channel between tall macro columns found in {def_path}")
@@ -263,11 +307,19 @@ def measure(def_path, lef_paths):
 
 
 def main(argv):
+    critical_path = None
+    if "--critical" in argv:
+        index = argv.index("--critical")
+        if index + 1 >= len(argv):
+            print(__doc__.strip(), file=sys.stderr)
+            return 2
+        critical_path = argv[index + 1]
+        argv = argv[:index] + argv[index + 2:]
     if len(argv) < 2:
         print(__doc__.strip(), file=sys.stderr)
         return 2
     try:
-        results = measure(argv[0], argv[1:])
+        results = measure(argv[0], argv[1:], critical_path)
     except CheckError as error:
         print(f"FAIL {error}")
         print("spare_reach: 0 passed, 1 failed")

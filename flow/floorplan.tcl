@@ -51,9 +51,22 @@ foreach inst [$block getInsts] {
 # The outline is fixed since RTL freeze. That netlist held 6,698.7 um2 of
 # cells and 10,113.3 um2 of memories, which at 53% need a core of
 # 31,721 um2. With the die 1.6 times as tall as wide and the margin on
-# every side, the core is 2,593 sites by 839 rows.
+# every side, the core is 2,593 sites by 839 rows. A level with its own
+# outline (the derivative pwc_e64) passes its core in CORE_WIDTH and
+# CORE_HEIGHT, derived from its own first synthesis by the same rule.
 set core_width  140.022
 set core_height 226.530
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+}
+if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
+    set core_height $::env(CORE_HEIGHT)
+}
+foreach {value step what} [list $core_width $site_width sites $core_height $row_height rows] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "core of $value um is not a whole number of $what"
+    }
+}
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {round($die_height / $aspect * 1000) / 1000.0}]
 

@@ -67,6 +67,11 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
+
+    # Spare flops of a level with its groups designed in stay tied
+    if {[string match spare_g* [$inst getName]]} {
+        continue
+    }
     set port [clock_port [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
     switch -- $port {

@@ -107,6 +107,11 @@ def main(argv):
     # ------------------------------------------------------------------------
     rows = np.arange(core[1] + ROW_PITCH_UM / 4, core[3], ROW_PITCH_UM)
 
+    # A core taller than the rows cover by more than half a pitch gets a
+    # row as far below its top edge as the first is above its bottom edge.
+    if core[3] - rows[-1] > ROW_PITCH_UM / 2:
+        rows = np.append(rows, core[3] - ROW_PITCH_UM / 4)
+
     def blocked(x, y):
         for _, x0, y0, x1, y1 in macros:
             if (x0 - HALO_UM - GROUP_HALF_WIDTH_UM < x < x1 + HALO_UM + GROUP_HALF_WIDTH_UM
@@ -135,6 +140,37 @@ def main(argv):
     points = np.array([(x, y) for x, y, _ in places])
     near = np.stack([np.abs(cells[:, 0] - x) + np.abs(cells[:, 1] - y) <= radius for x, y in points])
     count = near.sum(axis=0)
+
+    # A cell that the grid leaves out of reach gets a place on a column at
+    # its own height, moved clear of the macro halos, the one that reaches
+    # the most such cells first.
+    while (count == 0).any():
+        alone = cells[count == 0]
+        x_cell, y_cell = alone[0]
+        best = None
+        for column, label in zip(columns, labels):
+            x = min(max(column, core[0] + GROUP_HALF_WIDTH_UM), core[2] - GROUP_HALF_WIDTH_UM)
+            for step in range(0, 200):
+                for y in (y_cell - 0.25 * step, y_cell + 0.25 * step):
+                    y = min(max(y, core[1] + GROUP_HALF_HEIGHT_UM), core[3] - GROUP_HALF_HEIGHT_UM)
+                    if not blocked(x, y):
+                        break
+                else:
+                    continue
+                break
+            else:
+                continue
+            reached = np.abs(alone[:, 0] - x) + np.abs(alone[:, 1] - y) <= radius
+            if reached[0] and (best is None or reached.sum() > best[0]):
+                best = (int(reached.sum()), x, y, label)
+        if best is None:
+            break
+        _, x, y, label = best
+        places.append((x, y, label))
+        points = np.vstack([points, [x, y]])
+        reach = np.abs(cells[:, 0] - x) + np.abs(cells[:, 1] - y) <= radius
+        near = np.vstack([near, reach])
+        count = count + reach
     if (count == 0).any():
         worst = cells[np.argmin(count)]
         raise SystemExit(f"spare_plan: the grid leaves {int((count == 0).sum())} cells out of reach, "
