@@ -1381,6 +1381,16 @@ e64-path-classes: e64-place
 	    echo "e64-path-classes: $$stage"; grep "^path_classes" $(E64_LOGS)/classes_$$(echo $$stage | tr / _).log || exit 1; \
 	done
 
+# The same classes on the routed layout with the sign-off run's SPEF and
+# propagated clocks
+.PHONY: e64-path-classes-routed
+e64-path-classes-routed: $(E64)/7_eco.odb
+	@test -s $(E64_SIGNOFF)/parasitics/SS.spef || { echo "e64-path-classes-routed: no SPEF of the sign-off run"; exit 1; }
+	env $(E64_ENV) IN_DB=$< PARASITICS=spef SPEF_SS=$(E64_SIGNOFF)/parasitics/SS.spef SDC_FILE=$(SDC_FUNC) \
+	    SDC_SHIFT=$(SDC_SHIFT) OUT_TABLE=$(E64_REPORTS)/classes_7_eco.tsv \
+	    $(call run_layout_check,flow/path_classes.tcl,$(E64_LOGS)/classes_7_eco.log)
+	@grep "^path_classes" $(E64_LOGS)/classes_7_eco.log
+
 # The derivative's views, sign-off and own scripts
 E64_VIEW_VARS = VIEWS=$(E64)/views HANDOFF_DB=$(E64)/7_eco.odb HANDOFF_DEF=$(E64)/7_eco.def \
                 HANDOFF_GDS=$(E64)/7_eco.gds LOGS=$(E64_LOGS) REPORTS=$(E64_REPORTS) OWN=$(E64)/own
@@ -1401,7 +1411,7 @@ judge-e64:
 	signoff run signoff/pwc_e64.toml -j $(SIGNOFF_CORES) --record --out $(E64_SIGNOFF)
 	$(MAKE) --no-print-directory -j 1 check-own-e64
 	$(call e64_make,check-pin-order port-timing model-timing views-readback $(E64_VIEW_VARS))
-	$(MAKE) --no-print-directory -j 1 clock-report-e64 e64-critical e64-lib-compare e64-selftest
+	$(MAKE) --no-print-directory -j 1 clock-report-e64 e64-path-classes-routed e64-critical e64-lib-compare e64-selftest
 	$(MAKE) --no-print-directory -j 1 e64-bench e64-bench-selftest picture-e64
 
 e64-views:
@@ -1448,7 +1458,8 @@ e64-critical: $(E64)/7_eco.odb
 
 # The derivative's own scripts on inputs made to break them: a floorplan log
 # without the measure, a timing model with one port renamed, and a table of
-# cells near the clock with one cell moved 40 um from every fast group
+# cells near the clock with one cell moved to the south-east corner of the
+# core, over 100 um from every fast group
 E64_TEST := $(E64)/own/selftest
 
 .PHONY: e64-selftest
@@ -1461,11 +1472,11 @@ e64-selftest: $(E64)/7_eco.odb $(VIEWS)/pwc.lef
 	sed -i -e 's/pin("wb_ready")/pin("wb_ready_renamed")/' $(E64_TEST)/views/pwc_func_ss.lib
 	! $(PYTHON_EXE) flow/lib_compare.py $(VIEWS) $(E64_TEST)/views $(E64_TEST)/lib_compare.tsv > $(E64_TEST)/lib_compare.log 2>&1
 	grep -q "^FAIL func at ss: 635 and 635 ports, .* 2 ports in one only" $(E64_TEST)/lib_compare.log
-	awk -F'\t' 'NR == 2 { $$3 = "2.500"; $$4 = "2.500" } { print }' OFS='\t' $(E64_REPORTS)/critical_cells.tsv \
+	awk -F'\t' 'NR == 2 { $$3 = "151.000"; $$4 = "3.000" } { print }' OFS='\t' $(E64_REPORTS)/critical_cells.tsv \
 	    > $(E64_TEST)/critical_far.tsv
 	! $(PYTHON_EXE) checks/spare_reach.py $(E64)/7_eco.def $(CELL_LEFS) --critical $(E64_TEST)/critical_far.tsv \
 	    > $(E64_TEST)/critical_far.log 2>&1
-	grep -q "^beyond reach: .* at (2.50, 2.50)" $(E64_TEST)/critical_far.log
+	grep -q "^beyond reach: .* at (151.00, 3.00)" $(E64_TEST)/critical_far.log
 	@echo "e64-selftest: each script failed on its bad input"
 
 # Layout of the derivative with the tracker's cells marked
@@ -1489,12 +1500,14 @@ ci-early-e64: e64-place
 # ----------------------------------------------------------------------------
 # Release 1.0's layout and views first. Then two lanes, each running one
 # sign-off at a time on SIGNOFF_LANE_CORES cores. Lane A judges releases
-# 1.0, 1.3 and the grade. Lane B builds the other levels' layouts and views,
-# the derivative's first, and then judges releases 1.4, 1.1 and 1.3.1. A
-# run on 8 cores peaked near 21 GB for pwc_e64 (run e64_1_4), so two runs
-# stay within the machine's 47 GB. Lane A waits for lane B's layouts before
-# its second level. Every run records its figures in runs/signoff.csv, and
-# each level's own scripts follow its run.
+# 1.0, 1.1, 1.3 and 1.3.1. Lane B builds the other levels' layouts and
+# views, the derivative's first, and then judges release 1.4, whose run took
+# 87 min on 12 cores (run e64_1_4), and the grade. The
+# derivative's run peaked at 21.1 GB on 8 cores (run e64_so1) and 26.1 GB
+# on 12 (run e64_1_4), release 1.3.1's at 23 GB on 7 (run metal_1_3_1), so
+# two runs on 6 cores each stay within the machine's 47 GB. Lane A waits for
+# lane B's layouts before its second level. Every run records its figures in
+# runs/signoff.csv, and each level's own scripts follow its run.
 FINAL_CHECKS   = SCAN_NETLIST=$(OWN)/netlist/7_eco.v SLVT_DEF=$(RESULTS)/7_eco.def TARGETS_DEF=$(RESULTS)/7_eco.def
 SIGNOFF_CORES ?= 15
 SIGNOFF_LANE_CORES := 6
@@ -1518,15 +1531,15 @@ signoff-lane-a:
 	    [ ! -f $(LAYOUTS_DONE).failed ] || { echo "signoff-lane-a: lane B's layouts failed"; exit 1; }; \
 	    sleep 20; \
 	done
+	$(MAKE) --no-print-directory judge-eco
 	$(MAKE) --no-print-directory judge-spare
-	$(MAKE) --no-print-directory judge-grade
+	$(MAKE) --no-print-directory judge-metal
 
 signoff-lane-b:
 	$(MAKE) --no-print-directory signoff-layouts || { touch $(LAYOUTS_DONE).failed; exit 1; }
 	touch $(LAYOUTS_DONE)
 	$(MAKE) --no-print-directory judge-e64
-	$(MAKE) --no-print-directory judge-eco
-	$(MAKE) --no-print-directory judge-metal
+	$(MAKE) --no-print-directory judge-grade
 
 # The other levels' layouts and views, one make at a time
 signoff-layouts:
