@@ -1483,7 +1483,8 @@ e64-selftest: $(E64)/7_eco.odb $(VIEWS)/pwc.lef
 picture-e64: runs/pwc_e64_layout.png
 
 runs/pwc_e64_layout.png: $(E64)/7_eco.odb flow/layout_image.py
-	awk 'BEGIN { print "cell" } /^ *- u_tracker\./ { print $$2 }' $(E64)/7_eco.def > $(E64_REPORTS)/tracker_cells.tsv
+	awk 'BEGIN { print "cell" } /^ *- u_tracker\./ { gsub(/\\/, "", $$2); print $$2 }' $(E64)/7_eco.def \
+	    > $(E64_REPORTS)/tracker_cells.tsv
 	$(PYTHON_EXE) flow/layout_image.py $(PLATFORM) $(E64)/7_eco.def $@ 1000 $(E64_REPORTS)/tracker_cells.tsv \
 	    > $(E64_LOGS)/picture.log 2>&1
 
