@@ -26,7 +26,10 @@ budgets, and added findings S1 to S7. A review of section 14 (the strict
 probe order as a metal-only change, release 1.3.1), under the same rules,
 looked for faults in normal operation, at resets, mode changes and
 crossings, and against the timing and electrical budgets, and added findings
-M1 to M5.
+M1 to M5. A review of section 15 (the derivative ``pwc_e64`` with 64 tracker
+entries, release 1.4), under the same rules, looked for faults in ordinary
+operation, at limits, resets and mode changes, and against the budgets, and
+added findings E1 to E5.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 serious findings of section 13 concern the layout, so runs of the spare
@@ -222,6 +225,27 @@ table lists every finding, its fix and what covers it.
    M5   A driver that writes ones to undefined bits (CTRL =         serious   The interface and the integration notes state that release   apb: apb_ctrl_all_ones
         0xFFFFFFFF) now sets the strict order, and its BUSY poll,             1.3.1 gives bit 3 a meaning and that drivers must write 0
         which relies on the bound, can wait without end                       to it unless they want the strict order
+   E1   The floorplan script typed in pwc's frozen core. At 64      serious   The outline comes from the level's settings, derived from    make check-own-e64 (utilization at
+        entries the netlist holds about 9,650 um2 of cells and                its first synthesis at 53% by the rule of section 15.2,      floorplan 52.99% of its own core); pwc's
+        10,113 um2 of memories, which fill that core to about 62%,            with pwc's core as the default. The own utilization and      final DEF byte for byte on rebuild (cmp)
+        so the utilization check (53% within 0.5) fails and                   floorplan checks read the core of the layout they are
+        placement starts 9 points over                                        given
+   E2   The interface gave the capacity flush after 30 of 35        serious   Section 15.3 derives 59 and 11,604 for 64 entries, the       tracker_full: capacity_threshold,
+        entries and BUSY within 8,936 cycles. At 64 entries the               interface and the integration notes give both beside         tracker_all_entries; flush:
+        RTL compares against 59 and the bound is 11,604 cycles,               pwc's, the bench carries them as its own constants, and      flush_command_behind_probe_hits;
+        so a capacity case from the interface expects a writeback             the level's goal on the command figure is 11,604             sign-off goal on pwc_e64 (7,954 cycles)
+        29 blocks early, and a driver timing out at 8,936 abandons
+        commands that end legally
+   E3   ``wb_ready`` to the tracker's free list was pwc's           serious   Listed among the paths at risk and read per path class at    probe: probe_around_last_beat;
+        least-slack input (+37.6 ps at SS), and 64 entries add                placement. The layout closed it with SLVT in repair, so      make e64-path-classes (placed slack);
+        about one logic level                                                 the free stays combinational and the expected fix (a         sign-off slack and make port-timing on
+                                                                              registered free, masked from the lookups) was not needed     pwc_e64
+   E4   Release 1.3's planner needs cell places and slack, so       minor     Placed and timed without spares, groups planned from that    make check-own-e64 (reach, count);
+        groups cannot be fixed before placement, and groups in                placement over every row point, fixed in the floorplan,      make e64-critical (every cell near the
+        pwc's regions miss the doubled tracker                                and placed around (section 15.4). The kinds still come       clock against the fast groups), which
+                                                                              from the placement without spares                            fails on run e64_1_4 (listed miss)
+   E5   ``cells`` read as the planned size allows 1.5 times it,     minor     ``cells = 70000``, the planned size from section 9's count   Sign-off size check on pwc_e64
+        so 140,000 let 210,000 cells pass                                     at 64 entries and the changes before the freeze
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

@@ -549,3 +549,47 @@ they want the strict order, and a driver that polls BUSY with the bound as
 its time-out must keep the bit at 0 for the whole command. The grade
 ``pwc_1g2`` and releases 1.0 to 1.3 do not have the bit. The parent's
 constraints and exceptions of section 6 are unchanged.
+
+15 Release 1.4: derivative pwc_e64
+==================================
+
+``pwc_e64`` is the coalescer of the high-end part's slice, with 64 tracker
+entries in place of 35 (specification, section 15). Its ports, port names,
+registers, clocks, modes, budgets and pin order are ``pwc``'s, and its
+function is release 1.3.1's, CTRL.PROBE_FIRST included. Its outline is its
+own, so its abstract does not drop into ``pwc``'s place. ``make
+handoff-e64`` builds its views under ``build/pwc_e64/views`` with the same
+file names, one corner and mode a session, compares each timing model with
+``pwc``'s port by port, and writes ``runs/spare_list_e64.tsv``, the 1,197
+spares for a later metal-only change. The table gives what differs from
+``pwc`` for the parent.
+
+.. table:: pwc_e64 against pwc (run e64_1_4)
+
+   ================================  ==========================================================
+   Item                              pwc_e64
+   ================================  ==========================================================
+   Die, width x height               154.575 x 247.320 um, 38,229.5 um2 (pwc: 144.281 x
+                                     230.850 um, 33,307.3 um2); core 150.444 x 243.000 um
+   West pins                         The same 532 pins in the same order on M4 and M6, from
+                                     244.332 um down to 3.024 um at a mean pitch of 0.454
+                                     um (0.404 um at the closest), lane 0 north
+   South pins                        As pwc: scan, clocks and resets, APB, on M5
+   Capacity flush                    More than 59 of the 64 entries collecting (pwc: 30 of 35)
+   Flush command bound               BUSY clears within 11,604 clk_core cycles with
+                                     PROBE_FIRST at 0 (pwc: 8,936); 7,954 measured
+   clk_core insertion at SS          342.3 ps mean at the registers (pwc: 315.1 ps), skew
+                                     18.2 ps (pwc: 19.5 ps)
+   Setup, hold                       +49.5 ps at SS, +7.7 ps at FF (shift), +8.7 ps at FF
+                                     (func)
+   Power, static IR drop             126.0 mW on the workload, 2.4 mW of it leakage
+                                     (estimate); 2.59% on VDD and 2.49% on VSS
+   SLVT cells                        6,646 of 80,435 instances (8.26%)
+   Spares                            1,197 in 63 groups (37 standard, 26 fast), 1.49% of the
+                                     placed cells, every cell within 23.92 um of a group
+   ================================  ==========================================================
+
+A driver of the high-end part must poll BUSY with a time-out of at least
+11,604 ``clk_core`` cycles. One written for ``pwc``'s 8,936 would abandon
+commands that end legally. The parent's constraints and the exceptions of
+section 6 are ``pwc``'s.

@@ -17,6 +17,12 @@ the tag pipeline asks whether a block is held, and a hit flushes it. APB3
 registers on their own clock set the enables and the age threshold, issue a
 flush of everything held and read the counters.
 
+The derivative ``pwc_e64`` of the high-end part (release 1.4) holds 64
+tracker entries in place of 35, with release 1.3.1's ports, registers and
+ordering. Two figures follow the number of entries, the capacity threshold
+(section 4) and the BUSY bound (section 8), and both are given for each
+level.
+
 A block holds 64 RGBA8 pixels in 16 beats of 128 bits. Pixel ``p`` lies in
 beat ``p / 4`` at bytes ``4 (p mod 4)`` to ``4 (p mod 4) + 3``, channel ``c``
 (R, G, B, A for 0 to 3) at byte ``4 (p mod 4) + c``. Byte lane ``L`` of a beat
@@ -117,7 +123,8 @@ within one reason.
    Probe hit           A probe matches the block (section 5)
    Flush command       The FLUSH register was written (section 8)
    Tracker full        A beat of a new block waits and every tracker entry is taken
-   Capacity            More than 30 of the 35 tracker entries hold blocks that are not flushing
+   Capacity            More than ``ENTRIES - 5`` of the tracker entries hold blocks that are not
+                       flushing: 30 of 35 in ``pwc``, 59 of 64 in ``pwc_e64``
    Age                 CTRL.AGE_EN is 1 and the age of the block has reached AGE.THRESHOLD
    Full cover          CTRL.FULL_EN is 1 and every byte of the block has been written
    ==================  ===================================================================
@@ -125,8 +132,8 @@ within one reason.
 A reason holds for as long as its condition does, and the oldest block that
 it names is selected as soon as the flush engine can take a block. The
 capacity reason therefore flushes the oldest collecting block once a 31st
-block collects, also when the engine is busy at that moment, and it ends when
-30 blocks collect again.
+block collects (a 60th in ``pwc_e64``), also when the engine is busy at that
+moment, and it ends when 30 blocks (59) collect again.
 
 While blocks that an open flush command covers are collecting, a probe hit
 outside the command takes at most every other selection. A selection that
@@ -393,7 +400,7 @@ while BUSY is 1 ends with ``apb_pslverr`` and issues nothing. A write of 0
 to FLUSH does nothing.
 
 BUSY clears at most 8,936 ``clk_core`` cycles after the core takes the
-command, however the probes hit, when the slice answers each fill request
+command in ``pwc``, and at most 11,604 in ``pwc_e64``, however the probes hit, when the slice answers each fill request
 4 cycles after it is accepted, holds ``wb_ready`` high and writes only the
 beats that open the blocks it probes, and when CTRL.PROBE_FIRST is 0 in the
 core for the whole command: left at its reset value or written 0 at least 8
@@ -401,8 +408,9 @@ core for the whole command: left at its reset value or written 0 at least 8
 not written 1 before BUSY clears. With PROBE_FIRST at 1 at any time in that
 span, BUSY has no bound under steady probe hits, as in release 1.0. *Partial-write coalescer:
 specification*, section 8, derives this bound, so driver code that polls
-BUSY needs no time-out shorter than it. In release 1.0 BUSY had no such
-bound.
+BUSY needs no time-out shorter than it. A driver of ``pwc_e64`` that times
+out at ``pwc``'s 8,936 cycles would abandon commands that end legally. In
+release 1.0 BUSY had no such bound.
 
 9 Resets
 ========

@@ -939,3 +939,127 @@ outline, clock tree and the supply layers above M7, with the two used flops
 as the clock tree's only new sinks. The run record of release 1.3.1 gives
 the spares used, the masks that the change alters, and the slack of every
 new path.
+
+15 Derivative pwc_e64 (release 1.4)
+===================================
+
+The slice of the high-end part keeps more blocks pending, so its coalescer
+holds 64 tracker entries, the top of the accepted range of 32 to 64. The
+level ``pwc_e64`` (release 1.4) is release 1.3.1's function with
+``ENTRIES`` at 64, built from synthesis with its own outline and with its
+spare groups designed in. At 64 entries the memories are exactly full: the
+staging rows ``{entry, beat[3:2]}`` take all 256 rows of each bank, and each
+mask macro holds one row an entry. The top stays ``pwc`` and every module
+and instance keeps its name, so the constraints, the clocks, the modes,
+the port budgets and the pin order are ``pwc``'s. Every target of section
+1 holds for it.
+
+15.1 Sizes
+----------
+
+The first synthesis of release 1.3.1's RTL at 64 entries gave the counts in
+the table, beside the synthesis of ``pwc``'s RTL at 35. The plan's size of
+70,000 cells covers the count of section 9 at 64 entries (68,083) and the
+changes made before the freeze. The growth lies in the tracker's tags,
+compare arrays, beat flags, ages and age matrix, whose pairs rise from 595
+to 2,016.
+
+.. table:: First synthesis
+
+   ===========  =======  ==========  ==============  ==============
+   Level        Entries  Cells       Registers       Area (um2)
+   ===========  =======  ==========  ==============  ==============
+   ``pwc``      35       47,661      10,130          16,602.7
+   ``pwc_e64``  64       66,155      13,791          19,163.2
+   ===========  =======  ==========  ==============  ==============
+
+The areas hold the 10,113.3 um2 of the 18 memories.
+
+15.2 Outline
+------------
+
+The outline follows from the first synthesis by the rule that gave
+``pwc``'s (section 7). The floorplan measures the netlist's cells and
+memories, and at 53% they need a core of that area over 0.53. The die is 1.6
+times as tall as wide with the 2.16 um margin on every side. The core
+height is the largest whole number of rows for which a core of the aspect's
+width holds no more than that area, and the core width is the area over
+that height, to the nearest site. The die is the core height and both
+margins tall, and that height over 1.6 wide. The rule gives ``pwc``'s frozen
+outline from its freeze netlist. The table gives both.
+
+.. table:: Outline
+
+   ===========  ===========  ============  ==============  ======================  ================
+   Level        Cells (um2)  Memories      Core (um2)      Core (um)               Die (um)
+   ===========  ===========  ============  ==============  ======================  ================
+   ``pwc``      6,698.7      10,113.3      31,719.2        140.022 x 226.530       144.281 x 230.850
+   ``pwc_e64``  9,259.3      10,113.3      36,557.9        150.444 x 243.000       154.575 x 247.320
+   ===========  ===========  ============  ==============  ======================  ================
+
+The die of ``pwc_e64`` is 38,229.5 um2, 14.8% more than ``pwc``'s 33,307.3
+um2, and 64 slices add 0.315 mm2 to the die of the part. The core is 2,786
+sites by 900 rows. The floorplan places the memories as in section 7,
+measured from the core's edges, so the staging and mask macros stand in the
+west half behind the port band and the code and tag macros against the east
+edge. The west edge carries the same 532 pins in the same order on M4 and
+M6 at a pitch of 0.4545 um, lane 0 north and lane 15 south, and the south
+edge APB, scan and clocks.
+
+15.3 Capacity and command bound
+-------------------------------
+
+The capacity request starts when more than ``ENTRIES - 5`` entries collect,
+59 of 64. The five spare entries of section 8 do not depend on ``ENTRIES``.
+The flush command's bound of section 8 takes ``N = ENTRIES + 8 = 72``
+blocks, so
+
+   T = 2N P + L + C + S + W + A = 6,624 + 92 + 352 + 4,352 + 144 + 40 = 11,604 cycles
+
+and the level's goal on the command figure is 11,604 cycles. A driver of
+the high-end part polls BUSY with a time-out of at least 11,604
+``clk_core`` cycles.
+
+15.4 Spare groups
+-----------------
+
+Spare groups of release 1.3's kit, rules and names (section 13) are designed
+in. The planner needs cell places and path slack, so the level is first
+placed and timed without spares. The planner then sets the groups from that
+placement, fast groups within 25 um of a cell on a path with less than 50
+ps of setup slack. Because the placement proper moves the cells, the groups
+must reach every place a cell can take, so points 1 um apart along every
+row outside the keep-outs stand in for the cells. A core taller than the
+grid's rows cover by more than half a pitch gets one more row of places,
+and a point that the grid leaves out of reach gets a place of its own on
+the nearest column. Each group is packed into the two rows at its place,
+past taps and keep-outs, fixed and held dont_touch with its tie nets, and
+the level is placed again around the groups. Spare flops stay off the scan
+chains with every input on their group's tie-low net.
+
+15.5 Tracker paths
+------------------
+
+The new single-cycle paths at risk are read at placement, at SS with scan
+flops, clock gates, OCV, uncertainty and ideal clocks, one class at a time.
+The table gives the worst setup slack of each class. With LVT and RVT
+alone, as ``pwc``, the oldest-entry selection missed by 14.0 ps and the
+``wb_ready`` input to the free list kept 13.9 ps. With SLVT allowed in
+timing repair, within the 32% limit, every class closes, so the free stays
+combinational from ``wb_ready`` and no RTL change is made.
+
+.. table:: Placed setup slack of the tracker's path classes at SS (ps)
+
+   ==================================  ===========  ===========  ===========
+   Class                               LVT and RVT  With SLVT    With spares
+   ==================================  ===========  ===========  ===========
+   Write lookup over 64 entries        +88.3        +134.2       +124.5
+   Probe lookup over 64 entries        +63.3        +86.1        +120.7
+   Lowest-free allocation              +13.9        +61.0        +43.3
+   Oldest-entry selection              -14.0        +35.5        +28.6
+   Capacity count against 59           +3.8         +79.0        +81.3
+   ``wb_ready`` to the tracker         +13.9        +61.0        +43.3
+   ==================================  ===========  ===========  ===========
+
+The first two columns are placements without spares, the last the
+placement around the groups.
