@@ -113,10 +113,20 @@ views are typical only.
    release_1_3_1       release bars, 1.3.1         +24.7       n/a   +10.2        n/a        0       18,694     release_1_3_1.txt
    signoff_1_3_1       make signoff, five levels   +24.7       n/a   +9.7         n/a        0       18,694     signoff_1_3_1.txt
    bench_pf_1          release 1.3.1 bench         n/a         n/a   n/a          n/a        n/a     n/a        eco/README.rst
+   e64_synth           pwc_e64 first synthesis     n/a         n/a   n/a          n/a        n/a     19,163     e64_1_4.rst
+   e64_place1          pwc_e64 placed, LVT RVT     -14 ideal   -47   -3.1 ideal   n/a        n/a     n/a        e64_1_4.rst
+   e64_layout2         pwc_e64 with SLVT, ECO      +40.3       0     +7.7         13 tracks  0       n/a        e64_1_4.rst
+   e64_so1             sign-off of e64_layout2     +46.3       n/a   +9.0         n/a        0       21,699     e64_1_4.rst
+   e64_r3              pwc_e64 ties held, ECO      +42.6       0     +10.4        12 tracks  0       n/a        e64_1_4.rst
+   e64_r5              pwc_e64 groups packed, ECO  +36.6       0     +12.3        n/a        0       n/a        e64_1_4.rst
+   so_bench_4          release 1.4 bench           n/a         n/a   n/a          n/a        n/a     n/a        eco/README.rst
+   so_mut_2            release 1.4 mutants         n/a         n/a   n/a          n/a        n/a     n/a        eco/README.rst
+   e64_1_4             sign-off of release 1.4     +49.5       n/a   +7.7         13 tracks  0       21,702     e64_1_4.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
-to 26 gcell edges over the adjusted capacity, all with free tracks, and the
+to 26 gcell edges over the adjusted capacity (7 to 13 for ``pwc_e64``), all
+with free tracks, and the
 tightest spot at 107% of what detailed routing can fill, at the pin edge of
 a staging memory. ``place_baseline`` timed ideal clocks, and the figures of
 ``cts_skew`` are those of its second run, the clock tree of ``route_second``.
