@@ -122,6 +122,8 @@ views are typical only.
    so_bench_4          release 1.4 bench           n/a         n/a   n/a          n/a        n/a     n/a        eco/README.rst
    so_mut_2            release 1.4 mutants         n/a         n/a   n/a          n/a        n/a     n/a        eco/README.rst
    e64_1_4             sign-off of release 1.4     +49.5       n/a   +7.7         13 tracks  0       21,702     e64_1_4.rst
+   e64_r8              kinds from routed path      +41.7       0     +8.4         n/a        0       n/a        e64_1_4.rst
+   release_1_4         release bars, release 1.4   +49.5       n/a   +7.7         n/a        0       21,702     release_1_4.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6

@@ -208,6 +208,11 @@ took most of it. The verdicts, in the order they ended:
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pwc_e64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release bars on the same build (run ``release_1_4``, ``signoff run
+signoff/pwc_e64.toml --release -j 8``, 4,215 s) ended ``SIGNOFF PASS
+pwc_e64: 29 passed``, the record check holding all 22 recorded figures
+(``runs/release_1_4.txt``).
+
 The own scripts that follow the run in ``make judge-e64`` passed on its
 layout, but for one:
 
@@ -262,9 +267,17 @@ clock buffers. The groups' kinds come from the placement without
 spares, on which 88 cells in other places were under 50 ps and this path
 was not, so the check of design review finding E4 fails. The place of every
 group is right (every cell within 23.92 um of a complete group); only the
-kinds near this path are. The fix, not yet made, is to take the kinds from
-the routed timing of the level, and to leave the clock tree's cells out of
-the list, since a metal-only fix does not use them.
+kinds near this path are. A trial (run ``e64_r8``) took the kinds from that
+path as well, which made groups 33, 38 and 43 fast, and rebuilt the layout
+from the groups on (ECO round: setup +41.7 ps, hold +8.4 ps). Timed with
+the flow's own extraction, not sign-off's, the rebuilt layout had 42 ends
+under 50 ps in other places (the encoder's row registers south of the
+centre, the staging unit beside the masks), with 250 of their 375 cells
+beyond 25 um of a fast group. The paths near the clock move from build to
+build, so kinds taken from one build's routed timing do not hold for the
+next; the rule needs another basis, such as a margin on the placed slack
+or fast groups over whole units, and the clock tree's cells left out of the
+list, since a metal-only fix does not use them. That is open.
 
 The floorplan gives the tracker no region. Placement put it north of the
 code column and down the centre channel, east of the staging columns (the
