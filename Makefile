@@ -1275,7 +1275,8 @@ $(E64_RTL): $(E64_SRC)/.ready
 E64_ENV  = CELL_VTS="$(E64_CELL_VTS)" CORE_WIDTH=$(E64_CORE_WIDTH) CORE_HEIGHT=$(E64_CORE_HEIGHT) \
            ECO_SCAN_EN_ELECTRICAL=$(E64_ECO_SCAN_EN_ELECTRICAL)
 E64_VARS = RESULTS=$(E64) RTL_LIST=$(E64_SRC)/rtl/pwc.f LEVEL_SETTINGS="flow/pwc_e64.mk tools/tools.mk" \
-           PLACE_START=$(E64)/2_4_spare.odb SYNTH_CELL_VTS="$(E64_SYNTH_CELL_VTS)"
+           PLACE_START=$(E64)/2_4_spare.odb SYNTH_CELL_VTS="$(E64_SYNTH_CELL_VTS)" \
+           SPARE_PLAN_SLACK=$(E64_SPARE_PLAN_SLACK)
 
 # Spare groups designed in: the level is placed without spares in plan/,
 # release 1.3's planner sets the groups from that placement and its timing,
@@ -1287,8 +1288,12 @@ $(RESULTS)/plan/3_place.odb: $(RESULTS)/2_3_pdn.odb $(call stamp,flow/place.tcl 
 	IN_DB=$< SDC_FILE=$(SDC_FUNC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) REPORT_DIR=$(@D)/reports \
 	    $(call run_layout,flow/place.tcl,$(LOGS)/plan_3_place.log)
 
-$(RESULTS)/plan/spare_groups.tsv: $(RESULTS)/plan/3_place.odb $(call stamp,$(SPARE_PLAN_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES))
-	IN_DB=$< SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(@D)/reports WORK_DIR=$(@D)/work SPARE_FAST_SLACK=$(SPARE_FAST_SLACK) \
+# A group within reach of a cell on a placed path under SPARE_PLAN_SLACK of
+# setup slack holds the fast cells; the level's settings give the bound.
+SPARE_PLAN_SLACK ?= $(SPARE_FAST_SLACK)
+
+$(RESULTS)/plan/spare_groups.tsv: $(RESULTS)/plan/3_place.odb $(call stamp,$(SPARE_PLAN_SCRIPTS) $(LAYOUT_SCRIPTS) $(SDC_FILES) $(LEVEL_SETTINGS))
+	IN_DB=$< SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(@D)/reports WORK_DIR=$(@D)/work SPARE_FAST_SLACK=$(SPARE_PLAN_SLACK) \
 	    SPARE_PLAN=flow/spare_plan.py PYTHON_EXE=$(PYTHON_EXE) OUT_GROUPS=$@ \
 	    $(call run_layout,flow/spare_groups.tcl,$(LOGS)/plan_spare_groups.log)
 

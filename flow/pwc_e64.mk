@@ -24,6 +24,21 @@ E64_CORE_WIDTH  := 150.444
 E64_CORE_HEIGHT := 243.000
 
 # ----------------------------------------------------------------------------
+# Spare kinds
+# ----------------------------------------------------------------------------
+# The paths within 50 ps of the clock after routing are not the placed ones.
+# Read on the placement without spares (ideal clocks, worst +35.5 ps), the
+# cells of the routed paths under 50 ps had placed slacks of 90 to 256 ps
+# (run e64_1_4, sign-off extraction) and 49 to 286 ps (trial e64_r8, the
+# flow's extraction). Groups made fast only near the placed paths under
+# 50 ps (26 of 63) left 15 of the 29 cells of e64_1_4's path beyond reach,
+# and adding the groups near that path (trial e64_r8) left 254 of 375 cells
+# of the next build's paths beyond reach. A bound of 300 ps covers both
+# builds' routed paths; on this placement it makes every group fast (all 63
+# from 125 ps up), which puts a fast group within 25 um of every row.
+E64_SPARE_PLAN_SLACK := 300
+
+# ----------------------------------------------------------------------------
 # ECO round
 # ----------------------------------------------------------------------------
 # The scan_en tree, which case analysis holds in both modes, gets no slew in
