@@ -1463,8 +1463,9 @@ e64-critical: $(E64)/7_eco.odb
 
 # The derivative's own scripts on inputs made to break them: a floorplan log
 # without the measure, a timing model with one port renamed, and a table of
-# cells near the clock with one cell moved to the south-east corner of the
-# core, over 100 um from every fast group
+# cells near the clock with one cell moved 40 um east of the die. Every
+# group is fast and every point of the core lies within reach of one, so
+# only a place off the core can stand beyond reach
 E64_TEST := $(E64)/own/selftest
 
 .PHONY: e64-selftest
@@ -1477,11 +1478,11 @@ e64-selftest: $(E64)/7_eco.odb $(VIEWS)/pwc.lef
 	sed -i -e 's/pin("wb_ready")/pin("wb_ready_renamed")/' $(E64_TEST)/views/pwc_func_ss.lib
 	! $(PYTHON_EXE) flow/lib_compare.py $(VIEWS) $(E64_TEST)/views $(E64_TEST)/lib_compare.tsv > $(E64_TEST)/lib_compare.log 2>&1
 	grep -q "^FAIL func at ss: 635 and 635 ports, .* 2 ports in one only" $(E64_TEST)/lib_compare.log
-	awk -F'\t' 'NR == 2 { $$3 = "151.000"; $$4 = "3.000" } { print }' OFS='\t' $(E64_REPORTS)/critical_cells.tsv \
+	awk -F'\t' 'NR == 2 { $$3 = "195.000"; $$4 = "3.000" } { print }' OFS='\t' $(E64_REPORTS)/critical_cells.tsv \
 	    > $(E64_TEST)/critical_far.tsv
 	! $(PYTHON_EXE) checks/spare_reach.py $(E64)/7_eco.def $(CELL_LEFS) --critical $(E64_TEST)/critical_far.tsv \
 	    > $(E64_TEST)/critical_far.log 2>&1
-	grep -q "^beyond reach: .* at (151.00, 3.00)" $(E64_TEST)/critical_far.log
+	grep -q "^beyond reach: .* at (195.00, 3.00)" $(E64_TEST)/critical_far.log
 	@echo "e64-selftest: each script failed on its bad input"
 
 # Layout of the derivative with the tracker's cells marked
