@@ -564,7 +564,7 @@ file names, one corner and mode a session, compares each timing model with
 spares for a later metal-only change. The table gives what differs from
 ``pwc`` for the parent.
 
-.. table:: pwc_e64 against pwc (run e64_1_4)
+.. table:: pwc_e64 against pwc (run signoff_1_4)
 
    ================================  ==========================================================
    Item                              pwc_e64
@@ -578,15 +578,15 @@ spares for a later metal-only change. The table gives what differs from
    Capacity flush                    More than 59 of the 64 entries collecting (pwc: 30 of 35)
    Flush command bound               BUSY clears within 11,604 clk_core cycles with
                                      PROBE_FIRST at 0 (pwc: 8,936); 7,954 measured
-   clk_core insertion at SS          342.3 ps mean at the registers (pwc: 315.1 ps), skew
-                                     18.2 ps (pwc: 19.5 ps)
-   Setup, hold                       +49.5 ps at SS, +7.7 ps at FF (shift), +8.7 ps at FF
+   clk_core insertion at SS          333.7 ps mean at the registers (pwc: 315.1 ps), skew
+                                     20.4 ps (pwc: 19.5 ps)
+   Setup, hold                       +44.8 ps at SS, +10.1 ps at FF (shift), +10.3 ps at FF
                                      (func)
-   Power, static IR drop             126.0 mW on the workload, 2.4 mW of it leakage
-                                     (estimate); 2.59% on VDD and 2.49% on VSS
-   SLVT cells                        6,646 of 80,435 instances (8.26%)
-   Spares                            1,197 in 63 groups (37 standard, 26 fast), 1.49% of the
-                                     placed cells, every cell within 23.92 um of a group
+   Power, static IR drop             125.7 mW on the workload, 2.4 mW of it leakage
+                                     (estimate); 2.58% on VDD and 2.49% on VSS
+   SLVT cells                        5,183 of 80,389 instances (6.45%)
+   Spares                            1,197 in 63 groups, all fast, 1.49% of the placed cells,
+                                     every cell within 23.87 um of a group
    ================================  ==========================================================
 
 A driver of the high-end part must poll BUSY with a time-out of at least

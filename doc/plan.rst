@@ -1023,19 +1023,23 @@ the high-end part polls BUSY with a time-out of at least 11,604
 15.4 Spare groups
 -----------------
 
-Spare groups of release 1.3's kit, rules and names (section 13) are designed
-in. The planner needs cell places and path slack, so the level is first
-placed and timed without spares. The planner then sets the groups from that
-placement, fast groups within 25 um of a cell on a path with less than 50
-ps of setup slack. Because the placement proper moves the cells, the groups
-must reach every place a cell can take, so points 1 um apart along every
-row outside the keep-outs stand in for the cells. A core taller than the
-grid's rows cover by more than half a pitch gets one more row of places,
-and a point that the grid leaves out of reach gets a place of its own on
-the nearest column. Each group is packed into the two rows at its place,
-past taps and keep-outs, fixed and held dont_touch with its tie nets, and
-the level is placed again around the groups. Spare flops stay off the scan
-chains with every input on their group's tie-low net.
+Spare groups of release 1.3's kit, rules and names (section 13) are
+designed in. The planner needs cell places and path slack, so the level is
+first placed and timed without spares. The planner then sets the groups
+from that placement, fast groups within 25 um of a cell on a path with less
+than 300 ps of setup slack. That bound is wide because the paths within 50
+ps of the clock after routing are not the placed ones: their cells had 49
+to 286 ps of placed slack in two builds (runs ``e64_1_4`` and ``e64_r8``),
+and on this placement it makes every group fast. Because the placement
+proper moves the cells, the groups must reach every place a cell can take,
+so points 1 um apart along every row outside the keep-outs stand in for the
+cells. A core taller than the grid's rows cover by more than half a pitch
+gets one more row of places, and a point that the grid leaves out of reach
+gets a place of its own on the nearest column. Each group is packed into
+the two rows at its place, past taps and keep-outs, fixed and held
+dont_touch with its tie nets, and the level is placed again around the
+groups. Spare flops stay off the scan chains with every input on their
+group's tie-low net.
 
 15.5 Tracker paths
 ------------------
@@ -1053,13 +1057,13 @@ combinational from ``wb_ready`` and no RTL change is made.
    ==================================  ===========  ===========  ===========
    Class                               LVT and RVT  With SLVT    With spares
    ==================================  ===========  ===========  ===========
-   Write lookup over 64 entries        +88.3        +134.2       +124.5
-   Probe lookup over 64 entries        +63.3        +86.1        +120.7
-   Lowest-free allocation              +13.9        +61.0        +43.3
-   Oldest-entry selection              -14.0        +35.5        +28.6
-   Capacity count against 59           +3.8         +79.0        +81.3
-   ``wb_ready`` to the tracker         +13.9        +61.0        +43.3
+   Write lookup over 64 entries        +88.3        +134.2       +101.7
+   Probe lookup over 64 entries        +63.3        +86.1        +127.0
+   Lowest-free allocation              +13.9        +61.0        +52.2
+   Oldest-entry selection              -14.0        +35.5        +37.4
+   Capacity count against 59           +3.8         +79.0        +76.3
+   ``wb_ready`` to the tracker         +13.9        +61.0        +52.2
    ==================================  ===========  ===========  ===========
 
 The first two columns are placements without spares, the last the
-placement around the groups.
+placement around the groups (the layout of run ``signoff_1_4``).

@@ -124,10 +124,12 @@ views are typical only.
    e64_1_4             sign-off of release 1.4     +49.5       n/a   +7.7         13 tracks  0       21,702     e64_1_4.rst
    e64_r8              kinds from routed path      +41.7       0     +8.4         n/a        0       n/a        e64_1_4.rst
    release_1_4         release bars, release 1.4   +49.5       n/a   +7.7         n/a        0       21,702     release_1_4.txt
+   e64_r9              pwc_e64 all groups fast     +38.2       0     +9.2         18 tracks  0       n/a        e64_1_4.rst
+   signoff_1_4         make signoff, six levels    +44.8       n/a   +10.1        n/a        0       21,712     signoff_1_4.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The overflow of every global route was 0: the last report of each named 6
-to 26 gcell edges over the adjusted capacity (7 to 13 for ``pwc_e64``), all
+to 26 gcell edges over the adjusted capacity (7 to 18 for ``pwc_e64``), all
 with free tracks, and the
 tightest spot at 107% of what detailed routing can fill, at the pin edge of
 a staging memory. ``place_baseline`` timed ideal clocks, and the figures of

@@ -45,19 +45,19 @@ pwc_e64,bench_interleaved_beats_per_kcycle,1000
 pwc_e64,bench_partial_beats_per_kcycle,746
 pwc_e64,bench_probe_latency_cycles,4
 pwc_e64,bench_same_bank_beats_per_kcycle,610
-pwc_e64,cell_area_um2,11588.8
+pwc_e64,cell_area_um2,11598.3
 pwc_e64,core_area_um2,36557.9
 pwc_e64,die_area_um2,38229.5
 pwc_e64,excepted_endpoints,4952
 pwc_e64,exceptions,17
-pwc_e64,hold_slack_ns,0.007715
+pwc_e64,hold_slack_ns,0.010111
 pwc_e64,max_delays_ns,20.95
 pwc_e64,period_ns,1
-pwc_e64,power_mw,125.982
-pwc_e64,setup_slack_ns,0.049525
+pwc_e64,power_mw,125.742
+pwc_e64,setup_slack_ns,0.044779
 pwc_e64,synth_cells,66137
 pwc_e64,timed_endpoints,58735
-pwc_e64,wire_length_um,777524
+pwc_e64,wire_length_um,782149
 pwc_eco,bench_command_flush_cycles,6059
 pwc_eco,bench_cycles,30156
 pwc_eco,bench_flush_latency_cycles,46
