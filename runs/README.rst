@@ -126,8 +126,10 @@ views are typical only.
    release_1_4         release bars, release 1.4   +49.5       n/a   +7.7         n/a        0       21,702     release_1_4.txt
    e64_r9              pwc_e64 all groups fast     +38.2       0     +9.2         18 tracks  0       n/a        e64_1_4.rst
    signoff_1_4         make signoff, six levels    +44.8       n/a   +10.1        n/a        0       21,712     signoff_1_4.txt
+   release_1_4b        release bars, signoff_1_4   +44.8       n/a   +10.1        n/a        0       21,712     release_1_4b.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
+The rows of ``signoff_1_4`` and ``release_1_4b`` give ``pwc_e64``'s figures.
 The overflow of every global route was 0: the last report of each named 6
 to 26 gcell edges over the adjusted capacity (7 to 18 for ``pwc_e64``), all
 with free tracks, and the

@@ -2,9 +2,9 @@
 .. e64_1_4.rst  Derivative pwc_e64 with 64 tracker entries
 .. ============================================================================
 
-=======================================================
-Run e64_1_4: derivative pwc_e64, 64 tracker entries
-=======================================================
+=====================================================================
+Runs e64_1_4 and signoff_1_4: derivative pwc_e64, 64 tracker entries
+=====================================================================
 
 1 Design
 ========
@@ -12,9 +12,12 @@ Run e64_1_4: derivative pwc_e64, 64 tracker entries
 Release 1.4 is the level ``pwc_e64``: release 1.3.1's function with
 ``ENTRIES`` at 64 (``eco/e64/rtl.patch``), built from synthesis in
 ``build/pwc_e64`` by ``make e64-layout`` with the settings of
-``flow/pwc_e64.mk``, and judged by ``make judge-e64``. Run ``e64_1_4`` is the
-sign-off of the layout that commit b41527f builds, with ``--record``, and the
-own scripts that follow it.
+``flow/pwc_e64.mk``, and judged by ``make judge-e64``. Run ``e64_1_4`` was
+the first sign-off with ``--record``, of the layout that commit b41527f
+builds. Its spare kinds failed the check of design review finding E4
+(section 8). Run ``signoff_1_4`` is ``make signoff`` of the six levels from
+a clean checkout of commit a65a137, whose layout has every spare group
+fast. Its figures are release 1.4's.
 
 2 First synthesis
 =================
@@ -41,8 +44,9 @@ gave the outline by the specification's rule (section 15.2), which gives
    outline: core 2786 sites by 900 rows, 150.444 x 243.000 um, 36,557.9 um2, 52.99%
    outline: die 154.575 x 247.320 um, 38,229.5 um2, east margin 1.971 um
 
-The own utilization check read 52.99% at floorplan, 57.92% after placement
-and 59.36% in the final layout (``make check-own-e64``).
+The own utilization check read 52.99% at floorplan, 57.86% after placement
+and 59.39% in the final layout of run ``signoff_1_4`` (``make
+check-own-e64``; 57.92% and 59.36% in run ``e64_1_4``).
 
 4 Placed timing of the tracker's paths
 ======================================
@@ -55,25 +59,26 @@ the oldest-entry selection by 14.0 ps (``flushing_q[24]`` to
 load enable) and left 3.8 ps on the capacity count and 13.9 ps from
 ``wb_ready`` to ``free_onehot_q[46]``. With SLVT allowed in timing repair
 every class closed, and the placement around the spare groups kept at least
-28.6 ps. No RTL change was made, so the free list stays combinational from
+28.6 ps in run ``e64_1_4`` and 37.4 ps in run ``signoff_1_4``. No RTL change was made, so the free list stays combinational from
 ``wb_ready`` (design review, finding E3).
 
 .. table:: Worst placed setup slack at SS (ps)
 
-   ==================================  ============  ===========  ===========
-   Class                               e64_place1    plan         e64_1_4
-   ==================================  ============  ===========  ===========
-   Write lookup                        +88.3         +134.2       +124.5
-   Probe lookup                        +63.3         +86.1        +120.7
-   Lowest-free allocation              +13.9         +61.0        +43.3
-   Oldest-entry selection              -14.0         +35.5        +28.6
-   Capacity count                      +3.8          +79.0        +81.3
-   ``wb_ready`` to the tracker         +13.9         +61.0        +43.3
-   ==================================  ============  ===========  ===========
+   ==================================  ============  ===========  ===========  ============
+   Class                               e64_place1    plan         e64_1_4      signoff_1_4
+   ==================================  ============  ===========  ===========  ============
+   Write lookup                        +88.3         +134.2       +124.5       +101.7
+   Probe lookup                        +63.3         +86.1        +120.7       +127.0
+   Lowest-free allocation              +13.9         +61.0        +43.3        +52.2
+   Oldest-entry selection              -14.0         +35.5        +28.6        +37.4
+   Capacity count                      +3.8          +79.0        +81.3        +76.3
+   ``wb_ready`` to the tracker         +13.9         +61.0        +43.3        +52.2
+   ==================================  ============  ===========  ===========  ============
 
 ``e64_place1`` is the placement in LVT and RVT without spares, ``plan`` the
-placement with SLVT and without spares from which the groups are planned,
-and ``e64_1_4`` the placement around the groups.
+placement with SLVT and without spares from which the groups are planned
+(the same in both runs), and ``e64_1_4`` and ``signoff_1_4`` the placements
+around each run's groups.
 
 5 Attempts
 ==========
@@ -103,48 +108,62 @@ was routed. The table gives each one's cause and change.
                 pruned against the cells of the placement       outside the keep-outs, which gives 63 groups
                 without spares, which the placement proper      in place of 60
                 moved
-   e64_1_4      Reach 23.92 um, 1,197 spares (1.49%), setup     None
-                +42.9 ps and hold +8.0 ps at the ECO round
+   e64_1_4      Reach 23.92 um, 1,197 spares (1.49%), setup     Kinds also taken from that routed path, which
+                +42.9 ps and hold +8.0 ps at the ECO round,     made groups 33, 38 and 43 fast (trial e64_r8)
+                but 16 logic cells of the one routed path
+                under 50 ps beyond 25 um of a fast group
+                (section 8)
+   e64_r8       The rebuilt layout's paths under 50 ps moved     Kinds from the placed paths under 300 ps, which
+                elsewhere: 42 ends, 250 of 375 cells beyond      covers the routed paths' cells of both builds
+                reach (the flow's extraction). Those cells had   and makes all 63 groups fast
+                49 to 286 ps of placed slack, 90 to 256 ps in
+                e64_1_4
+   signoff_1_4  Reach 23.87 um, setup +38.2 ps and hold +9.2     None
+                ps at the ECO round, 479 of 479 cells under 50
+                ps within 23.19 um of a fast group (the flow's
+                extraction)
    ===========  ==============================================  ===============================================
 
-The layouts of e64_r3 to e64_1_4 were built in scratch folders with the
-same thread counts, and the final layout of e64_1_4's commit equals that of
-the scratch run byte for byte (cmp of both final DEFs).
+The layouts of e64_r3 to e64_1_4 and e64_r8 were built in scratch folders
+with the same thread counts, and the final layout of e64_1_4's commit
+equals that of the scratch run byte for byte (cmp of both final DEFs). The
+layout of commit a65a137 in the working build equals that of run
+``signoff_1_4`` byte for byte as well.
 
 6 pwc_e64 beside pwc
 ====================
 
-The table gives the level beside ``pwc`` as run ``signoff_1_3_1`` built and
-judged it from a clean checkout. Sign-off figures are the runs' own, the
+The table gives the level as run ``signoff_1_4`` built and judged it beside
+``pwc`` as run ``signoff_1_3_1`` did, both from a clean checkout. Sign-off figures are the runs' own, the
 rest come from the own scripts on each final layout.
 
-.. table:: pwc_e64 (run e64_1_4) beside pwc (run signoff_1_3_1)
+.. table:: pwc_e64 (run signoff_1_4) beside pwc (run signoff_1_3_1)
 
    ======================================  ======================  ======================
    Figure                                  pwc                     pwc_e64
    ======================================  ======================  ======================
    Tracker entries                         35                      64
    Synthesized cells, registers            47,643, 10,130          66,137, 13,791
-   Placed instances, no taps or fill       57,947                  80,417
+   Placed instances, no taps or fill       57,947                  80,371
    Die, core (um2)                         33,307.3, 31,719.2      38,229.5, 36,557.9
-   Utilization at placement, final         57.13%, 59.03%          57.92%, 59.91%
-   Signal wire, vias                       564,039 um, 659,324     777,524 um, 910,714
-   Setup, func at SS, TT, FF (ps)          +24.7, +199.4, +281.8   +49.5, +182.9, +244.2
-   Setup, shift at SS, TT, FF (ps)         +145.9, +395.3, +528.7  +199.0, +424.1, +549.2
-   Hold, func at SS, TT, FF (ps)           +32.3, +18.2, +11.4     +25.7, +16.9, +8.7
-   Hold, shift at SS, TT, FF (ps)          +32.3, +18.2, +9.8      +25.7, +16.9, +7.7
-   clk_core insertion at SS, FF (ps)       315.1, 184.6            342.3, 201.8
-   Clock skew, port register spread (ps)   19.5, 10.1              18.2, 8.2
-   Clock slew at register pins (ps)        25.3                    27.3
+   Utilization at placement, final         57.13%, 59.03%          57.86%, 59.94%
+   Signal wire, vias                       564,039 um, 659,324     782,149 um, 923,094
+   Setup, func at SS, TT, FF (ps)          +24.7, +199.4, +281.8   +44.8, +197.2, +268.0
+   Setup, shift at SS, TT, FF (ps)         +145.9, +395.3, +528.7  +155.4, +396.5, +533.8
+   Hold, func at SS, TT, FF (ps)           +32.3, +18.2, +11.4     +26.2, +18.1, +10.3
+   Hold, shift at SS, TT, FF (ps)          +32.3, +18.2, +9.8      +26.2, +18.1, +10.1
+   clk_core insertion at SS, FF (ps)       315.1, 184.6            333.7, 196.2
+   Clock skew, port register spread (ps)   19.5, 10.1              20.4, 7.3
+   Clock slew at register pins (ps)        25.3                    28.1
    clk_core tree depth at registers        7 to 9                  8 to 10
-   Register clock arrival at SS (ps)       330.7 to 348.7          358.7 to 378.2
-   Power on the workload (mW)              121.2                   126.0
-   Leakage, clock tree (mW)                2.34, 4.59              2.42, 6.67
-   Static IR drop, VDD and VSS             2.69%, 2.49%            2.59%, 2.49%
-   SLVT share                              0%                      8.26%
+   Register clock arrival at SS (ps)       330.7 to 348.7          348.4 to 369.6
+   Power on the workload (mW)              121.2                   125.7
+   Leakage, clock tree (mW)                2.34, 4.59              2.41, 6.54
+   Static IR drop, VDD and VSS             2.69%, 2.49%            2.58%, 2.49%
+   SLVT share                              0%                      6.45%
    Scan chains (flops)                     7 of 1,435 to 1,436,    7 of 1,958 to 1,959,
                                            72 on clk_apb           73 on clk_apb
-   Spares                                  none                    1,197 in 63 groups
+   Spares                                  none                    1,197 in 63 fast groups
    Interleaved, same-bank beats / kcycle   1,000, 610              1,000, 610
    Partly covered blocks / kcycle          744                     746
    Probe, flush latency (cycles)           4, 46                   4, 46
@@ -165,56 +184,63 @@ clock pins.
 7 Sign-off and own scripts
 ==========================
 
-Run ``e64_1_4``, ``signoff run signoff/pwc_e64.toml -j 12 --record`` on the
-working build of commit b41527f, took 5,223 s and peaked at 26.1 GB. The
-four audit steps (exceptions, constrained, clocks, sdc), single-threaded,
-took most of it. The verdicts, in the order they ended:
+In run ``signoff_1_4`` (``runs/signoff_1_4.txt``), ``signoff run
+signoff/pwc_e64.toml -j 6 --record`` ran in lane B beside lane A's runs
+and took 4,140 s, against 5,223 s on 12 cores alone in run ``e64_1_4``.
+The clean checkout stood outside the project's folder, so its lock check
+had no locked copy to compare with (N/A). ``--only lock`` in the working
+checkout at the same commit passed 3 of 3. The verdicts, in the order they
+ended:
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         3 of 3 items passed, 1 s
-   PASS  size         2 of 2 items passed, 76 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 59 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 112 s
-   PASS  structure    7 of 7 items passed, 131 s
-   PASS  design       14 of 14 items passed, 172 s
-   PASS  grid         7 of 7 items passed, 213 s
-   PASS  crossings    7 of 7 items passed, 307 s
-   PASS  equiv        6 of 6 items passed, 311 s
-   PASS  bench        16 of 16 items passed, 641 s
-   PASS  lvs          7 of 7 items passed, 909 s
-   PASS  macros       15 of 15 items passed, 1104 s
-   PASS  rtl          6 of 6 items passed, 1104 s
-   PASS  parasitics   3 of 3 items passed, 1474 s
-   PASS  electrical   13 of 13 items passed, 1474 s
-   PASS  slack        42 of 42 items passed, 1481 s
-   PASS  corners      11 of 11 items passed, 1483 s
-   PASS  coverage     3 of 3 items passed, 1510 s
-   PASS  power        4 of 4 items passed, 1934 s
-   PASS  gatesim      24 of 24 items passed, 2070 s
-   PASS  drc          3 of 3 items passed, 2092 s
-   PASS  routing      6 of 6 items passed, 2134 s
-   PASS  ir           2 of 2 items passed, 2358 s
-   PASS  mutants      2 of 2 items passed, 2393 s
-   PASS  exceptions   3 of 3 items passed, 5221 s
-   PASS  clocks       16 of 16 items passed, 5222 s
-   PASS  constrained  19 of 19 items passed, 5222 s
-   PASS  sdc          21 of 21 items passed, 5223 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  design       14 of 14 items passed, 148 s
+   PASS  grid         7 of 7 items passed, 262 s
+   PASS  placement    4 of 4 items passed, 460 s
+   PASS  crossings    7 of 7 items passed, 609 s
+   PASS  equiv        6 of 6 items passed, 658 s
+   PASS  lvs          7 of 7 items passed, 744 s
+   PASS  electrical   13 of 13 items passed, 1298 s
+   PASS  parasitics   3 of 3 items passed, 1300 s
+   PASS  slack        42 of 42 items passed, 1306 s
+   PASS  corners      11 of 11 items passed, 1308 s
+   PASS  coverage     3 of 3 items passed, 1462 s
+   PASS  rtl          6 of 6 items passed, 1466 s
+   PASS  macros       15 of 15 items passed, 1788 s
+   PASS  power        4 of 4 items passed, 1798 s
+   PASS  bench        16 of 16 items passed, 2023 s
+   PASS  ir           2 of 2 items passed, 2553 s
+   PASS  routing      6 of 6 items passed, 2888 s
+   PASS  gatesim      24 of 24 items passed, 3323 s
+   PASS  drc          3 of 3 items passed, 3529 s
+   PASS  mutants      2 of 2 items passed, 3914 s
+   PASS  exceptions   3 of 3 items passed, 4138 s
+   PASS  clocks       16 of 16 items passed, 4139 s
+   PASS  constrained  19 of 19 items passed, 4139 s
+   PASS  sdc          21 of 21 items passed, 4140 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS pwc_e64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pwc_e64: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The release bars on the same build (run ``release_1_4``, ``signoff run
-signoff/pwc_e64.toml --release -j 8``, 4,215 s) ended ``SIGNOFF PASS
-pwc_e64: 29 passed``, the record check holding all 22 recorded figures
-(``runs/release_1_4.txt``).
+Run ``e64_1_4`` on the earlier layout ended ``SIGNOFF PASS pwc_e64: 28
+passed`` with the lock judged, and its release bars (run ``release_1_4``)
+``SIGNOFF PASS pwc_e64: 29 passed``. The release bars on the layout of run
+``signoff_1_4`` (run ``release_1_4b``, ``signoff run signoff/pwc_e64.toml
+--release -j 6`` in the working checkout, whose final DEF equals the
+run's, beside lane A's last run, 4,278 s) ended ``SIGNOFF PASS pwc_e64: 29
+passed``, with the lock judged and the record check holding all 22
+figures that run ``signoff_1_4`` recorded (``runs/release_1_4b.txt``).
 
-The own scripts that follow the run in ``make judge-e64`` passed on its
-layout, but for one:
+The own scripts of ``make judge-e64`` passed on the layout of run
+``signoff_1_4``:
 
 .. code-block:: text
 
@@ -222,80 +248,101 @@ layout, but for one:
    floorplan_check: 30 passed, 0 failed        (placement, spare flops tied and off the chains)
    scan_shift: 8 passed, 0 failed              (chains of 1,958 to 1,959 flops and 73 on clk_apb)
    xprop: 14 passed, 0 failed
-   slvt_share: 1 passed, 0 failed              (6,646 of 80,435 instances, 8.26%)
-   utilization: 52.99% at floorplan, 57.92% placed, 59.36% final
+   slvt_share: 1 passed, 0 failed              (5,183 of 80,389 instances, 6.45%)
+   utilization: 52.99% at floorplan, 57.86% placed, 59.39% final
    targets: 20 passed, 0 failed                (64 entries, staging latency 1 cycle, no 256x128)
-   spare_reach: 5 passed, 0 failed             (23.92 um, a group in each channel)
-   spare_count: 3 passed, 0 failed             (1,197 spares, 1.49%, 37 standard and 26 fast groups)
+   spare_reach: 5 passed, 0 failed             (23.87 um, a group in each channel)
+   spare_count: 3 passed, 0 failed             (1,197 spares, 1.49%, 63 fast groups)
    pin_order: 10 passed, 0 failed
-   port_timing: 28 passed, 0 failed            (func at SS; wb_ready input setup 50.8 ps)
+   port_timing: 28 passed, 0 failed            (func at SS; wb_ready input setup 48.1 ps)
    port_timing: model minus block within 2.0 ps at every corner and mode
    views_readback: 6 passed, 0 failed          (each corner and mode)
-   critical_cells: 1 ends under 50 ps of setup slack at SS, 29 cells, worst 48.9 ps
-   FAIL cells near the clock within 25 um of a fast group, 10 of 29, farthest
-        clkbuf_leaf_1_clk_core at 51.79 um from g39
+   critical_cells: 48 ends under 50 ps of setup slack at SS, 257 cells, worst 38.2 ps
+   PASS cells near the clock within 25 um of a fast group, 257 of 257, farthest
+        rebuffer6745 at 23.19 um from g07
+   lib_compare: 6 passed, 0 failed             (635 ports and the same arcs as pwc's)
 
-The steps of ``make judge-e64`` after the failing one were run by hand on
-the same build: ``make e64-lib-compare`` (6 of 6 views with the same 635
-ports and arcs as ``pwc``'s, with ``pwc``'s views of run ``signoff_1_3_1``,
-since the working build held none), ``make e64-selftest`` (each script
-failed on its bad input), ``make e64-bench`` (13 runs in BENCH PASS,
-command 7,954 cycles), ``make e64-bench-selftest`` and ``make picture-e64``.
-``runs/spare_list_e64.tsv`` lists the 1,197 spares.
+The self-test that follows stopped lane B: its bad input, one cell of the
+table moved to (151, 3) um, stood 19 um from group 62, which is now fast,
+so the check passed on it. Commit 1505688 moves that cell 40 um east of
+the die, where the check fails on it again. The rest of ``make judge-e64``
+(``e64-selftest``, ``e64-bench``, ``e64-bench-selftest`` and
+``picture-e64``) and ``make judge-grade`` then ran by hand in the same
+checkout with that commit's Makefile. Each self-test failed on its bad
+input, the 13 bench runs ended in BENCH PASS with 7,954 cycles for the
+command, the bench failed on release 1.3.1's design in tracker_full, probe
+and flush, the picture equalled the working build's byte for byte, and
+``make judge-grade`` took 3,787 s with ``SIGNOFF PASS pwc_1g2: 28
+passed``.
 
 .. image:: pwc_e64_layout.png
    :width: 400
 
-The picture marks the tracker's 7,062 cells in red, the memories by name,
-and the west pins by lane with the south pins by group.
+The picture marks the tracker's 7,062 registers in red, the memories by
+name, and the west pins by lane with the south pins by group.
 
 With the sign-off run's SPEF and propagated clocks, ``make
-e64-path-classes-routed`` reads ``wb_ready`` to the tracker's free list at
-+60.9 ps, the oldest-entry selection at +67.5 ps and the capacity count at
-+65.0 ps (``pwc``'s least-slack input was +37.6 ps).
+e64-path-classes-routed`` reads the lowest-free allocation from
+``wb_ready`` at +60.3 ps, ``wb_ready`` to any tracker register at +42.8 ps
+(``command_request_q[17]``), the oldest-entry selection at +48.9 ps and the
+capacity count at +53.7 ps (``pwc``'s least-slack input was +37.6 ps).
+``runs/spare_list_e64.tsv`` lists the 1,197 spares.
 
 8 Misses and open items
 =======================
 
-One endpoint of the routed layout lies within 50 ps of the clock at SS:
+In run ``e64_1_4`` one endpoint lay within 50 ps of the clock at SS:
 ``u_flush.a_full_q[1]`` to the write inputs of ``u_staging.bank1_hi``
 (+49.5 ps in sign-off, +48.9 ps in the own script's session). Its 29 cells,
-10 of them on the clock tree, lie in the centre channel around (75, 100),
-where the groups are standard, and 19 of them are 25 to 52 um from the
-nearest fast group, g39: 16 of its 19 logic cells (25.0 to 40.0 um) and 3
-clock buffers. The groups' kinds come from the placement without
-spares, on which 88 cells in other places were under 50 ps and this path
-was not, so the check of design review finding E4 fails. The place of every
-group is right (every cell within 23.92 um of a complete group); only the
-kinds near this path are. A trial (run ``e64_r8``) took the kinds from that
-path as well, which made groups 33, 38 and 43 fast, and rebuilt the layout
-from the groups on (ECO round: setup +41.7 ps, hold +8.4 ps). Timed with
-the flow's own extraction, not sign-off's, the rebuilt layout had 42 ends
-under 50 ps in other places (the encoder's row registers south of the
-centre, the staging unit beside the masks), with 250 of their 375 cells
-beyond 25 um of a fast group. The paths near the clock move from build to
-build, so kinds taken from one build's routed timing do not hold for the
-next; the rule needs another basis, such as a margin on the placed slack
-or fast groups over whole units, and the clock tree's cells left out of the
-list, since a metal-only fix does not use them. That is open.
+10 of them on the clock tree, lay in the centre channel around (75, 100),
+where the groups were standard, and 19 of them were 25 to 52 um from the
+nearest fast group, g39, so the check of design review finding E4 failed.
+The kinds had come from the placed paths under 50 ps (88 cells, 26 fast
+groups), on which this path was not. Trial ``e64_r8`` took the kinds from
+that routed path as well, which made groups 33, 38 and 43 fast, and the
+rebuilt layout had 42 ends under 50 ps in other places (the encoder's row
+registers south of the centre, the staging unit beside the masks), with
+250 of their 375 cells beyond reach, timed with the flow's own extraction.
+
+Read on the placement without spares, the cells of the routed paths under
+50 ps had 90 to 256 ps of placed slack in ``e64_1_4`` and 49 to 286 ps in
+``e64_r8``, so placed timing does not tell which paths end near the clock
+after the tree and repair. The plan now takes the kinds from the placed
+paths under 300 ps (``E64_SPARE_PLAN_SLACK`` in ``flow/pwc_e64.mk``), which
+makes every group fast on this placement, all 63 from a bound of 125 ps
+up. Every cell stands within 23.87 um of a group, so it stands within
+reach of a fast one whatever path it ends up on. In run ``signoff_1_4``
+``make e64-critical`` read 48 ends under 50 ps with its SPEF (worst +38.2
+ps in the own script's session, +44.8 ps in sign-off), and all 257 of their
+cells stood within 23.19 um of a fast group.
 
 The floorplan gives the tracker no region. Placement put it north of the
 code column and down the centre channel, east of the staging columns (the
 picture), not against the address and handshake pins at the north end of
-the west edge; every tracker class closes with at least 60.9 ps in
-sign-off, and a region was not tried.
+the west edge. The staging macros of section 7 leave 19 um above bank 0
+(y 225.9 to 245 um) between those pins and the code column, about 2,600
+um2, while the tracker's 7,062 registers alone take 2,576 um2 of cells.
+A region there would need the staging macros moved, and none was tried.
+Every tracker class closes with at least 42.8 ps in sign-off.
 
-The largest changes of the timing models against ``pwc``'s are at outputs
-whose port buffer stands far from its pin: ``fill_req_addr[12]``'s buffer
-is 228 um from the pin, so the model's clock-to-output there is 220 ps
-longer than ``pwc``'s. ``pwc``'s released layout has the same pattern: 212
-of its port buffers stand more than 30 um from their pins, against 232 of
-``pwc_e64``'s, and every port budget is met in both. The cause, in the
-placement stage, was not looked into.
+Port buffers stand far from their pins: 185 of the final layout's port
+buffers (150 outputs, 35 inputs) are more than 30 um from their pin, and
+213 of ``pwc``'s. ``flow/place.tcl`` inserts the buffers at their pins,
+but global placement then pulls each port's register, any inverter that
+the port shares with internal logic, and the buffer into the die (184 of
+523 port registers within 15 um after it). The port registers are then
+moved to the band, but their buffers and the shared inverters stay, so an
+output's path runs into the die and back (``fill_req_addr[12]``: register
+at the pin, inverter and buffer at (84, 63) um, 220 ps more clock-to-output
+in the timing model than ``pwc``'s). A replay of the placement stage alone
+with the port registers fixed at their pins before global placement left 5
+buffers beyond 30 um (at most 42 um) and cut the median arrival of the far
+outputs by 183 ps, with 217 failing ends before repair in place of 134 and
+none after. It was not routed or signed off. It would change the placement
+of ``pwc``'s released layout, whose final DEF must stay as released, so it
+is left for the level's next layout. Every port budget is met in both
+levels.
 
 The sign-off's bench item judges only the design description's twelve runs.
 The bench takes 210 s in Verilator against its aim of 40 s. Mutants 1, 4
 and 98 survive, as in release 1.3.1 (``runs/mutant_draws.rst``).
-``make signoff`` with six levels has not been run from a clean checkout
-yet, so release 1.0 to 1.3.1's final DEFs were compared only for release
-1.0, which rebuilt byte for byte with the changed flow scripts.
