@@ -319,29 +319,29 @@ cells stood within 23.19 um of a fast group.
 The floorplan gives the tracker no region. Placement put it north of the
 code column and down the centre channel, east of the staging columns (the
 picture), not against the address and handshake pins at the north end of
-the west edge. The staging macros of section 7 leave 19 um above bank 0
-(y 225.9 to 245 um) between those pins and the code column, about 2,600
-um2, while the tracker's 7,062 registers alone take 2,576 um2 of cells.
-A region there would need the staging macros moved, and none was tried.
-Every tracker class closes with at least 42.8 ps in sign-off.
+the west edge. The staging macros (specification, section 7) leave 19 um
+above bank 0 (y 225.9 to 245 um) between those pins and the code column,
+about 2,600 um2, while the tracker's 7,062 registers alone take 2,576 um2
+of cells. A region there would need the staging macros moved, and none was
+tried. Every tracker class closes with at least 42.8 ps in sign-off.
 
 Port buffers stand far from their pins: 185 of the final layout's port
 buffers (150 outputs, 35 inputs) are more than 30 um from their pin, and
-213 of ``pwc``'s. ``flow/place.tcl`` inserts the buffers at their pins,
-but global placement then pulls each port's register, any inverter that
-the port shares with internal logic, and the buffer into the die (184 of
-523 port registers within 15 um after it). The port registers are then
-moved to the band, but their buffers and the shared inverters stay, so an
-output's path runs into the die and back (``fill_req_addr[12]``: register
-at the pin, inverter and buffer at (84, 63) um, 220 ps more clock-to-output
-in the timing model than ``pwc``'s). A replay of the placement stage alone
-with the port registers fixed at their pins before global placement left 5
+213 of ``pwc``'s. ``flow/place.tcl`` inserts the buffers at their pins, but
+global placement then pulls each port's register, any inverter that the
+port shares with internal logic, and the buffer into the die (184 of 523
+port registers within 15 um after it). The port registers are then moved to
+the band, but their buffers and the shared inverters stay, so an output's
+path runs into the die and back (``fill_req_addr[12]``: register at the
+pin, inverter and buffer at (84, 63) um, 220 ps more clock-to-output in the
+timing model than ``pwc``'s). A replay of the placement stage alone with
+the port registers fixed at their pins before global placement left 5
 buffers beyond 30 um (at most 42 um) and cut the median arrival of the far
 outputs by 183 ps, with 217 failing ends before repair in place of 134 and
-none after. It was not routed or signed off. It would change the placement
-of ``pwc``'s released layout, whose final DEF must stay as released, so it
-is left for the level's next layout. Every port budget is met in both
-levels.
+none after. It was not routed or signed off. For ``pwc`` it would change
+the released layout, whose final DEF must stay as released, and for
+``pwc_e64`` it needs a new layout and sign-off, so it is left open. Every
+port budget is met in both levels.
 
 The sign-off's bench item judges only the design description's twelve runs.
 The bench takes 210 s in Verilator against its aim of 40 s. Mutants 1, 4
