@@ -99,7 +99,12 @@ figure = "bench_flush_latency_cycles"
 max    = 48
 
 # ----------------------------------------------------------------------------
-# Outline
+# Outline, fixed by this level's first synthesis
 # ----------------------------------------------------------------------------
-# 1.6:1 with the long edge west at 53% starting utilization, set by this
-# level's first synthesis; its die area becomes a goal here once stated.
+# Die 154.575 um wide by 247.320 um tall (38,229.5 um2), 1.6:1 with the long
+# edge west, from the 53% starting utilization of the first synthesis.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 38225
+max    = 38235
