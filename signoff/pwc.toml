@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = ["signoff/pwc.limits.toml", "signoff/pwc.common.toml"]
-design  = "design.json"
+design  = "build/src/design.json"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -21,3 +21,31 @@ sdc  = ["constraints/pwc_shift.sdc"]
 synth = "build/pwc/1_synth.v"
 def   = "build/pwc/7_eco.def"
 gds   = "build/pwc/7_eco.gds"
+
+# ----------------------------------------------------------------------------
+# Review cases
+# ----------------------------------------------------------------------------
+# The cases of the release 1.1 review run as a bench of their own, since the
+# design's bench has the twelve runs that the design check allows.
+[[extra_bench]]
+top      = "pwc_tb"
+files    = ["build/src/model/pwc_ref_pkg.sv", "build/src/tb/pwc_tb.sv"]
+inc      = ["build/src/tb"]
+plusargs = ["+test=review +seed=1"]
+
+# The sustained rates of the streams that the throughput mend restores, and
+# the fill port's spacing, as a bench of their own for the same reason
+[[extra_bench]]
+top      = "pwc_tb"
+files    = ["build/src/model/pwc_ref_pkg.sv", "build/src/tb/pwc_tb.sv"]
+inc      = ["build/src/tb"]
+plusargs = ["+test=rates +seed=1"]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Worst flush command time with a probe hit on every probe and PROBE_FIRST at
+# 0, against the specification's bound (section 8)
+[[goal]]
+figure = "bench_command_flush_cycles"
+max    = 8936

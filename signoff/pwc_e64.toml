@@ -40,6 +40,14 @@ files    = ["build/e64/src/model/pwc_ref_pkg.sv", "build/e64/src/tb/pwc_tb.sv"]
 inc      = ["build/e64/src/tb"]
 plusargs = ["+test=review +seed=1"]
 
+# The sustained rates of the streams that the throughput mend restores, and
+# the fill port's spacing, as a bench of their own for the same reason
+[[extra_bench]]
+top      = "pwc_tb"
+files    = ["build/e64/src/model/pwc_ref_pkg.sv", "build/e64/src/tb/pwc_tb.sv"]
+inc      = ["build/e64/src/tb"]
+plusargs = ["+test=rates +seed=1"]
+
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
