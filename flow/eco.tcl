@@ -162,9 +162,12 @@ if {$misses} {
         puts [format "eco: took off %s at %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name $end \
             $setup [get_property [get_pins $end] slack_max] $hold [get_property [get_pins $end] slack_min]]
     }
+    # The scan_en tree gets a 20% margin on slew and load. Repaired to the
+    # limit, six of its pins in the west port band read up to 2.7% over the
+    # 320 ps limit with the sign-off extraction on pwc (run tput_r1).
     if {$scan_en_repair} {
         scan_en_case 1
-        repair_design
+        repair_design -slew_margin 20 -cap_margin 20
         scan_en_case 0
     }
     if {!$unpad_only} {

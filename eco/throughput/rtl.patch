@@ -1,40 +1,6 @@
---- a/rtl/pwc.sv
-+++ b/rtl/pwc.sv
-@@ -134,6 +134,7 @@
-   logic [3:0]   bank_reserved;
-   logic [3:0]   p1_merge;
-   logic [3:0]   p1_banks;
-+  logic         p1_first;
-   logic         p2_pending;
-   logic         full_valid;
-   logic [5:0]   full_entry;
-@@ -323,6 +324,7 @@
-     .p1_mode       (p1_mode),
-     .p1_merge      (p1_merge),
-     .p1_banks      (p1_banks),
-+    .p1_first      (p1_first),
-     .p1_tag        (p1_tag),
-     .p1_fill_data  (p1_fill_data),
-     .p1_grant      (p1_grant),
-@@ -363,6 +365,7 @@
-     .p1_mode         (p1_mode),
-     .p1_merge        (p1_merge),
-     .p1_banks        (p1_banks),
-+    .p1_first        (p1_first),
-     .p1_tag          (p1_tag),
-     .p1_fill_data    (p1_fill_data),
-     .p1_grant        (p1_grant),
 --- a/rtl/pwc_flush.sv
 +++ b/rtl/pwc_flush.sv
-@@ -24,6 +24,7 @@
-   output logic [1:0]        p1_mode,
-   output logic [3:0]        p1_merge,
-   output logic [3:0]        p1_banks,
-+  output logic              p1_first,
-   output logic [1:0]        p1_tag,
-   output logic [127:0]      p1_fill_data,
-   input  logic [3:0]        p1_grant,
-@@ -271,6 +272,7 @@
+@@ -271,6 +271,7 @@
    logic [3:0][1:0]   slot_row_q;
    logic [3:0][127:0] slot_data_q;
    logic              port_block;
@@ -42,19 +8,7 @@
    logic [3:0]        port_beat_q;
    logic [3:0]        fill_count_q;
    logic [3:0]        offer;
-@@ -298,16 +300,20 @@
-         offer_mode[bank] = MODE_WRITE;
-       end
-       // Clear of held writes and pass 2, and for a read-merge-write, of the
--      // intake's next beat, since the merge also holds the next edge
--      offer_clear[bank] = !bank_reserved[bank] && !(c_valid_q && !c_done_q && c_next_q[1:0] == 2'(bank))
-+      // intake's next beat, since the merge also holds the next edge. Pass 2
-+      // does not count while pass 1 goes first.
-+      offer_clear[bank] = !bank_reserved[bank]
-+                       && (p1_first || !(c_valid_q && !c_done_q && c_next_q[1:0] == 2'(bank)))
-                        && !(offer_mode[bank] == MODE_MERGE && i2_next_banks[bank]);
-     end
-   end
+@@ -306,8 +307,10 @@
  
    // Oldest beat among those whose bank is clear, else the oldest. Beats
    // arrive in order, so age runs from the bank of the next beat to arrive.
@@ -66,7 +20,7 @@
    assign pick_twice = {offer_set, offer_set} >> pick_start;
  
    always_comb begin
-@@ -517,8 +523,9 @@
+@@ -517,8 +520,9 @@
    logic [3:0]   slot_push;
    logic [3:0]   slot_pop;
    logic [3:0]   slot_busy;
@@ -78,20 +32,18 @@
    logic         slot_clk;
  
    assign fill_ready  = fill_ready_q && rst_n;
-@@ -528,6 +535,12 @@
+@@ -528,6 +532,10 @@
    assign port_block   = port_valid_q && !port_kind_q;
    assign p1_fill_data = slot_valid_q[pick_bank] ? slot_data_q[pick_bank] : port_data_q;
  
 +  // The ready register is low exactly while the port register holds a block
-+  // beat whose slot is taken. Pass 1 of a filled block then goes ahead of
-+  // pass 2, since the fill link waits for it.
++  // beat whose slot is taken
 +  assign port_waits = port_block && !fill_ready_q;
-+  assign p1_first   = a_valid_q && a_fill_q && port_waits;
 +
    // The port register moves its beat to the bank's slot, or holds it while
    // the slot is taken
    always_comb begin
-@@ -547,11 +560,16 @@
+@@ -547,11 +555,16 @@
      slot_push[port_beat_q[1:0]] = port_move;
    end
  
@@ -113,7 +65,7 @@
  
    // A metadata line beat goes straight to the cache
    assign line_fill_valid = port_valid_q && port_kind_q;
-@@ -565,7 +583,7 @@
+@@ -565,7 +578,7 @@
        port_kind_q  <= 1'b0;
        slot_valid_q <= '0;
      end else begin
@@ -285,38 +237,14 @@
    end
 --- a/rtl/pwc_staging.sv
 +++ b/rtl/pwc_staging.sv
-@@ -32,6 +32,7 @@
-   input  logic [1:0]           p1_mode,
-   input  logic [3:0]           p1_merge,
-   input  logic [3:0]           p1_banks,
-+  input  logic                 p1_first,
-   input  logic [1:0]           p1_tag,
-   input  logic [127:0]         p1_fill_data,
-   output logic [3:0]           p1_grant,
-@@ -109,10 +110,14 @@
- 
-   assign i2_grant = |intake_use;
- 
-+  // Pass 2 goes before pass 1, but waits while a fill beat of the block in
-+  // pass 1 is held at the fill port, since the fill link stays stopped until
-+  // pass 1 empties that beat's slot. The hold comes from registers, so the
-+  // pass 1 choice does not reach the pass 2 grant.
-   always_comb begin
-     p2_use = '0;
-     for (int bank = 0; bank < 4; bank++) begin
--      p2_use[bank] = p2_request && p2_bank == 2'(bank) && !reserved[bank] && !intake_use[bank];
-+      p2_use[bank] = p2_request && p2_bank == 2'(bank) && !reserved[bank] && !intake_use[bank] && !p1_first;
-     end
-   end
- 
-@@ -129,32 +134,39 @@
+@@ -129,32 +129,39 @@
    assign p1_choice = |(p1_free & p1_prefer) ? (p1_free & p1_prefer) : p1_free;
    assign p1_grant  = p1_choice & (~p1_choice + 4'd1);
  
 -  // Refusal counters of pass 1 and pass 2
-+  // Refusal counters of pass 1 and pass 2. An edge that pass 2 was granted
-+  // does not count against pass 1, since the flush engine used a bank then,
-+  // so pass 1 waiting behind pass 2 never forces the intake to yield.
++  // Refusal counters of pass 1 and pass 2. An edge at which pass 2 was
++  // granted ends the count of pass 1, since the flush engine used a bank
++  // then, so pass 1 waiting behind pass 2 never forces the intake to yield.
 +  logic       p1_refused;
 +  logic       p2_refused;
    logic [3:0] p1_refusals_q;
