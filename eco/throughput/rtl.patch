@@ -282,3 +282,135 @@
      end
    end
  
+--- a/rtl/pwc_wb.sv
++++ b/rtl/pwc_wb.sv
+@@ -69,37 +69,45 @@
+   logic        in_ready;
+   logic        in_valid;
+   beat_t       in_beat;
++  beat_t       block_beat;
++  beat_t       victim_beat;
+   logic        take_victim;
+   logic        take_block;
++  logic        take_pair;
+ 
+-  // A line waits for the end of an open block packet
++  // A line waits for the end of an open block packet. Into an empty skid
++  // buffer the line and the first beat of the next packet go together, so
++  // the line costs the encoder no cycle.
+   assign in_ready     = skid_count_q != 2'd2;
+-  assign blk_ready    = in_ready && (open_q || !victim_valid);
++  assign blk_ready    = in_ready && (open_q || !victim_valid || skid_count_q == 2'd0);
+   assign victim_ready = in_ready && !open_q;
+   assign take_victim  = victim_valid && victim_ready;
+   assign take_block   = blk_valid && blk_ready;
++  assign take_pair    = take_victim && take_block;
+   assign in_valid     = take_victim || take_block;
+ 
+   always_comb begin
+-    if (take_victim) begin
+-      in_beat.kind  = 1'b1;
+-      in_beat.addr  = {victim_addr, 4'd0};
+-      in_beat.code  = 4'd0;
+-      in_beat.data  = {64'd0, victim_data};
+-      in_beat.last  = 1'b1;
+-      in_beat.tail  = 1'b0;
+-      in_beat.entry = '0;
+-    end else begin
+-      in_beat.kind  = 1'b0;
+-      in_beat.addr  = blk_addr;
+-      in_beat.code  = blk_code;
+-      in_beat.data  = blk_data;
+-      in_beat.last  = blk_last;
+-      in_beat.tail  = blk_tail;
+-      in_beat.entry = blk_entry;
+-    end
++    block_beat.kind  = 1'b0;
++    block_beat.addr  = blk_addr;
++    block_beat.code  = blk_code;
++    block_beat.data  = blk_data;
++    block_beat.last  = blk_last;
++    block_beat.tail  = blk_tail;
++    block_beat.entry = blk_entry;
++  end
++
++  always_comb begin
++    victim_beat.kind  = 1'b1;
++    victim_beat.addr  = {victim_addr, 4'd0};
++    victim_beat.code  = 4'd0;
++    victim_beat.data  = {64'd0, victim_data};
++    victim_beat.last  = 1'b1;
++    victim_beat.tail  = 1'b0;
++    victim_beat.entry = '0;
+   end
+ 
++  assign in_beat = take_victim ? victim_beat : block_beat;
++
+   always_ff @(posedge clk) begin
+     if (reset_q) begin
+       open_q <= 1'b0;
+@@ -119,9 +127,13 @@
+   logic        tail_due;
+   logic        skid_pop;
+   logic        skid_push;
++  logic        pair_skip;
+   logic        bypass;
+   logic        transfer;
+   logic        skid_clk;
++  logic        skid_write;
++  logic [1:0]  slot_write;
++  logic [1:0]  slot_victim;
+ 
+   // wb_ready is the output register's load enable
+   assign wb_valid = out_valid_q && rst_n;
+@@ -132,6 +144,11 @@
+   assign bypass   = load && !tail_due && skid_count_q == 2'd0 && in_valid;
+   assign skid_push = in_valid && !bypass;
+ 
++  // A pair fills both slots of the empty buffer, the line at the head. A
++  // line that bypasses to the output register leaves its slot behind.
++  assign pair_skip  = take_pair && bypass;
++  assign skid_write = skid_push || take_pair;
++
+   always_ff @(posedge clk) begin
+     if (reset_q) begin
+       out_valid_q  <= 1'b0;
+@@ -141,8 +158,8 @@
+       if (load) begin
+         out_valid_q <= tail_due || skid_count_q != 2'd0 || in_valid;
+       end
+-      skid_count_q <= skid_count_q + 2'(skid_push) - 2'(skid_pop);
+-      if (skid_pop) begin
++      skid_count_q <= skid_count_q + 2'(skid_push) + 2'(take_pair) - 2'(skid_pop);
++      if (skid_pop || pair_skip) begin
+         skid_head_q <= !skid_head_q;
+       end
+     end
+@@ -150,14 +167,24 @@
+ 
+   pwc_icg u_icg (
+     .clk         (clk),
+-    .enable      (skid_push),
++    .enable      (skid_write),
+     .test_enable (scan_en),
+     .gated_clk   (skid_clk)
+   );
+ 
++  // Slot enables and data select
++  always_comb begin
++    for (int slot = 0; slot < 2; slot++) begin
++      slot_write[slot]  = take_pair || (skid_push && (skid_head_q ^ skid_count_q[0]) == 1'(slot));
++      slot_victim[slot] = take_victim && !(take_pair && skid_head_q != 1'(slot));
++    end
++  end
++
+   always_ff @(posedge skid_clk) begin
+-    if (skid_push) begin
+-      skid_q[skid_head_q ^ skid_count_q[0]] <= in_beat;
++    for (int slot = 0; slot < 2; slot++) begin
++      if (slot_write[slot]) begin
++        skid_q[slot] <= slot_victim[slot] ? victim_beat : block_beat;
++      end
+     end
+   end
+ 

@@ -18,7 +18,7 @@
  
 --- a/tb/pwc_tb_rates.sv
 +++ b/tb/pwc_tb_rates.sv
-@@ -0,0 +1,380 @@
+@@ -0,0 +1,396 @@
 +// ============================================================================
 +// pwc_tb_rates.sv  Sustained rates of legal write streams
 +// ============================================================================
@@ -32,9 +32,10 @@
 +  localparam int RATE_QUEUE  = 48;
 +
 +  // The streams over dirty sets settle only once the code update queues and
-+  // then every tracker entry have filled, which at 18 cycles a block takes
-+  // about 9,000 cycles at 64 entries. Their window starts after that.
-+  localparam int DIRTY_WARMUP = 12000;
++  // then every tracker entry have filled. A raw stream that leaves at the
++  // port's 17 cycles a block fills 64 entries after about 16,500 cycles, so
++  // the window starts after that.
++  localparam int DIRTY_WARMUP = 24000;
 +
 +  // Block fills of a partly covered stream follow each other at the fill
 +  // port's 16 beats plus the link's gap of 5 cycles, and each metadata line
@@ -54,6 +55,7 @@
 +  localparam int RATE_ONE_BANK     = 3;
 +  localparam int RATE_RAW_RANDOM   = 4;
 +  localparam int RATE_PACKED_SET   = 5;
++  localparam int RATE_EIGHT_SET    = 6;
 +
 +  // Addresses, each stream in lines of its own. The random blocks keep
 +  // address bit 26 at 0, below every tag used here.
@@ -66,6 +68,7 @@
 +  localparam int        DIRTY_TAG          = 'h4700;
 +  localparam int        PACKED_TAG         = 'h4800;
 +  localparam int        PACKED_SET         = 'ha5;
++  localparam int        EIGHT_TAG          = 'h5000;
 +
 +  localparam int ONE_BANK_BLOCKS = 100;
 +  localparam int ONE_BANK_SKIP   = 4;
@@ -121,6 +124,10 @@
 +          block = 27'(random32()) & 27'h3ffffff;
 +        while (model.blocks.exists(block));
 +        write_full_block(block, random_block(STYLE_RANDOM));
++      end
++      RATE_EIGHT_SET: begin
++        block = review_block(EIGHT_TAG + index, PACKED_SET, 3);
++        write_full_block(block, random_block(STYLE_RANGE7));
 +      end
 +      default: begin
 +        block = review_block(PACKED_TAG + index, PACKED_SET, 3);
@@ -398,4 +405,13 @@
 +    rate_check(rate, 1000);
 +    update_pace_check(1000);
 +    rate_wait_blocks(20000, "packed blocks");
++
++    // Packed blocks of 8 beats, each a new line of the same set. Every way
++    // still holds a dirty line, so every block evicts one. The line beats
++    // fall between packets that follow each other without a gap.
++    start_case("dirty_set_eight_beat_stream");
++    rate_measure(RATE_EIGHT_SET, 0, DIRTY_WARMUP, rate);
++    rate_check(rate, 1000);
++    update_pace_check(1000);
++    rate_wait_blocks(20000, "eight-beat blocks");
 +  endtask
