@@ -401,7 +401,8 @@ model-timing:
 # The report and the comparison on inputs made to break them: a budget that
 # the probe response cannot meet, a model whose probe_rsp_valid is fast, and
 # a block table that lacks the rows of wr_valid, holds a port that the model
-# lacks and has a line without slack.
+# lacks and has a line without slack. The comparison's counts are taken over
+# the rows that already fail on the good model (signoff/pending).
 PORT_TIMING_TEST = $(PORT_TIMING)/selftest
 
 port-timing-selftest:
@@ -418,7 +419,8 @@ port-timing-selftest:
 	    AGAINST=$(PORT_TIMING)/edge_block_func_ss.tsv \
 	    $(call run_layout_check,flow/port_timing.tcl,$(PORT_TIMING_TEST)/fast_model.log)
 	grep -q "^FAIL probe_rsp_valid  *output_setup  *clk_core .* model minus block  *+[1-9][0-9]*\.[0-9] ps" $(PORT_TIMING_TEST)/fast_model.log
-	grep -q "^port_timing: [0-9]* passed, 3 failed" $(PORT_TIMING_TEST)/fast_model.log
+	good=$$(sed -n 's/^port_timing: [0-9]* passed, \([0-9]*\) failed.*/\1/p' $(PORT_TIMING)/edge_model_func_ss.log); \
+	test -n "$$good" && grep -q "^port_timing: [0-9]* passed, $$((good + 3)) failed" $(PORT_TIMING_TEST)/fast_model.log
 	$(PYTHON_EXE) tests/cases/views_edit.py table $(PORT_TIMING)/edge_block_func_ss.tsv $(PORT_TIMING_TEST)/broken_block.tsv
 	! MODEL=$(VIEWS)/pwc_func_ss.lib ABSTRACT=$(VIEWS)/pwc.lef CORNER=ss MODE=func CLOCK_REFERENCE=edge \
 	    ROWS=port SDC_FILE=$(VIEWS_SDC) OUT_TABLE=$(PORT_TIMING_TEST)/broken_block_model.tsv \
@@ -429,7 +431,8 @@ port-timing-selftest:
 	grep -q "^FAIL port spare_valid of the block is missing from the model" $(PORT_TIMING_TEST)/broken_block.log
 	grep -q "^FAIL spare_valid  *input_hold  *clk_core  *model none  block -50.0 ps  timed on one side only" \
 	    $(PORT_TIMING_TEST)/broken_block.log
-	grep -q "^port_timing: [0-9]* passed, 7 failed" $(PORT_TIMING_TEST)/broken_block.log
+	good=$$(sed -n 's/^port_timing: [0-9]* passed, \([0-9]*\) failed.*/\1/p' $(PORT_TIMING)/edge_model_func_ss.log); \
+	test -n "$$good" && grep -q "^port_timing: [0-9]* passed, $$((good + 7)) failed" $(PORT_TIMING_TEST)/broken_block.log
 	@echo "port-timing-selftest: the report and the comparison failed on their bad inputs"
 
 # ----------------------------------------------------------------------------
@@ -652,12 +655,17 @@ signoff-e64: e64-layout
 	$(MAKE) --no-print-directory e64-views
 	$(MAKE) --no-print-directory judge-e64
 
+# The model comparison and the block's scripts run last, since the
+# fill_valid hold row and the utilization at floorplan are listed in
+# signoff/pending and fail. The target ends with the comparison's status
+# once the scripts have run.
 judge-e64:
 	signoff run signoff/pwc_e64.toml -j $(SIGNOFF_CORES) --record --out $(E64_SIGNOFF)
-	$(MAKE) --no-print-directory -j 1 check-own-e64
-	$(call e64_make,check-pin-order port-timing model-timing views-readback $(E64_VIEW_VARS))
+	$(call e64_make,check-pin-order port-timing views-readback $(E64_VIEW_VARS))
 	$(MAKE) --no-print-directory -j 1 clock-report-e64 e64-path-classes-routed e64-critical e64-lib-compare e64-selftest
 	$(MAKE) --no-print-directory -j 1 e64-bench e64-bench-selftest picture-e64
+	$(call e64_make,model-timing $(E64_VIEW_VARS)); status=$$?; \
+	$(MAKE) --no-print-directory -j 1 check-own-e64 && exit $$status
 
 e64-views:
 	$(call e64_make,handoff $(E64_VIEW_VARS))
@@ -685,8 +693,8 @@ runs/spare_list_e64.tsv: $(E64)/7_eco.odb flow/spare_list.py
 # shift, four-state reset, SLVT, utilization at every stage, targets, and
 # the spare groups' reach and count
 check-own-e64:
-	$(call e64_make,check check-scan check-xprop check-slvt check-utilization check-targets $(E64_CHECKS))
 	$(MAKE) --no-print-directory check-spare-reach check-spare-count SPARE_DEF=$(E64)/7_eco.def
+	$(call e64_make,check check-scan check-xprop check-slvt check-targets check-utilization $(E64_CHECKS))
 
 clock-report-e64:
 	$(call e64_make,clock-report CLOCK_SPEF=$(E64_SIGNOFF)/parasitics LOGS=$(E64_LOGS) RESULTS=$(E64))
@@ -835,13 +843,18 @@ signoff-lane-b:
 	done
 	$(MAKE) --no-print-directory judge-e64
 
+# The model comparison runs last, since its fill_valid hold row is listed in
+# signoff/pending and fails. Its self-test still runs after it, and the
+# target then ends with the comparison's status.
 judge-pwc:
 	signoff run signoff/pwc.toml -j $(SIGNOFF_CORES) --record --out $(PWC_SIGNOFF)
 	$(MAKE) --no-print-directory -j 1 check check-own $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory -j 1 check-spare-reach check-spare-count check-spare-selftest pwc-critical
-	$(MAKE) --no-print-directory -j 1 check-pin-order port-timing model-timing views-readback clock-report
-	$(MAKE) --no-print-directory -j 1 check-selftest check-own-selftest port-timing-selftest views-readback-selftest
+	$(MAKE) --no-print-directory -j 1 check-pin-order port-timing views-readback clock-report
+	$(MAKE) --no-print-directory -j 1 check-selftest check-own-selftest views-readback-selftest
 	$(MAKE) --no-print-directory -j 1 gate-checks gate-checks-selftest picture runs/spare_list.tsv
+	$(MAKE) --no-print-directory -j 1 model-timing; status=$$?; \
+	$(MAKE) --no-print-directory -j 1 port-timing-selftest && exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -356,7 +356,10 @@ if {$rows_by eq "interface"} {
 # the block's delays without derate, and the parent's 5% cell derate on the
 # instance restores them, as the mode's constraints do here. What is left
 # comes from interpolating the model's tables at the parent's slew and load,
-# up to 1.0 ps on release 1.0.
+# up to 1.0 ps on release 1.0. The model writer also times two inputs of one
+# gate that come from one port as switching together, which shortens the
+# gate's early delay. On release 1.5 this makes the fill_valid hold row 4.6
+# ps more conservative than the block at SS, and the row fails.
 set tolerance 2.0
 
 set slacks {}
