@@ -691,10 +691,15 @@ runs/spare_list_e64.tsv: $(E64)/7_eco.odb flow/spare_list.py
 # The block's scripts on the derivative's layout with its own RTL and
 # synthesis: floorplan and placement checks against its own outline, scan
 # shift, four-state reset, SLVT, utilization at every stage, targets, and
-# the spare groups' reach and count
+# the spare groups' reach and count. The checks that read the utilization
+# at floorplan run last and both run, since it is listed in signoff/pending.
 check-own-e64:
 	$(MAKE) --no-print-directory check-spare-reach check-spare-count SPARE_DEF=$(E64)/7_eco.def
-	$(call e64_make,check check-scan check-xprop check-slvt check-targets check-utilization $(E64_CHECKS))
+	$(call e64_make,check-scan check-xprop check-slvt check-targets $(E64_CHECKS))
+	status=0; \
+	$(call e64_make,check $(E64_CHECKS)) || status=1; \
+	$(call e64_make,check-utilization $(E64_CHECKS)) || status=1; \
+	exit $$status
 
 clock-report-e64:
 	$(call e64_make,clock-report CLOCK_SPEF=$(E64_SIGNOFF)/parasitics LOGS=$(E64_LOGS) RESULTS=$(E64))
@@ -864,13 +869,15 @@ judge-pwc:
 check: $(RESULTS)/1_synth.v $(RESULTS)/3_place.odb
 	python3 checks/no_withdrawn_shape.py $(RESULTS)/1_synth.v \
 	    $(RESULTS)/2_1_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/3_place.odb
+	@status=0; \
 	IN_DB=$(RESULTS)/2_1_floorplan.odb STAGE=floorplan \
 	    $(call run_layout_check,checks/floorplan_check.tcl,$(LOGS)/floorplan_check.log) \
-	    || { grep -h "FAIL\|rror" $(LOGS)/floorplan_check.log; exit 1; }
+	    || { grep -h "FAIL\|rror" $(LOGS)/floorplan_check.log; status=1; }; \
 	IN_DB=$(RESULTS)/3_place.odb STAGE=place \
 	    $(call run_layout_check,checks/floorplan_check.tcl,$(LOGS)/place_check.log) \
-	    || { grep -h "FAIL\|rror" $(LOGS)/place_check.log; exit 1; }
-	@tail -n 1 $(LOGS)/floorplan_check.log $(LOGS)/place_check.log
+	    || { grep -h "FAIL\|rror" $(LOGS)/place_check.log; status=1; }; \
+	tail -n 1 $(LOGS)/floorplan_check.log $(LOGS)/place_check.log; \
+	exit $$status
 
 # Each check must fail on an input made to break it.
 SELFTEST := $(BUILD)/selftest
@@ -942,9 +949,11 @@ check-slvt: $(SLVT_DEF)
 	$(PYTHON_EXE) checks/slvt_share.py $(SLVT_DEF) --units
 
 check-utilization: $(RESULTS)/3_place.odb
-	$(PYTHON_EXE) checks/utilization.py floorplan $(RESULTS)/2_1_floorplan.def $(CELL_LEFS)
-	$(PYTHON_EXE) checks/utilization.py place $(RESULTS)/3_place.def $(CELL_LEFS)
-	$(if $(wildcard $(RESULTS)/6_final.def),$(PYTHON_EXE) checks/utilization.py final $(RESULTS)/6_final.def $(CELL_LEFS),@echo "utilization: final layout not built yet")
+	status=0; \
+	$(PYTHON_EXE) checks/utilization.py floorplan $(RESULTS)/2_1_floorplan.def $(CELL_LEFS) || status=1; \
+	$(PYTHON_EXE) checks/utilization.py place $(RESULTS)/3_place.def $(CELL_LEFS) || status=1; \
+	$(if $(wildcard $(RESULTS)/6_final.def),$(PYTHON_EXE) checks/utilization.py final $(RESULTS)/6_final.def $(CELL_LEFS) || status=1;,echo "utilization: final layout not built yet";) \
+	exit $$status
 
 # Targets that the sign-off command does not measure. The netlist is read
 # with the slow corner of the cells and memories, for pin directions and
