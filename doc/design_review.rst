@@ -29,7 +29,12 @@ crossings, and against the timing and electrical budgets, and added findings
 M1 to M5. A review of section 15 (the derivative ``pwc_e64`` with 64 tracker
 entries, release 1.4), under the same rules, looked for faults in ordinary
 operation, at limits, resets and mode changes, and against the budgets, and
-added findings E1 to E5.
+added findings E1 to E5. Three legal streams that ran below the interface's
+rates gave findings T1 to T3, and a review of their mend (release 1.5),
+under the same rules and by a reviewer who had no part in it, working
+streams through the mended RTL in the simulator against release 1.3.1,
+added findings T4 to T6. Probes of further streams and seeds during the
+mend added findings T7 to T9.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 serious findings of section 13 concern the layout, so runs of the spare
@@ -248,6 +253,43 @@ table lists every finding, its fix and what covers it.
                                                                               group fast
    E5   ``cells`` read as the planned size allows 1.5 times it,     minor     ``cells = 70000``, the planned size from section 9's count   Sign-off size check on pwc_e64
         so 140,000 let 210,000 cells pass                                     at 64 entries and the changes before the freeze
+   T1   Overdrawn blocks after four blocks collect settled at 34    serious   An edge at which pass 2 takes a bank ends the refusal count  rates: overdraw_stream_held_blocks
+        cycles a block (944 beats per kcycle): pass 1 was refused             of pass 1, so pass 1 waiting behind a pass 2 block no
+        while pass 2 read the one bank that the intake left, and              longer forces the intake to yield (section 3.5)
+        eight refusals forced two intake edges a block
+   T2   Partial beats each needing a fill ran at 734, and four      serious   The fill port counts a slot that pass 1 empties at the same  rates: partial_once_stream,
+        bank-0 read-merge-writes a block at 584 with fills 26 to              edge as free, and the beat in the port register comes last   partial_bank0_stream,
+        37 cycles apart: a fill beat waited behind the beat four              in the age order unless it waits for its slot (section       one_bank_fill_spacing
+        older in its bank, fill_ready fell, and the newest beat               3.4). Fills come 21 cycles apart
+        was merged ahead of the waiting one
+   T3   New blocks that each evict a dirty metadata line ran at     serious   The victim is offered from the compare, the waits for its    rates: dirty_sets_raw_stream,
+        485 (raw) and 889 (4-beat packets): an update took 18 to              acceptance are one state and the code is merged on its way   dirty_set_packed_stream
+        33 cycles while blocks came every 16                                  to the macros, 15 cycles an update (section 3.6)
+   T4   The first form of the mend held pass 2 while a fill beat    serious   The hold was dropped. A sweep of nine stream kinds at fill   Sweep in runs/throughput_1_5.rst;
+        waited for its slot, which left a bank idle when the                  latencies 4, 6 and 8 is at or above release 1.3.1 in every   no bench case
+        intake's next beat refused pass 1 there: partial streams              case
+        in banks 0 and 1 fell from 491 and 319 to 485 and 310
+   T5   The specification and the interface said that the intake    minor     Both now say that the intake yields at each edge until the   None (text)
+        yields one edge after eight refusals, and the first text              access is taken and that a packet read restarts the count
+        of the mend that an edge granted to the other pass does               of a fill merge
+        not count. The intake yields on consecutive edges, and a
+        pass 2 grant restarts the count of pass 1
+   T6   Partly covered streams in one bank (275) or two banks       minor     None. The interface excepts streams of partly covered        None
+        (343) run below the fill port's and the banks' bounds, as             blocks that need fills from its rates, and the mend raised
+        in release 1.3.1                                                      both (270 and 320 before)
+   T7   With every way of a set dirty, 8-beat packets ran at 889:   serious   Into an empty skid buffer the writeback unit takes the line  rates: dirty_set_eight_beat_stream
+        the line beat took the writeback unit's input in the                  and the next packet's first beat at one edge (section 3.6)
+        cycle of the next packet's first beat, the encoder held a
+        row, and pass 2 and the intake lost an edge a block
+   T8   Streams that mix raw packets with shorter ones over dirty   minor     None. The line fill waits for its victim's beat (interface,  None; the interface excepts the
+        sets run below one beat a cycle (934 to 941 in a scratch              section 10), so the update behind a victim that meets an     stream (section 3)
+        stream), since a victim's line waits through each open                open raw packet waits too. Deeper buffering would be a
+        raw packet and its update with it                                     change of its own
+   T9   The probe run fails with seed 4 on release 1.3.1 and        minor     None in the design. The reference model should retire the    Listed; the bench runs seed 1,
+        seeds 5 and 35 on the mended design: a later write                    oldest matching state and keep the later equal ones. The     which passes
+        restores bytes that an earlier one changed, the model                 model is locked, and no patch of it was made
+        credits the first copy's packet with the last state and
+        rejects the second copy's legal packet
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

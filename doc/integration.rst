@@ -13,9 +13,11 @@ Partial-write coalescer: integration notes
 pipeline of its L2 slice, one instance per slice. Its ports, registers and
 behaviour are given in *Partial-write coalescer: interface*, and its
 floorplan and clocking in *Partial-write coalescer: specification*. The
-figures below come from the final layout, rebuilt from a clean checkout by
-``make signoff`` in run ``signoff_rel``, which sign-off passed, and each
-names the run that measured it. Figures that rest on the memories'
+figures of sections 1 to 11 come from release 1.0's final layout, rebuilt
+from a clean checkout by ``make signoff`` in run ``signoff_rel``, which
+sign-off passed, and each names the run that measured it. Release 1.5, the
+block as now delivered, keeps release 1.0's outline, pins and budgets, and
+section 16 gives what differs. Figures that rest on the memories'
 typical-only views are estimates.
 
 The block is a rectangle with its long edge facing the slice. The table
@@ -593,3 +595,38 @@ A driver of the high-end part must poll BUSY with a time-out of at least
 11,604 ``clk_core`` cycles. One written for ``pwc``'s 8,936 would abandon
 commands that end legally. The parent's constraints and the exceptions of
 section 6 are ``pwc``'s.
+
+16 Release 1.5
+==============
+
+Release 1.5 of ``pwc`` is release 1.3.1's function with the throughput mend
+(specification, sections 3.4 to 3.6 and 16), built from synthesis with its
+spare groups designed in. Its abstract equals release 1.0's pin by pin and
+shape by shape, so it takes the same place in the slice, and the parent's
+constraints and the exceptions of section 6 are unchanged. CTRL.PROBE_FIRST
+is bit 3 of CTRL as in release 1.3.1 (section 14), and the BUSY bound of
+8,936 cycles holds while it is 0. ``make handoff`` builds the views under
+``build/pwc/views`` with release 1.0's file names, and
+``runs/spare_list.tsv`` lists the spares for a later metal-only change.
+The table gives what differs from release 1.0 for the parent.
+
+.. table:: Release 1.5 against release 1.0 (runs tput_r3 and signoff_rel)
+
+   ================================  ==========================================================
+   Item                              Release 1.5
+   ================================  ==========================================================
+   Rates                             One beat a cycle in different banks also after blocks
+                                     collect and over dirty metadata sets, partly covered
+                                     streams at the fill port's bound (interface, section 3)
+   Placed cells, utilization         58,701, 59.4% of the core (57,947, 59.0%)
+   clk_core insertion at SS          377.3 ps mean at the registers (315.1 ps), skew 17.8 ps
+                                     (19.5 ps)
+   Setup, hold                       +51.2 ps at SS, +8.6 ps at FF (shift), +10.9 ps at FF
+                                     (func)
+   Power, static IR drop             121.8 mW on the workload, 2.4 mW of it leakage
+                                     (estimate); 2.69% on VDD and 2.48% on VSS
+   SLVT cells                        3,380 of 58,719 instances (5.76%; none in release 1.0)
+   Spares                            1,102 in 58 groups, all fast, 1.88% of the placed cells,
+                                     every cell within 23.90 um of a group
+   ================================  ==========================================================
+

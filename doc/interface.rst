@@ -17,11 +17,14 @@ the tag pipeline asks whether a block is held, and a hit flushes it. APB3
 registers on their own clock set the enables and the age threshold, issue a
 flush of everything held and read the counters.
 
-The derivative ``pwc_e64`` of the high-end part (release 1.4) holds 64
-tracker entries in place of 35, with release 1.3.1's ports, registers and
-ordering. Two figures follow the number of entries, the capacity threshold
-(section 4) and the BUSY bound (section 8), and both are given for each
-level.
+This document describes release 1.5 of ``pwc``. The derivative ``pwc_e64``
+of the high-end part (release 1.4) holds 64 tracker entries in place of 35,
+with the same ports, registers, ordering and rates. Two figures follow the
+number of entries, the capacity threshold (section 4) and the BUSY bound
+(section 8), and both are given for each level. Releases 1.0 to 1.3.1
+and the grade ``pwc_1g2`` differ where this document names them, and miss
+the rates of section 3 in the streams that *Partial-write coalescer:
+design review* lists as findings T1 to T3 and T7.
 
 A block holds 64 RGBA8 pixels in 16 beats of 128 bits. Pixel ``p`` lies in
 beat ``p / 4`` at bytes ``4 (p mod 4)`` to ``4 (p mod 4) + 3``, channel ``c``
@@ -77,7 +80,8 @@ APB ports to ``clk_apb``. The table lists every port.
    apb_pwdata           in    32     clk_apb   Write data
    apb_prdata           out   32     clk_apb   Read data
    apb_pready           out   1      clk_apb   Transfer ends
-   apb_pslverr          out   1      clk_apb   Transfer error, valid with apb_pready, else low
+   apb_pslverr          out   1      clk_apb   Transfer error, valid with apb_pready. It is low otherwise, except until
+                                                the first clk_apb edge of an APB reset
    scan_en              in    1      both      Scan shift enable, 0 in functional mode
    scan_mode            in    1      both      Scan mode, 0 in functional mode
    scan_in              in    8      both      Scan chain inputs
@@ -88,8 +92,9 @@ Every valid/ready link transfers on a rising edge at which both are high.
 Valid, once high, stays high with stable payload until the transfer. While
 valid is low the payload carries no meaning and may change. Every
 ready output of the coalescer is registered, and every input of the
-coalescer is registered at the port, so the receiving side of each link
-keeps room for two more transfers after it lowers ready. ``wb_ready`` and
+coalescer is registered at the port, so the coalescer keeps room on its
+own input links for two more transfers after it lowers ready. On every link
+a transfer needs valid and ready high at one edge. ``wb_ready`` and
 ``fill_req_ready`` load the output registers of their links directly.
 
 3 Write intake
@@ -103,10 +108,17 @@ changes no byte, but is otherwise handled like any other beat.
 
 The coalescer takes one beat a cycle when consecutive beats fall in
 different banks, the bank being ``wr_addr[1:0]``, and one beat every two
-cycles when they fall in the same bank. ``wr_ready`` falls only when the
-8-entry queue has fewer than three free slots, which happens when the
-tracker is full and its oldest block has not yet left, or when flushes hold
-the banks longer than the bound of section 6.
+cycles when they fall in the same bank. These rates hold for any addresses
+and from any state of the tracker and the metadata cache, except in a
+stream of partly covered blocks that each need a fill, which the fill port
+and the banks bound (*Partial-write coalescer: specification*, section 8),
+and in a stream of new blocks that each evict a dirty metadata line while
+raw packets keep the writeback port busy, whose line beats wait for the
+open packets (*Partial-write coalescer: specification*, section 3.6). ``wr_ready``
+falls only when the 8-entry queue has fewer than three free slots, for
+example when consecutive beats fall in one bank, when the tracker is full
+and its oldest block has not yet left, or when flushes hold the banks longer
+than the bound of section 6.
 
 4 Blocks and flushes
 ====================
@@ -150,7 +162,7 @@ Release 1.0
 ranked a probe hit first at every selection, so a command could wait
 without bound under steady probe hits.
 
-In release 1.3.1, CTRL.PROBE_FIRST chooses between the two orders. With 0,
+From release 1.3.1 on, CTRL.PROBE_FIRST chooses between the two orders. With 0,
 its reset value, the order is the one above. With 1, a probe-hit block ranks
 first at every selection, as in release 1.0: the command takes no turn, and
 its blocks wait for as long as probe hits keep naming other collecting
@@ -185,8 +197,9 @@ high and fill data beginning 4 cycles after the fill request is taken and
 continuing one beat a cycle, the last beat of the writeback packet is
 accepted at most 48 cycles after the flush is requested. The request is the
 edge at which the probe response's P2 stage is loaded for a probe hit, the
-edge that makes the block fully covered for a full-cover flush, and the edge
-at which the core takes the command for a flush command.
+edge that makes the block fully covered, the one after the edge at which
+the covering beat takes its entry, for a full-cover flush, and the edge at
+which the core takes the command for a flush command.
 
 5 Probes
 ========
@@ -230,7 +243,8 @@ of that line has been accepted. The slice returns, for a fill accepted after
 that beat, the data written, decompressed with the code of that packet.
 
 The compression codes of the blocks are kept in metadata lines of 16 codes,
-the line of a block being its address ``[26:4]`` and its slot ``[3:0]``. The
+the line of a block being its address ``[26:4]`` and its slot ``[3:0]``,
+slot s in bits 4s + 3 to 4s of the line. The
 coalescer caches them in 256 sets of four ways, the set being block address
 ``[11:4]``. Each block writeback packet updates the code of its block, and
 the updates of one set apply in the order of their packets. An update of a
@@ -258,9 +272,11 @@ the bit marked .. as it was. Nothing else changes them.
    3            0     ..    0
    ===========  ====  ====  ====
 
-Flushes may hold a bank for up to eight consecutive refusals of the intake,
-after which the intake yields one cycle to the flush. A flush access is
-never placed between the read and the write of a read-merge-write.
+A flush access that is refused on eight consecutive edges makes the intake
+yield to it at each following edge until the access is taken. An edge at
+which a packet read takes a bank starts the count of a fill merge again. A
+flush access is never placed between the read and the write of a
+read-merge-write.
 
 7 Compression
 =============
@@ -295,11 +311,11 @@ a register does not define read 0 and ignore writes. An access to any other
 address ends with ``apb_pslverr`` high, and a read of it returns 0.
 
 CTRL bit 3 read 0 and ignored writes in releases 1.0, 1.1, 1.2.1 and 1.3 and
-in the grade ``pwc_1g2``, and still does there. Release 1.3.1 gives it a
-meaning, PROBE_FIRST. A driver must write 0 to it unless it wants the strict
-probe order: a driver that writes ones to undefined bits (CTRL =
-0xFFFFFFFF, say) sets the strict order on release 1.3.1, and its wait for
-BUSY then has no bound under steady probe hits.
+in the grade ``pwc_1g2``, and still does there. Releases 1.3.1, 1.4 and 1.5
+give it a meaning, PROBE_FIRST. A driver must write 0 to it unless it wants
+the strict probe order: a driver that writes ones to undefined bits (CTRL =
+0xFFFFFFFF, say) sets the strict order, and its wait for BUSY then has no
+bound under steady probe hits.
 
 .. table:: Register map
 
@@ -310,12 +326,13 @@ BUSY then has no bound under steady probe hits.
    ..       ..          ..      1      1         FULL_EN, flush a block when fully covered
    ..       ..          ..      2      0         AGE_EN, flush a block by age
    ..       ..          ..      3      0         PROBE_FIRST, a probe-hit block ranks first at every flush
-                                                 selection (release 1.3.1 only, section 4)
+                                                 selection (from release 1.3.1 on, section 4)
    0x004    AGE         RW      7:0    0x10      THRESHOLD, in units of 16 clk_core cycles
    0x008    FLUSH       WO      0      ..        Write 1 to flush every held block and metadata line
    0x00C    STATUS      RO      0      0         BUSY, a flush command is in progress
    ..       ..          ..      1      ..        CORE_RESET, the core domain is in reset
-   ..       ..          ..      2      0         ABORTED, the last flush command ended in a core reset
+   ..       ..          ..      2      0         ABORTED, set when a core reset ends a command, cleared when a FLUSH
+                                                 write issues one
    0x010    BEATS       RO      31:0   0         Write beats accepted
    0x014    BLOCKS      RO      31:0   0         Block writeback packets completed
    0x018    PROBES      RO      31:0   0         Probes accepted
@@ -325,8 +342,10 @@ BUSY then has no bound under steady probe hits.
    0x028    META_EVICT  RO      31:0   0         Metadata line writebacks
    =======  ==========  ======  =====  ========  =====================================================
 
-CTRL, AGE and STATUS end in the access phase's first cycle. Their values are
-held on the APB side and sent to the core after every write and after
+Every access but a counter read that is not refused ends in the access
+phase's first cycle. Outside a core reset, a write of STATUS or a counter
+and a read of FLUSH end without ``apb_pslverr`` and change nothing, and
+FLUSH reads 0. The values of CTRL and AGE are held on the APB side and sent to the core after every write and after
 either reset ends, so a read returns what was written. The core uses a new
 value at most 8 clk_core cycles plus 3 clk_apb cycles after the write.
 
@@ -336,8 +355,8 @@ the core and returns one of them. It is timed from edge ``A``, the clk_apb
 edge that ends its setup phase, and from ``S``, the second clk_core edge
 after ``A``. The snapshot holds the counts after edge ``S``, and the read
 ends in its fifth access cycle, with ``apb_pready`` sampled high at edge
-``A + 5``. A read whose setup phase meets an APB reset is decided later, and
-``A`` is then the third clk_apb edge after ``rst_apb_n`` rises. The table
+``A + 5``. An access whose setup phase ends before the third clk_apb edge
+after ``rst_apb_n`` rises is decided at that edge, which is then its ``A``. The table
 gives, for each counter, the last clk_core edge whose events the value
 includes.
 
@@ -396,8 +415,10 @@ The command covers every beat accepted on ``wr_*`` before the core takes
 it, and so every beat accepted before the FLUSH access ends. Each such beat
 is written back, then every dirty metadata line is written back, and BUSY
 clears after the last beat of these writebacks is accepted. A FLUSH write
-while BUSY is 1 ends with ``apb_pslverr`` and issues nothing. A write of 0
-to FLUSH does nothing.
+while BUSY is 1 ends with ``apb_pslverr``, whatever its data, and issues
+nothing. A write of 0 to FLUSH while BUSY is 0 does nothing. The core takes
+the command at the fourth clk_core edge after the clk_apb edge that ends
+the FLUSH access, one later when the synchronizer takes the toggle late.
 
 BUSY clears at most 8,936 ``clk_core`` cycles after the core takes the
 command in ``pwc``, and at most 11,604 in ``pwc_e64``, however the probes hit, when the slice answers each fill request
@@ -427,12 +448,15 @@ most) with margin, and both may be asserted in any order and overlap.
    ===========  =======================================================================================
    rst_core_n   Discards every held beat, block, fill and writeback in progress, the metadata cache and
                 the counters. wr_ready, fill_ready, probe_ready, fill_req_valid, wb_valid and
-                probe_rsp_valid fall with the reset and stay low while it is low. The readies stay low
-                through the fourth clk_core edge after release and are high at the fifth. The metadata
+                probe_rsp_valid fall with the reset and stay low while it is low. The readies are low at
+                the first four clk_core edges after rst_core_n rises and high at the fifth, at which a
+                transfer can take place. The metadata
                 tags are cleared over 256 cycles after release,
                 and code updates wait for that. On the APB side, STATUS.CORE_RESET reads 1, a counter read
                 or FLUSH write ends with apb_pslverr, a flush command in progress ends with BUSY cleared and
-                ABORTED set, and CTRL and AGE are sent again once the core is running. A command whose last
+                ABORTED set, and CTRL and AGE are sent again once the core is running. CTRL and AGE are
+                in use again at most 3 clk_apb plus 8 clk_core cycles after rst_core_n rises, and until
+                then the core uses their reset values. A command whose last
                 writeback beat was accepted before the reset, with only its done report crossing, may end
                 with ABORTED clear.
    rst_apb_n    CTRL, AGE and STATUS return to their reset values and apb_pready falls while the reset is low.

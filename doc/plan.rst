@@ -23,6 +23,11 @@ lie from 32 to 64, and the staging and mask memories hold 64 entries in
 every case. It is 48 at the first synthesis, and section 9 records the
 value chosen from the placed instance count.
 
+This document describes release 1.5, the delivered block: release 1.1's
+command turn (section 3.4), release 1.3.1's strict probe order (section 14)
+and the throughput mend of sections 3.4 to 3.6, built from synthesis as
+section 16 gives. Where an earlier release differs, the section names it.
+
 2 Units
 =======
 
@@ -149,11 +154,15 @@ overlaps the end of the previous pass 1, and its beats are certain to be
 taken because that pass 1 depends only on the banks.
 
 Fill beats wait in four slots, one for each bank, behind the fill port
-register. Pass 1 merges each fill beat under the inverse of the stored mask
-into a beat that is not full, then writes the beat back, and writes an
-untouched beat straight from the fill data. It takes the oldest waiting
-beat whose bank is free, so a filled block is merged in the order that the
-banks allow rather than in beat order. Pass 1 accumulates each channel's
+register. The port is ready whenever the beat that it will hold at the next
+edge can move into its bank's slot, a slot that pass 1 empties at this edge
+counting as free, so ``fill_ready`` falls exactly while the port register
+holds a block beat whose slot is taken. Pass 1 merges each fill beat under
+the inverse of the stored mask into a beat that is not full, then writes the
+beat back, and writes an untouched beat straight from the fill data. It
+takes the oldest waiting beat whose bank is free, the beat in the port
+register last unless it waits for its slot, so a filled block is merged in
+the order that the banks allow rather than in beat order. Pass 1 accumulates each channel's
 minimum and maximum. A fully covered block takes its beats in any bank
 order.
 
@@ -169,13 +178,19 @@ The four banks each take one access an edge. The intake has priority, but
 never between the read and the write of a flush read-merge-write, and a
 flush access is never placed between those of an intake read-merge-write.
 A flush access refused on eight consecutive edges stalls the intake at I2
-for one edge at which its bank is not in the middle of a read-merge-write.
-Pass 2 comes before pass 1 among flush accesses.
+at each following edge at which its bank is not in the middle of a
+read-merge-write, until the access is taken. Pass 2 comes before pass 1
+among flush accesses, and an edge at which pass 2 takes a bank ends the
+count of pass 1. While the intake does read-merge-writes, pass 1 can start
+one only in the bank that the intake leaves, which pass 2 often needs as
+well, so the two passes take turns there, and the turn must not make the
+intake yield.
 
 A pass 1 read-merge-write holds its bank on the next edge too, so it is
 not started in the bank of the beat in I2 or of the beat in I1 that follows
 it, except when a refused flush makes the intake yield. Without this rule a
-stream of overdrawn blocks lost one write cycle for each filled block.
+stream of overdrawn blocks lost one write cycle for each filled block. Pass
+1 also avoids the bank that pass 2 reads next.
 
 3.6 Metadata cache
 ------------------
@@ -187,7 +202,21 @@ dirty and tag bits (17 bits a way, way 0 low). Replacement is tree
 pseudo-LRU in registers. A code update that misses takes a free way or the
 pseudo-LRU victim, writes a dirty victim back as one beat, requests the
 line, and applies the update to the filled line. The line fill waits until
-the victim's beat is accepted at the port. After the core reset the unit
+the victim's beat is accepted at the port. The victim is read into its
+register at the compare and offered at the edge that decides the miss, the
+line is requested in the cycle after the victim's beat is accepted, and the
+new code is merged into the line on its way to the macros. An update takes
+6 cycles on a hit, 14 on a miss and 15 on a miss with a dirty victim at an
+idle port, within the 16 cycles of a block. A victim that meets an open
+block packet waits for its end and goes ahead of the next packet. Into an
+empty skid buffer the writeback unit takes the line beat and the next
+packet's first beat at one edge, so the line costs the encoder no cycle.
+A stream in which every raw block evicts a dirty line runs at 16 packet
+beats and one line beat a block, 941 beats per kcycle, and one of 4-beat or
+8-beat packets at one beat a cycle. In a stream that mixes raw packets with
+shorter ones, a victim's line waits through each open raw packet, and the
+update behind it waits with it, so such a stream can run below one beat a
+cycle while the port still has idle cycles. After the core reset the unit
 clears every tag in 256 cycles, and updates wait until then.
 
 4 Unit boundaries
@@ -438,7 +467,7 @@ is ``L`` cycles. While new blocks arrive every ``A`` cycles, ``L / A``
 rounded up are flushing at once, and one more entry must be free when the
 next block reaches I2, so ``S`` is ``L / A`` rounded up, plus one. The table
 gives the two streams that set ``S``, with ``L`` the longest measured in a
-simulation of each stream over 200 blocks or more.
+simulation of each stream over 200 blocks or more on release 1.0's design.
 
 .. table:: Capacity spare entries
 
@@ -470,17 +499,24 @@ stream runs at no more than
 beats a cycle. That is 762 beats per kcycle without metadata misses and 748
 at the workload's 13 line fills in 197 block fills. In the measured window,
 which holds 197 block fills and 13 line fills for 3,200 beats, the bound is
-3,200 / (197 x 21 + 13 x 6) = 759. Bank scheduling can recover only the fill
-beats that are refused while pass 1 is behind, 81 cycles of that window.
-The table gives the bound and the measured figure. The stream is not one of
-those that the interleaved figure is held over.
+3,200 / (197 x 21 + 13 x 6) = 759, and the window measured 754. The
+rates run's streams of blocks written once at consecutive addresses, one
+line fill in 16 block fills, run at the bound of 748 with block fills 21
+cycles apart, 27 across a line fill. A stream whose blocks
+are each written in ``b`` beats gets ``b`` beats for the same fill time, at
+most ``b / (16 + G + n (1 + G))`` a cycle, 187 per kcycle for four beats a
+block. A stream whose read-merge-writes fall in two banks only is bound by
+those banks instead, since each read-merge-write takes its bank for two
+edges. The table gives the bound and the measured figure. The stream is
+not one of those that the interleaved figure is held over.
 
 .. table:: Partly covered stream
 
    ====================================  ==================  ========  ==========================
    Stream                                Bound (per kcycle)  Measured  Run
    ====================================  ==================  ========  ==========================
-   Partly covered blocks, written once   748, 759 in window  744       signoff_rel, workload    
+   Partly covered blocks, written once   748, 759 in window  754       tput_r3, workload        
+   The same at consecutive addresses     748                 748       tput_r3, rates           
    ====================================  ==================  ========  ==========================
 
 The flush command ends within a bound when every probe hits. Let ``N`` be
@@ -518,9 +554,7 @@ more bank edges from the flush engine, which this bound does not cover.
 A probe-hit block outside the command waits, besides the probe-hit blocks
 ahead of it, behind one command block for each of those and one more, as
 long as command blocks collect. The k-th probe-hit block to wait therefore
-sees up to k command blocks selected after its hit, and a single one adds
-at most one block's ``P`` to its flush, which then ends within ``48 + 46 =
-94`` cycles when nothing else contends. This reads the requirement that a
+sees up to k command blocks selected after its hit. This reads the requirement that a
 probe hit flushes its entry first as first ahead of the slice's read of the
 block, with at most one command block ahead of each probe-hit selection;
 the strict ranking of release 1.0 is what left BUSY without a bound. In
@@ -945,7 +979,7 @@ new path.
 
 The slice of the high-end part keeps more blocks pending, so its coalescer
 holds 64 tracker entries, the top of the accepted range of 32 to 64. The
-level ``pwc_e64`` (release 1.4) is release 1.3.1's function with
+level ``pwc_e64`` (release 1.4) is release 1.5's function with
 ``ENTRIES`` at 64, built from synthesis with its own outline and with its
 spare groups designed in. At 64 entries the memories are exactly full: the
 staging rows ``{entry, beat[3:2]}`` take all 256 rows of each bank, and each
@@ -1054,16 +1088,49 @@ combinational from ``wb_ready`` and no RTL change is made.
 
 .. table:: Placed setup slack of the tracker's path classes at SS (ps)
 
-   ==================================  ===========  ===========  ===========
-   Class                               LVT and RVT  With SLVT    With spares
-   ==================================  ===========  ===========  ===========
-   Write lookup over 64 entries        +88.3        +134.2       +101.7
-   Probe lookup over 64 entries        +63.3        +86.1        +127.0
-   Lowest-free allocation              +13.9        +61.0        +52.2
-   Oldest-entry selection              -14.0        +35.5        +37.4
-   Capacity count against 59           +3.8         +79.0        +76.3
-   ``wb_ready`` to the tracker         +13.9        +61.0        +52.2
-   ==================================  ===========  ===========  ===========
+   ==================================  ===========  ===========  ===========  ===========
+   Class                               LVT and RVT  With SLVT    With spares  Release 1.5
+   ==================================  ===========  ===========  ===========  ===========
+   Write lookup over 64 entries        +88.3        +134.2       +101.7       +138.3
+   Probe lookup over 64 entries        +63.3        +86.1        +127.0       +168.8
+   Lowest-free allocation              +13.9        +61.0        +52.2        +84.8
+   Oldest-entry selection              -14.0        +35.5        +37.4        +83.3
+   Capacity count against 59           +3.8         +79.0        +76.3        +100.1
+   ``wb_ready`` to the tracker         +13.9        +61.0        +52.2        +84.8
+   ==================================  ===========  ===========  ===========  ===========
 
-The first two columns are placements without spares, the last the
-placement around the groups (the layout of run ``signoff_1_4``).
+The first two columns are placements of release 1.3.1's function without
+spares, the third the placement around the groups (the layout of run
+``signoff_1_4``), and the last that of the mended RTL (run ``tput_l3``).
+
+16 Release 1.5 layout
+=====================
+
+Release 1.5 is built from synthesis with the stages of release 1.0, in
+release 1.0's outline of 144.281 x 230.850 um and with every pin where
+release 1.0 has it, so its abstract takes release 1.0's place in the slice.
+Its spare groups are designed in as section 15.4 gives for ``pwc_e64``,
+with the same bound of 300 ps for the fast kinds. Synthesis maps to LVT
+and RVT, and timing repair may add SLVT within the 32% limit. The table
+gives the sizes of the mended RTL beside those of release 1.0's, rebuilt
+at commit 18bd279.
+
+.. table:: Sizes of release 1.0 (run r10_rebuild) and release 1.5 (run tput_l3)
+
+   ================================  ===============  ===============
+   Item                              Release 1.0      Release 1.5
+   ================================  ===============  ===============
+   Synthesized cells                 47,661           47,694
+   Registers                         10,130           10,135
+   Cells at floorplan (um2)          6,698.7          6,720.0
+   Utilization at floorplan          53.0%            53.1%
+   Spare groups, spares              none             58, 1,102
+   ================================  ===============  ===============
+
+Every group is fast, since the cells on placed paths under 300 ps of setup
+slack (18,912 of them) reach every part of the core. The outline was fixed
+at RTL freeze, so the mended netlist fills it to 53.1% at floorplan.
+``pwc_e64``'s outline was fixed by its first synthesis (section 15.2), and
+the mended RTL's synthesis at 64 entries, 68,894 cells and 9,456.3 um2,
+fills it to 53.5%.
+

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. README.rst  Release 1.1, 1.3.1 and 1.4 patches of the coalescer
+.. README.rst  Release 1.1 to 1.5 patches of the coalescer
 .. ============================================================================
 
-=======================================================
-Partial-write coalescer: releases 1.1, 1.3.1 and 1.4
-=======================================================
+=============================================================
+Partial-write coalescer: releases 1.1, 1.3.1, 1.4 and 1.5
+=============================================================
 
 1 Sources
 =========
@@ -19,10 +19,13 @@ blocks and before its first. Once the command's last block has left, the
 metadata clean sweep waits only for the code updates queued at that moment,
 because probe-hit blocks can keep the update queue from emptying.
 
-rtl/, tb/ and the reference model stay as release 1.0 has them.
-``make eco-sources`` copies them to ``build/eco/src``, applies the patches
-of this folder with ``patch -p1 -F0``, and points the copy's file lists at
-the copy. The table lists the patches.
+rtl/, tb/ and the reference model stay as release 1.0 has them. ``make
+sources`` copies them to ``build/src``, applies the patches of this folder
+with ``patch -p1 -F0``, then those of ``eco/probe_first`` and
+``eco/throughput``, and points the copy's file lists at the copy. Release
+1.1's sources alone are built by ``make eco-sources`` at commit 18bd279,
+which also holds the targets of the cross runs of section 4. The table
+lists the patches.
 
 .. table:: Patches
 
@@ -235,10 +238,10 @@ Release 1.3.1 gives CTRL bit 3, PROBE_FIRST, a meaning. With 1 a probe-hit
 block ranks first at every flush selection, as in release 1.0, and with 0
 the order and the command bound are those of release 1.1. The bench and the
 reference model of release 1.1 take one more patch each from
-``eco/probe_first``, beside the RTL's. ``make metal-sources`` copies rtl/,
-tb/ and the model to ``build/metal/src``, applies the patches of this folder
-and then those of ``eco/probe_first`` in name order, all with
-``patch -p1 -F0``. The patches of ``eco/probe_first`` are taken against
+``eco/probe_first``, beside the RTL's. ``make metal-sources``, at commit
+18bd279, copies rtl/, tb/ and the model to ``build/metal/src``, applies the
+patches of this folder and then those of ``eco/probe_first`` in name order,
+all with ``patch -p1 -F0``. The patches of ``eco/probe_first`` are taken against
 release 1.1's copy. The table lists the files.
 
 .. table:: Files of release 1.3.1
@@ -443,10 +446,10 @@ exceeds on this design, mostly in the three reset runs.
 9 Release 1.4 bench
 ===================
 
-The derivative ``pwc_e64`` (release 1.4) is release 1.3.1's function with 64
+The derivative ``pwc_e64`` (release 1.4) is release 1.5's function with 64
 tracker entries. ``eco/e64`` holds two patches, applied after those of
-``eco`` and ``eco/probe_first`` on the same copy by ``make e64-sources``
-(``build/e64/src``). ``rtl.patch`` sets the default of ``ENTRIES`` in
+``eco``, ``eco/probe_first`` and ``eco/throughput`` on the same copy by
+``make e64-sources`` (``build/e64/src``). ``rtl.patch`` sets the default of ``ENTRIES`` in
 ``rtl/pwc.sv`` to 64 and changes nothing else. ``tb.patch`` gives the bench
 the level's own constants, written from the interface: 64 entries, the
 capacity flush above 59 collecting entries, and the command bound of
@@ -547,3 +550,140 @@ cycle in several blocks would pass. The sign-off's bench item runs only the
 design description's twelve runs, and the review run is judged by coverage,
 mutants and ``make e64-bench``. ``tb/README.rst`` in the patched copy still
 gives pwc's 35 entries.
+
+10 Release 1.5 throughput mend
+==============================
+
+Three legal streams ran below the rates of *Partial-write coalescer:
+interface*, section 3. ``eco/throughput`` holds the mend, applied after the
+patches of ``eco`` and ``eco/probe_first`` by ``make sources``
+(``build/src``, the block ``pwc``) and before those of ``eco/e64`` by ``make
+e64-sources``. The specification (sections 3.4 to 3.6 and 8) gives the
+rules as they now stand.
+
+.. table:: Patches of the throughput mend
+
+   ==========  ==================================================================
+   Patch       Change
+   ==========  ==================================================================
+   rtl.patch   Staging: an edge granted to pass 2 ends the refusal count of pass
+               1. Flush unit: the fill port's ready counts a slot that pass 1
+               empties at the same edge as free, and the beat in the port
+               register comes last in the age order unless it waits for its
+               slot. Metadata cache: the victim is offered from the compare,
+               the waits for its acceptance are one state, and the code is
+               merged on its way to the macros
+   tb.patch    The run ``rates`` (``tb/pwc_tb_rates.sv``), one include and one
+               dispatch line in ``tb/pwc_tb.sv``
+   ==========  ==================================================================
+
+10.1 Rates run
+--------------
+
+The run holds each stream to the rate that the interface or the
+specification gives it. Each case starts from an empty tracker, after the
+power-on reset or after a flush command that has ended, with CTRL at its
+reset value. The slice takes every fill request at once, returns fill data
+4 cycles after the request and then one beat a cycle, and holds
+``wb_ready`` high. The bench keeps its write queue filled, so a beat is
+offered on every cycle. The rate is the number of beats taken in the 6,000
+cycles after a warm-up of 1,500 cycles, scaled to 1,000 cycles, and is
+printed as ``CASE name beats_per_kcycle N``. A rate below its bound, or a
+cycle of the window with no beat offered, ends the run with ``BENCH FAIL``.
+
+Where the fill port sets the rate, the block fill requests are timed as
+well. Two of them may be at most 21 cycles apart, 16 fill beats and the
+link's gap of 5 cycles, plus 6 cycles for each metadata line fill requested
+between them. The worst spacing with the line fills taken off is printed as
+``CASE name fill_spacing_cycles N``.
+
+The two streams over dirty metadata sets warm up for 12,000 cycles. Their
+code updates build up in the update queues and the tracker before
+``wr_ready`` falls, which takes about 9,000 cycles at 64 entries. Both
+also count the block packets and the line writebacks that end in the
+window, and each count must reach the blocks whose beats were taken in the
+window and the blocks that the stream takes at its bound, less 9 (the eight
+places of the update queues and one block cut by the window's edge). A
+design that serves updates too slowly takes only as many blocks as it lets
+out once its queues are full, so the rate alone would not show it.
+
+.. table:: Cases of the rates run
+
+   =============================  ==========================================================  =====================
+   Case                           Stimulus                                                    Bound
+   =============================  ==========================================================  =====================
+   overdraw_stream_empty_tracker  Overdrawn blocks at consecutive addresses, beats 0 to 15    1,000
+                                  with mask 0x00FF and again with mask 0x0FF0, so that
+                                  bytes 12 to 15 of every beat come from the fill
+   overdraw_stream_held_blocks    The same stream after four blocks at unrelated addresses,   1,000
+                                  one beat each with mask 0x00FF, are taken and collect
+   partial_once_stream            Blocks at consecutive addresses, each beat written once     744, spacing 21
+                                  with mask 0x7FFF or 0xFFFE
+   partial_bank0_stream           Beats 0, 4, 8 and 12 with mask 0x7FFF, the other beats      744, spacing 21
+                                  with 0xFFFF
+   one_bank_fill_spacing          100 blocks at consecutive addresses, beats 0, 4, 8 and 12   spacing 21
+                                  with mask 0x0FF0
+   dirty_sets_raw_stream          1,024 fully covered blocks with four tags in each of the    941, and 343 blocks
+                                  256 sets, left to leave, then fully covered blocks of
+                                  random data at random addresses (raw packets)
+   dirty_set_packed_stream        Then blocks of channel range 1 at most (4-beat packets),    1,000, and 366 blocks
+                                  4,096 block addresses apart, each a new line of one set
+   =============================  ==========================================================  =====================
+
+The first case is the control and passes on release 1.3.1 as well. Every
+block of every case is checked by the scoreboard as its packet arrives, and
+a flush command after each of the first five cases checks memory and the
+metadata.
+
+10.2 Results
+------------
+
+The table gives each case in the simulator on release 1.3.1 and on the
+mended design, at 35 and at 64 entries. On release 1.3.1 the run ends in
+``BENCH FAIL`` with 12 errors at both sizes, every case but the control
+failing. With the mend it passes at both sizes in 9 s.
+
+.. table:: Rates run before and after the mend
+
+   =============================  ========  ===========  ===========  ===========  ===========
+   Case                           Bound     1.3.1, 35    Mend, 35     1.3.1, 64    Mend, 64
+   =============================  ========  ===========  ===========  ===========  ===========
+   overdraw_stream_empty_tracker  1,000     1,000        1,000        1,000        1,000
+   overdraw_stream_held_blocks    1,000     944          1,000        949          1,000
+   partial_once_stream            744       734          748          733          749
+   ..  spacing (cycles)           21        24           21           26           21
+   partial_bank0_stream           744       584          748          584          749
+   ..  spacing (cycles)           21        37           21           37           21
+   one_bank_fill_spacing          21        23           21           23           21
+   dirty_sets_raw_stream          941       484          941          484          949
+   ..  block packets              343       182          353          182          352
+   dirty_set_packed_stream        1,000     889          1,000        889          1,000
+   ..  block packets              366       333          375          333          375
+   =============================  ========  ===========  ===========  ===========  ===========
+
+The twelve runs, the review run and random seeds 2 to 6 pass on the mended
+design at both sizes. The workload figures stay 1,000 interleaved and 610
+same-bank beats per kcycle, 4 cycles of probe latency and 46 of flush
+latency, the partly covered stream rises from 747 to 754, and the flush
+run's command time falls from 6,058 to 5,908 cycles at 35 entries and from
+7,954 to 7,714 at 64.
+
+10.3 Misses
+-----------
+
+- The rates run is an extra bench of the sign-off configurations, so the
+  sign-off's bench item does not count it. Coverage, mutants, ``make
+  e64-bench`` and the simulator runs of this section judge it.
+- Streams that the mend was checked against outside the bench, such as the
+  partial streams in banks 0 and 1 and the random mixes of the design
+  review's sweep (finding T4), have no case here, since the specification
+  gives them no rate.
+- With every way of a set dirty, a stream of 8-beat packets
+  into one set runs below one beat a cycle (finding T7).
+- The probe run fails with seeds 4 on release 1.3.1 and 5 and 35 on the
+  mended design. The reference model takes the newest of two equal states
+  of a block, when a later write restores bytes that an earlier one
+  changed, and then rejects the older copy's packet, which is legal
+  (finding T8). The design keeps the order of copies there. Seed 1, which
+  the bench runs, passes.
+

@@ -9,9 +9,9 @@ pwc layout runs
 1 Layout
 ========
 
-The final layout (run ``route_ports``, rebuilt unchanged as ``signoff_rel``)
-is 144.281 um by 230.850 um, with the staging memories in two columns next
-to the west port band and the metadata memories against the east edge. The
+The final layout of release 1.5 (run ``tput_r3``) is 144.281 um by 230.850
+um, release 1.0's outline, with the staging memories in two columns next to
+the west port band and the metadata memories against the east edge. The
 first picture shows the placed cells, the memories by group and the pins,
 the west pins coloured by byte lane with lane 0 at the north end. The second
 shows global-route usage over capacity per gcell of the same layout. Usage
@@ -127,9 +127,20 @@ views are typical only.
    e64_r9              pwc_e64 all groups fast     +38.2       0     +9.2         18 tracks  0       n/a        e64_1_4.rst
    signoff_1_4         make signoff, six levels    +44.8       n/a   +10.1        n/a        0       21,712     signoff_1_4.txt
    release_1_4b        release bars, signoff_1_4   +44.8       n/a   +10.1        n/a        0       21,712     release_1_4b.txt
+   pwc_trial           pwc flow on release 1.3.1   +47.5       n/a   +10.4        n/a        0       18,602     throughput_1_5.rst
+   tput_l1             mended layouts, first form  +39.4       0     +9.6         n/a        0       n/a        throughput_1_5.rst
+   tput_r1             sign-off of tput_l1, pwc    stopped     n/a   n/a          n/a        n/a     n/a        throughput_1_5.rst
+   tput_l2             hold dropped, scan margin   +42.0       0     +9.9         n/a        0       n/a        throughput_1_5.rst
+   r10_rebuild         release 1.0 at 18bd279      n/a         n/a   n/a          n/a        n/a     n/a        throughput_1_5.rst
+   tput_l3             final RTL, both levels      +46.8       0     +8.6         n/a        0       n/a        throughput_1_5.rst
+   tput_r3             sign-off of tput_l3, pwc    +51.2       n/a   +8.6         n/a        0       18,641     throughput_1_5.rst
+   tput_r3_e64         sign-off of tput_l3, e64    +46.2       n/a   +8.3         n/a        0       21,879     throughput_1_5.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
-The rows of ``signoff_1_4`` and ``release_1_4b`` give ``pwc_e64``'s figures.
+The rows of ``signoff_1_4`` and ``release_1_4b`` give the figures of
+``pwc_e64``'s first layout, and those from ``pwc_trial`` on the runs of
+release 1.5, in which ``pwc`` and ``pwc_e64`` carry the throughput mend.
+Layout rows of release 1.5 give ``pwc``'s figures after the ECO round.
 The overflow of every global route was 0: the last report of each named 6
 to 26 gcell edges over the adjusted capacity (7 to 18 for ``pwc_e64``), all
 with free tracks, and the

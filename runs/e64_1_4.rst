@@ -17,7 +17,9 @@ the first sign-off with ``--record``, of the layout that commit b41527f
 builds. Its spare kinds failed the check of design review finding E4
 (section 8). Run ``signoff_1_4`` is ``make signoff`` of the six levels from
 a clean checkout of commit a65a137, whose layout has every spare group
-fast. Its figures are release 1.4's.
+fast. Its figures are those of release 1.4's first layout. The level was
+then built again with release 1.5's throughput mend, and
+``runs/throughput_1_5.rst`` is the record of that layout.
 
 2 First synthesis
 =================
