@@ -42,9 +42,10 @@ run_gate_sim = $(SIM_TOOL) sim -nospecify --top $(1) --threads $(THREADS) -v $(2
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The proof reads the slow corner of the cells the layout uses and the
-# memories, at their real paths, since the checker refuses symbolic links.
-EQ_LIBS = $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)) \
+# The proof reads the slow corner of the cells the layout uses, SLVT among
+# them since placement repair may take it, and the memories, at their real
+# paths, since the checker refuses symbolic links.
+EQ_LIBS = $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)) \
           $(foreach memory,fakeram_256x64 fakeregfile_64x64 fakeram7_256x34,$(PLATFORM)/lib/NLDM/$(memory).lib)
 EQ_JOB := tools/eqcheck_job.yaml
 
