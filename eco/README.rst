@@ -597,10 +597,11 @@ link's gap of 5 cycles, plus 6 cycles for each metadata line fill requested
 between them. The worst spacing with the line fills taken off is printed as
 ``CASE name fill_spacing_cycles N``.
 
-The two streams over dirty metadata sets warm up for 12,000 cycles. Their
+The three streams over dirty metadata sets warm up for 24,000 cycles. Their
 code updates build up in the update queues and the tracker before
-``wr_ready`` falls, which takes about 9,000 cycles at 64 entries. Both
-also count the block packets and the line writebacks that end in the
+``wr_ready`` falls, which takes about 16,500 cycles at 64 entries for a
+stream that leaves at the writeback port's 17 cycles a block. Each also
+counts the block packets and the line writebacks that end in the
 window, and each count must reach the blocks whose beats were taken in the
 window and the blocks that the stream takes at its bound, less 9 (the eight
 places of the update queues and one block cut by the window's edge). A
@@ -628,6 +629,8 @@ out once its queues are full, so the rate alone would not show it.
                                   random data at random addresses (raw packets)
    dirty_set_packed_stream        Then blocks of channel range 1 at most (4-beat packets),    1,000, and 366 blocks
                                   4,096 block addresses apart, each a new line of one set
+   dirty_set_eight_beat_stream    Then blocks of channel range 7 at most (8-beat packets),    1,000, and 366 blocks
+                                  in new lines of the same set
    =============================  ==========================================================  =====================
 
 The first case is the control and passes on release 1.3.1 as well. Every
@@ -639,9 +642,9 @@ metadata.
 ------------
 
 The table gives each case in the simulator on release 1.3.1 and on the
-mended design, at 35 and at 64 entries. On release 1.3.1 the run ends in
-``BENCH FAIL`` with 12 errors at both sizes, every case but the control
-failing. With the mend it passes at both sizes in 9 s.
+mended design, at 35 and at 64 entries (run ``tput_rates``). On release 1.3.1 the run ends in
+``BENCH FAIL`` with 15 errors at both sizes, every case but the control
+failing. With the mend it passes at both sizes.
 
 .. table:: Rates run before and after the mend
 
@@ -655,10 +658,11 @@ failing. With the mend it passes at both sizes in 9 s.
    partial_bank0_stream           744       584          748          584          749
    ..  spacing (cycles)           21        37           21           37           21
    one_bank_fill_spacing          21        23           21           23           21
-   dirty_sets_raw_stream          941       484          941          484          949
-   ..  block packets              343       182          353          182          352
-   dirty_set_packed_stream        1,000     889          1,000        889          1,000
-   ..  block packets              366       333          375          333          375
+   dirty_sets_raw_stream          941       484          941          485          941
+   ..  block packets              343       181          353          181          353
+   dirty_set_packed_stream        1,000     888          1,000        888          1,000
+   ..  block packets              366       334          375          334          375
+   dirty_set_eight_beat_stream    1,000     888          1,000        888          1,000
    =============================  ========  ===========  ===========  ===========  ===========
 
 The twelve runs, the review run and random seeds 2 to 6 pass on the mended
@@ -678,8 +682,8 @@ run's command time falls from 6,058 to 5,908 cycles at 35 entries and from
   partial streams in banks 0 and 1 and the random mixes of the design
   review's sweep (finding T4), have no case here, since the specification
   gives them no rate.
-- With every way of a set dirty, a stream of 8-beat packets
-  into one set runs below one beat a cycle (finding T7).
+- Streams that mix raw packets with shorter ones over dirty sets run
+  below one beat a cycle (finding T8), and have no case here.
 - The probe run fails with seeds 4 on release 1.3.1 and 5 and 35 on the
   mended design. The reference model takes the newest of two equal states
   of a block, when a later write restores bytes that an earlier one

@@ -36,8 +36,8 @@ warm-up.
   two edges a block. Into an empty skid buffer the unit now takes both at
   one edge.
 
-The table gives the rates run on release 1.3.1 and on the mend, in the
-simulator at 35 and 64 entries (``eco/README.rst``, section 10, holds the
+The table gives the rates run of the final bench on release 1.3.1 and on
+the mend, in the simulator at 35 and 64 entries (run ``tput_rates``) (``eco/README.rst``, section 10, holds the
 fill spacings and packet counts as well).
 
 .. table:: Rates run before and after
@@ -49,7 +49,7 @@ fill spacings and packet counts as well).
    partial_once_stream            744       734        748        733        749
    partial_bank0_stream           744       584        748        584        749
    one_bank_fill_spacing          21        23         21         23         21
-   dirty_sets_raw_stream          941       484        941        484        941
+   dirty_sets_raw_stream          941       484        941        485        941
    dirty_set_packed_stream        1,000     888        1,000      888        1,000
    dirty_set_eight_beat_stream    1,000     888        1,000      888        1,000
    =============================  ========  =========  =========  =========  =========
