@@ -811,7 +811,8 @@ runs/spare_list.tsv: $(RESULTS)/7_eco.odb flow/spare_list.py
 # The platform copy and both levels' sources first, which both lanes read.
 # Then two lanes, each building one level's layout and views and then
 # running its sign-off on SIGNOFF_LANE_CORES cores: lane A the block, lane B
-# the derivative, whose own scripts wait for the block's views. Two sign-off
+# the derivative, whose own scripts wait for the block's views. A lane that
+# fails does not stop the other. Two sign-off
 # runs on 6 cores each peaked at 31 GB together (run signoff_1_4), within
 # the machine's 47 GB. Every run records its figures in runs/signoff.csv,
 # and each level's own scripts follow its run. Releases 1.0 to 1.3.1 and
@@ -828,7 +829,7 @@ signoff:
 	@mkdir -p $(dir $(PWC_VIEWS_DONE))
 	rm -f $(PWC_VIEWS_DONE) $(PWC_VIEWS_DONE).failed
 	$(MAKE) --no-print-directory -j 1 $(PLATFORM)/.ready sources e64-sources
-	$(MAKE) --no-print-directory -j 2 signoff-lanes SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
+	$(MAKE) --no-print-directory -k -j 2 signoff-lanes SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
 	@for level in $(SIGNOFF_LEVELS); do \
 	    grep -q "^$$level," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no row of $$level"; exit 1; }; \
 	done
