@@ -610,7 +610,7 @@ is bit 3 of CTRL as in release 1.3.1 (section 14), and the BUSY bound of
 ``runs/spare_list.tsv`` lists the spares for a later metal-only change.
 The table gives what differs from release 1.0 for the parent.
 
-.. table:: Release 1.5 against release 1.0 (runs tput_r3 and signoff_rel)
+.. table:: Release 1.5 against release 1.0 (runs signoff_1_5 and signoff_rel)
 
    ================================  ==========================================================
    Item                              Release 1.5

@@ -515,8 +515,8 @@ not one of those that the interleaved figure is held over.
    ====================================  ==================  ========  ==========================
    Stream                                Bound (per kcycle)  Measured  Run
    ====================================  ==================  ========  ==========================
-   Partly covered blocks, written once   748, 759 in window  754       tput_r3, workload        
-   The same at consecutive addresses     748                 748       tput_r3, rates           
+   Partly covered blocks, written once   748, 759 in window  754       signoff_1_5, workload    
+   The same at consecutive addresses     748                 748       signoff_1_5, rates       
    ====================================  ==================  ========  ==========================
 
 The flush command ends within a bound when every probe hits. Let ``N`` be

@@ -135,6 +135,9 @@ views are typical only.
    tput_l3             final RTL, both levels      +46.8       0     +8.6         n/a        0       n/a        throughput_1_5.rst
    tput_r3             sign-off of tput_l3, pwc    +51.2       n/a   +8.6         n/a        0       18,641     throughput_1_5.rst
    tput_r3_e64         sign-off of tput_l3, e64    +46.2       n/a   +8.3         n/a        0       21,879     throughput_1_5.rst
+   signoff_1_5         make signoff, pwc           +51.2       n/a   +8.6         n/a        0       18,641     signoff_1_5.txt
+   signoff_1_5         make signoff, pwc_e64       +46.2       n/a   +8.3         n/a        0       21,879     signoff_1_5.txt
+   release_1_5         release bars, pwc           +51.2       n/a   +8.6         n/a        0       18,641     signoff_1_5.txt
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The rows of ``signoff_1_4`` and ``release_1_4b`` give the figures of
