@@ -138,6 +138,7 @@ views are typical only.
    signoff_1_5         make signoff, pwc           +51.2       n/a   +8.6         n/a        0       18,641     signoff_1_5.txt
    signoff_1_5         make signoff, pwc_e64       +46.2       n/a   +8.3         n/a        0       21,879     signoff_1_5.txt
    release_1_5         release bars, pwc           +51.2       n/a   +8.6         n/a        0       18,641     signoff_1_5.txt
+   release_1_5_e64     release bars, pwc_e64       +46.2       n/a   +8.3         n/a        0       21,879     throughput_1_5.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The rows of ``signoff_1_4`` and ``release_1_4b`` give the figures of

@@ -2,9 +2,9 @@
 .. throughput_1_5.rst  Throughput mend and the new layouts of release 1.5
 .. ============================================================================
 
-============================================
-Runs tput_l1 to tput_r3: the throughput mend
-============================================
+=================================================
+Runs tput_l1 to signoff_1_5: the throughput mend
+=================================================
 
 1 Fault and mend
 ================
@@ -193,7 +193,30 @@ The own scripts passed on both layouts but two checks, which
   um2), which fixed the locked outline; its timing-driven choices differ
   across the netlist, for a change of a few dozen gates.
 
-6 Not checked
+6 Clean run
+===========
+
+Run ``signoff_1_5`` is ``make signoff`` from a clean checkout of commit
+c95d449, placed beside the project's folder so that the lock is judged,
+with an empty HOME. The platform copy and both levels' sources are built
+first, then two lanes on 7 cores each build and judge ``pwc`` and
+``pwc_e64``. Both final DEFs equal those of run tput_r3 byte for byte
+(cmp), every figure of both reports is the same, and the rows that
+``--record`` wrote equal those committed. Both levels ended ``SIGNOFF
+PASS`` with 28 checks, the lock's 45 locked files unchanged. The run took
+91 min (5,439 s) and ended in an error on the two listed own-script misses
+alone, each lane having run all its scripts (``runs/signoff_1_5.txt``).
+The first attempts of the clean run stopped before sign-off: both lanes ran
+the technology setup into one folder at once (fixed by building it first),
+and the processes of a stopped attempt wrote into the next one's folder.
+
+Run ``release_1_5``, the release bars of ``pwc`` on the same layout, ended
+``SIGNOFF PASS pwc: 29 passed`` in 1,728 s, its record check holding all
+22 recorded figures. Run ``release_1_5_e64``, the release bars of
+``pwc_e64`` on its layout, ended ``SIGNOFF PASS pwc_e64: 29 passed`` in
+2,877 s, its record check holding all 22 recorded figures as well.
+
+7 Not checked
 =============
 
 - The review streams of section 3 and the 8-beat and mixed streams were run
