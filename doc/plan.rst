@@ -505,10 +505,10 @@ line fill in 16 block fills, run at the bound of 748 with block fills 21
 cycles apart, 27 across a line fill. A stream whose blocks
 are each written in ``b`` beats gets ``b`` beats for the same fill time, at
 most ``b / (16 + G + n (1 + G))`` a cycle, 187 per kcycle for four beats a
-block. A stream whose read-merge-writes fall in two banks only is bound by
-those banks instead, since each read-merge-write takes its bank for two
-edges. The table gives the bound and the measured figure. The stream is
-not one of those that the interleaved figure is held over.
+block. A stream whose read-merge-writes fall in one or two banks is bound by
+the lower of this bound and those banks', each read-merge-write taking its
+bank for two edges. The table gives the bound and the measured figure.
+The stream is not one of those that the interleaved figure is held over.
 
 .. table:: Partly covered stream
 
