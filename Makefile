@@ -73,11 +73,12 @@ $(PLATFORM)/.ready: $(call stamp,flow/tech_setup.sh)
 # ----------------------------------------------------------------------------
 # rtl/, tb/ and the reference model stay as release 1.0 froze them. The
 # design is built from a copy with the patches of eco/ applied in release
-# order: release 1.1's, release 1.3.1's probe order and the throughput
-# mend. The copy's file lists and description name the copy.
+# order: release 1.1's, release 1.3.1's probe order, release 1.5's
+# throughput mend and release 1.6's stream mend. The copy's file lists and
+# description name the copy.
 SRC_INPUTS  := $(sort $(wildcard rtl/* tb/* model/pwc_ref_pkg.sv model/macros/*)) design.json
 SRC_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/probe_first/*.patch)) \
-               $(sort $(wildcard eco/throughput/*.patch))
+               $(sort $(wildcard eco/throughput/*.patch)) $(sort $(wildcard eco/streams/*.patch))
 
 # $(call patched_copy,folder,patches)
 define patched_copy
