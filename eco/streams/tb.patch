@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -93,6 +93,16 @@
+@@ -93,6 +93,17 @@
                                                               reset_both_sweep_counter, reset_both_sweep_done
     random        Random traffic, settings, flushes and       random_traffic
                   resets
@@ -11,13 +11,14 @@
 +                                                             dirty_set_eight_beat_stream,
 +                                                             dirty_sets_half_packed_stream,
 +                                                             dirty_sets_quarter_packed_stream,
++                                                             dirty_sets_raw_eight_beat_stream,
 +                                                             reused_bank0_stream, reused_rotating_bank_stream,
 +                                                             reused_bank_pair_stream,
 +                                                             reused_rotating_pair_stream
     ============  ==========================================  ==================================================
  
  Every run ends with ``final_flush``, which checks memory and the metadata
-@@ -340,3 +350,81 @@
+@@ -340,3 +351,84 @@
  giving the count for each unit. Without the plus argument the bench skips
  that wait and those checks. With the enable of bank 0's gate or of any one
  unit's gate held at 1, each of the 12 runs fails.
@@ -61,6 +62,7 @@
 +   dirty_set_eight_beat_stream       8-beat packets in one dirty set              1,000             24,000
 +   dirty_sets_half_packed_stream     Every other block packed, the rest raw       1,000             30,000
 +   dirty_sets_quarter_packed_stream  One block in four packed, the rest raw       1,000             24,000
++   dirty_sets_raw_eight_beat_stream  Raw blocks alternating with 8-beat packets   1,000             24,000
 +   reused_bank0_stream               100 blocks in turn, bank 0                   189.5, fills 21   4,000
 +   reused_rotating_bank_stream       100 blocks in turn, one bank rotating        189.5, fills 21   4,000
 +   reused_bank_pair_stream           100 blocks in turn, banks 0 and 1            378, fills 21     4,000
@@ -84,21 +86,23 @@
 +cycles at 64 entries, so the warm-up of 4,000 cycles leaves the window
 +without line fills.
 +
-+The two mixed cases write new fully covered blocks at random addresses,
++The three mixed cases write new fully covered blocks at random addresses,
 +beats 0 to 15 in order with mask 0xFFFF. In dirty_sets_half_packed_stream
 +every other block has a range of at most 1 in each channel and leaves as a
 +4-beat packet, and the others are random and leave raw. In
-+dirty_sets_quarter_packed_stream one block in four is packed. The cases
++dirty_sets_quarter_packed_stream one block in four is packed. In
++dirty_sets_raw_eight_beat_stream every other block has a range of at most 7
++and leaves as an 8-beat packet, whose last row completes two beats. The cases
 +follow the other dirty-set cases, which leave every way of every set
 +holding a dirty line as the preload does, so every block evicts a dirty
 +line. A raw block takes 17 cycles of the writeback port (16 packet beats
-+and the line beat) and a packed one at most 6. The streams therefore need
-+23 port cycles in every 32 and 57 in every 64, and must run at one beat a
-+cycle. A design whose updates keep only the raw stream's pace still takes a
++and the line beat), a 4-beat packet at most 6 and an 8-beat packet 9. The
++streams therefore need 23 port cycles in every 32, 57 in every 64 and 26 in
++every 32, and must run at one beat a cycle. A design whose updates keep only the raw stream's pace still takes a
 +beat every cycle for about 25,000 cycles of the half packed stream at 64
 +entries before its queues and tracker are full, so that case warms up for
-+30,000 cycles. The quarter packed stream fills them as fast as the raw
-+stream does and keeps the 24,000 cycles of the other dirty-set cases.
++30,000 cycles. The other two fill them as fast as the raw stream does and
++keep the 24,000 cycles of the other dirty-set cases.
 --- a/tb/pwc_tb_rates.sv
 +++ b/tb/pwc_tb_rates.sv
 @@ -16,6 +16,17 @@
@@ -119,7 +123,7 @@
    // Block fills of a partly covered stream follow each other at the fill
    // port's 16 beats plus the link's gap of 5 cycles, and each metadata line
    // fill between two of them adds its own 6 cycles of the link
-@@ -35,6 +46,12 @@
+@@ -35,6 +46,13 @@
    localparam int RATE_RAW_RANDOM   = 4;
    localparam int RATE_PACKED_SET   = 5;
    localparam int RATE_EIGHT_SET    = 6;
@@ -129,10 +133,11 @@
 +  localparam int RATE_REUSED_PAIRS = 10;
 +  localparam int RATE_MIX_HALF     = 11;
 +  localparam int RATE_MIX_QUARTER  = 12;
++  localparam int RATE_MIX_EIGHT    = 13;
  
    // Addresses, each stream in lines of its own. The random blocks keep
    // address bit 26 at 0, below every tag used here.
-@@ -48,9 +65,11 @@
+@@ -48,9 +66,11 @@
    localparam int        PACKED_TAG         = 'h4800;
    localparam int        PACKED_SET         = 'ha5;
    localparam int        EIGHT_TAG          = 'h5000;
@@ -144,7 +149,7 @@
  
    // --------------------------------------------------------------------------
    // Stream state
-@@ -71,6 +90,8 @@
+@@ -71,6 +91,8 @@
  
    task automatic rate_queue_block(int stream, bit [26:0] base, int index);
      bit [26:0] block;
@@ -153,7 +158,7 @@
      case (stream)
        RATE_OVERDRAW: begin
          block = base + index;
-@@ -104,6 +125,31 @@
+@@ -104,6 +126,37 @@
          while (model.blocks.exists(block));
          write_full_block(block, random_block(STYLE_RANDOM));
        end
@@ -182,10 +187,16 @@
 +        small_range = (stream == RATE_MIX_HALF) ? (index % 2 == 0) : (index % 4 == 0);
 +        write_full_block(block, random_block(small_range ? STYLE_RANGE1 : STYLE_RANDOM));
 +      end
++      RATE_MIX_EIGHT: begin
++        do
++          block = 27'(random32()) & 27'h3ffffff;
++        while (model.blocks.exists(block));
++        write_full_block(block, random_block((index % 2 == 0) ? STYLE_RANGE7 : STYLE_RANDOM));
++      end
        RATE_EIGHT_SET: begin
          block = review_block(EIGHT_TAG + index, PACKED_SET, 3);
          write_full_block(block, random_block(STYLE_RANGE7));
-@@ -193,6 +239,16 @@
+@@ -193,6 +246,16 @@
        fail($sformatf("%0d beats per kcycle, below %0d", rate, required));
    endtask
  
@@ -202,7 +213,7 @@
    // Every block of a dirty-set stream leaves as one packet and evicts one
    // dirty line. Both must keep pace with the blocks taken in the window, and
    // with the blocks that the stream's rate bound takes, because a design
-@@ -393,4 +449,49 @@
+@@ -393,4 +456,58 @@
      rate_check(rate, 1000);
      update_pace_check(1000);
      rate_wait_blocks(20000, "eight-beat blocks");
@@ -221,6 +232,15 @@
 +    rate_check(rate, 1000);
 +    update_pace_check(1000);
 +    rate_wait_blocks(20000, "quarter packed blocks");
++
++    // Raw blocks alternating with 8-beat packets, 26 port cycles in 32. The
++    // last row of an 8-beat block completes two beats, which must not hold
++    // up the first row of the raw block after it.
++    start_case("dirty_sets_raw_eight_beat_stream");
++    rate_measure(RATE_MIX_EIGHT, 0, DIRTY_WARMUP, rate);
++    rate_check(rate, 1000);
++    update_pace_check(1000);
++    rate_wait_blocks(20000, "raw and eight-beat blocks");
 +    rate_drain();
 +
 +    // The same 100 partly covered blocks in turn, each needing a fill on
