@@ -545,7 +545,7 @@ E64_ENV  = CELL_VTS="$(E64_CELL_VTS)" CORE_WIDTH=$(E64_CORE_WIDTH) CORE_HEIGHT=$
            ECO_SCAN_EN_ELECTRICAL=$(E64_ECO_SCAN_EN_ELECTRICAL)
 E64_VARS = RESULTS=$(E64) RTL_LIST=$(E64_SRC)/rtl/pwc.f LEVEL_SETTINGS="flow/pwc_e64.mk tools/tools.mk" \
            PLACE_START=$(E64)/2_4_spare.odb SYNTH_CELL_VTS="$(E64_SYNTH_CELL_VTS)" \
-           SPARE_PLAN_SLACK=$(E64_SPARE_PLAN_SLACK)
+           SPARE_PLAN_SLACK=$(E64_SPARE_PLAN_SLACK) UTILIZATION_ROW=utilization-e64
 
 # $(call e64_make,targets): the release's targets on the derivative's folder
 e64_make = env $(E64_ENV) $(MAKE) --no-print-directory $(E64_VARS) $(1)
@@ -852,28 +852,38 @@ signoff-lane-b:
 	done
 	$(MAKE) --no-print-directory judge-e64
 
-# The model comparison runs last, since its fill_valid hold row is listed in
-# signoff/pending and fails. Its self-test still runs after it, and the
-# target then ends with the comparison's status.
+# The utilization script and the model comparison run last, since the
+# utilization at floorplan and the fill_valid hold row are listed in
+# signoff/pending and fail. Both run, the self-test of the port timing still
+# runs after them, and the target then ends with their status.
 judge-pwc:
 	signoff run signoff/pwc.toml -j $(SIGNOFF_CORES) --record --out $(PWC_SIGNOFF)
-	$(MAKE) --no-print-directory -j 1 check check-own $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory -j 1 check check-scan check-xprop check-slvt check-targets $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory -j 1 check-spare-reach check-spare-count check-spare-selftest pwc-critical
 	$(MAKE) --no-print-directory -j 1 check-pin-order port-timing views-readback clock-report
 	$(MAKE) --no-print-directory -j 1 check-selftest check-own-selftest views-readback-selftest
 	$(MAKE) --no-print-directory -j 1 gate-checks gate-checks-selftest picture runs/spare_list.tsv
-	$(MAKE) --no-print-directory -j 1 model-timing; status=$$?; \
+	status=0; \
+	$(MAKE) --no-print-directory -j 1 check-utilization || status=1; \
+	$(MAKE) --no-print-directory -j 1 model-timing || status=1; \
 	$(MAKE) --no-print-directory -j 1 port-timing-selftest && exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
+# A floorplan check that fails on nothing but the utilization that
+# signoff/pending lists, at the listed figure, reports it as listed and
+# passes, so that work lands with the listed miss and any other miss fails.
+UTILIZATION_ROW ?= utilization
+
 check: $(RESULTS)/1_synth.v $(RESULTS)/3_place.odb
 	python3 checks/no_withdrawn_shape.py $(RESULTS)/1_synth.v \
 	    $(RESULTS)/2_1_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/3_place.odb
 	@status=0; \
 	IN_DB=$(RESULTS)/2_1_floorplan.odb STAGE=floorplan \
 	    $(call run_layout_check,checks/floorplan_check.tcl,$(LOGS)/floorplan_check.log) \
+	    || $(PYTHON_EXE) checks/listed_miss.py $(LOGS)/floorplan_check.log signoff/pending \
+	           $(UTILIZATION_ROW) "utilization at floorplan" \
 	    || { grep -h "FAIL\|rror" $(LOGS)/floorplan_check.log; status=1; }; \
 	IN_DB=$(RESULTS)/3_place.odb STAGE=place \
 	    $(call run_layout_check,checks/floorplan_check.tcl,$(LOGS)/place_check.log) \
@@ -896,6 +906,14 @@ check-selftest: $(RESULTS)/3_place.odb
 	    $(call run_layout_check,checks/floorplan_check.tcl,$(SELFTEST)/floorplan_check.log)
 	grep -q "^FAIL memories R0 or MX only" $(SELFTEST)/floorplan_check.log
 	grep -q "^FAIL west pins in the slice's order" $(SELFTEST)/floorplan_check.log
+	! $(PYTHON_EXE) checks/listed_miss.py $(SELFTEST)/floorplan_check.log signoff/pending \
+	    utilization "utilization at floorplan" > $(SELFTEST)/listed_other.log
+	grep -q "not the listed miss" $(SELFTEST)/listed_other.log
+	printf 'FAIL utilization at floorplan 60.00%%, target 53%%\nfloorplan_check: 15 passed, 1 failed\n' \
+	    > $(SELFTEST)/utilization_other.log
+	! $(PYTHON_EXE) checks/listed_miss.py $(SELFTEST)/utilization_other.log signoff/pending \
+	    utilization "utilization at floorplan" > $(SELFTEST)/listed_figure.log
+	grep -q "gives another figure" $(SELFTEST)/listed_figure.log
 	@echo "check-selftest: each check failed on its bad input"
 
 # ----------------------------------------------------------------------------
