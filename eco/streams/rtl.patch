@@ -631,3 +631,99 @@
      end
    end
  
+--- a/rtl/pwc_flush.sv
++++ b/rtl/pwc_flush.sv
+@@ -101,6 +101,15 @@
+ 
+   logic reset_q;
+ 
++  typedef enum logic [1:0] {
++    COMMAND_IDLE,
++    COMMAND_BLOCKS,
++    COMMAND_CLEAN,
++    COMMAND_UPDATES
++  } command_state_t;
++
++  command_state_t command_state_q;
++
+   always_ff @(posedge clk) begin
+     reset_q <= !rst_n;
+   end
+@@ -139,6 +148,7 @@
+   logic        d_clear;
+   logic        c_to_d;
+   logic        upd_full;
++  logic        upd_take;
+ 
+   assign d_clear = d_valid_q && free_valid && free_entry == d_entry_q;
+ 
+@@ -259,15 +269,27 @@
+   // A metadata line fill that has waited behind one block fill goes ahead of
+   // the next, because its code update holds up pass 2 and with it the load of
+   // every later block.
++  //
++  // With two blocks short of pass 2 and every update place taken, the fill
++  // is also requested once the metadata cache has had its line fill, because
++  // the cache then takes the next update at its write and frees a place
++  // without the fill link. Pass 2 must be idle with room, so that the head
++  // block starts at that place, and no flush command may be open, because
++  // its clean sweep can hold the cache for a thousand cycles. The beats then
++  // wait in the fill slots for the few edges until pass 1 loads the block.
+   logic fill_free;
+   logic line_waited_q;
++  logic line_filled_q;
+   logic early_window;
++  logic place_window;
+   logic sel_fill_issue;
+   logic a_fill_issue;
+ 
+   assign fill_free      = !fill_busy_q && !fill_req_valid_q && !(line_req_valid && line_waited_q);
+   assign early_window   = a_valid_q && (!a_fill_q || a_requested_q) && queue_count == 2'd1 && !line_req_valid;
+-  assign sel_fill_issue = sel_valid && sel_drained && sel_needs_fill && !sel_older_copy && !next_requested_q && (a_load || early_window);
++  assign place_window   = (!a_valid_q || !a_fill_q || a_requested_q) && queue_count == 2'd2 && !line_req_valid
++                       && !c_valid_q && p2_room && upd_full && line_filled_q && command_state_q == COMMAND_IDLE;
++  assign sel_fill_issue = sel_valid && sel_drained && sel_needs_fill && !sel_older_copy && !next_requested_q && (a_load || early_window || place_window);
+   assign a_fill_issue   = a_valid_q && a_fill_q && !a_requested_q && !a_older_copy;
+ 
+   assign block_fill_issue = fill_free && (sel_fill_issue || a_fill_issue);
+@@ -486,6 +508,17 @@
+     end
+   end
+ 
++  // Set once a line fill has ended, cleared when the next update is taken
++  always_ff @(posedge clk) begin
++    if (reset_q) begin
++      line_filled_q <= 1'b0;
++    end else if (fill_end && fill_kind_q) begin
++      line_filled_q <= 1'b1;
++    end else if (upd_take) begin
++      line_filled_q <= 1'b0;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset_q) begin
+       fill_req_valid_q <= 1'b0;
+@@ -725,7 +758,6 @@
+   logic [UPDATES-1:0][30:0] upd_queue_q;
+   logic [2:0]               upd_count_q;
+   logic [1:0]               upd_head_q;
+-  logic                     upd_take;
+ 
+   assign upd_full = upd_count_q == 3'(UPDATES);
+   assign upd_take = upd_valid && upd_ready;
+@@ -756,14 +788,6 @@
+   // Flush command
+   // ==========================================================================
+ 
+-  typedef enum logic [1:0] {
+-    COMMAND_IDLE,
+-    COMMAND_BLOCKS,
+-    COMMAND_CLEAN,
+-    COMMAND_UPDATES
+-  } command_state_t;
+-
+-  command_state_t command_state_q;
+   logic [2:0]     command_owed_q;
+ 
+   // Marked blocks leave first, then the metadata cache cleans every dirty line.

@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -93,6 +93,17 @@
+@@ -93,6 +93,19 @@
                                                               reset_both_sweep_counter, reset_both_sweep_done
     random        Random traffic, settings, flushes and       random_traffic
                   resets
@@ -12,13 +12,15 @@
 +                                                             dirty_sets_half_packed_stream,
 +                                                             dirty_sets_quarter_packed_stream,
 +                                                             dirty_sets_raw_eight_beat_stream,
++                                                             dirty_sets_partial_stream,
++                                                             dirty_sets_even_beat_stream,
 +                                                             reused_bank0_stream, reused_rotating_bank_stream,
 +                                                             reused_bank_pair_stream,
 +                                                             reused_rotating_pair_stream
     ============  ==========================================  ==================================================
  
  Every run ends with ``final_flush``, which checks memory and the metadata
-@@ -340,3 +351,84 @@
+@@ -340,3 +353,101 @@
  giving the count for each unit. Without the plus argument the bench skips
  that wait and those checks. With the enable of bank 0's gate or of any one
  unit's gate held at 1, each of the 12 runs fails.
@@ -63,6 +65,9 @@
 +   dirty_sets_half_packed_stream     Every other block packed, the rest raw       1,000             30,000
 +   dirty_sets_quarter_packed_stream  One block in four packed, the rest raw       1,000             24,000
 +   dirty_sets_raw_eight_beat_stream  Raw blocks alternating with 8-beat packets   1,000             24,000
++   dirty_sets_partial_stream         Partly covered new blocks over dirty sets    591.5, fills 21   24,000
++   dirty_sets_even_beat_stream       The even beats of new blocks over dirty      295.5, fills 21   24,000
++                                     sets, random partial masks
 +   reused_bank0_stream               100 blocks in turn, bank 0                   189.5, fills 21   4,000
 +   reused_rotating_bank_stream       100 blocks in turn, one bank rotating        189.5, fills 21   4,000
 +   reused_bank_pair_stream           100 blocks in turn, banks 0 and 1            378, fills 21     4,000
@@ -103,6 +108,20 @@
 +entries before its queues and tracker are full, so that case warms up for
 +30,000 cycles. The other two fill them as fast as the raw stream does and
 +keep the 24,000 cycles of the other dirty-set cases.
++
++The two partly covered cases over dirty sets follow the mixed cases. Each
++new block needs a block fill and evicts a dirty metadata line, so every
++block fill brings one line fill, and the fill port bounds the stream at
++b / 27 beats a cycle (16 fill beats, the link's gap of 5 cycles and the
++line fill's 6). In dirty_sets_partial_stream each block is written once as
++its 16 beats with mask 0xFFFE, 592.6 beats per kcycle, and in
++dirty_sets_even_beat_stream as its eight even beats with random partial
++masks, 296.3. The bounds of 591.5 and 295.5 leave room for one block cut by
++the window's edge, and the block fills are held 21 cycles apart once the
++line fill's 6 are taken off. These blocks are never fully covered and leave
++by the capacity flush, so the second case starts behind the first one's
++collecting blocks, and the flush command after it ends both.
++
 --- a/tb/pwc_tb_rates.sv
 +++ b/tb/pwc_tb_rates.sv
 @@ -16,6 +16,17 @@
@@ -123,7 +142,7 @@
    // Block fills of a partly covered stream follow each other at the fill
    // port's 16 beats plus the link's gap of 5 cycles, and each metadata line
    // fill between two of them adds its own 6 cycles of the link
-@@ -35,6 +46,13 @@
+@@ -35,6 +46,15 @@
    localparam int RATE_RAW_RANDOM   = 4;
    localparam int RATE_PACKED_SET   = 5;
    localparam int RATE_EIGHT_SET    = 6;
@@ -134,10 +153,12 @@
 +  localparam int RATE_MIX_HALF     = 11;
 +  localparam int RATE_MIX_QUARTER  = 12;
 +  localparam int RATE_MIX_EIGHT    = 13;
++  localparam int RATE_DIRTY_ONCE   = 14;
++  localparam int RATE_DIRTY_EVEN   = 15;
  
    // Addresses, each stream in lines of its own. The random blocks keep
    // address bit 26 at 0, below every tag used here.
-@@ -48,9 +66,11 @@
+@@ -48,9 +68,11 @@
    localparam int        PACKED_TAG         = 'h4800;
    localparam int        PACKED_SET         = 'ha5;
    localparam int        EIGHT_TAG          = 'h5000;
@@ -149,7 +170,7 @@
  
    // --------------------------------------------------------------------------
    // Stream state
-@@ -71,6 +91,8 @@
+@@ -71,6 +93,8 @@
  
    task automatic rate_queue_block(int stream, bit [26:0] base, int index);
      bit [26:0] block;
@@ -158,7 +179,7 @@
      case (stream)
        RATE_OVERDRAW: begin
          block = base + index;
-@@ -104,6 +126,37 @@
+@@ -104,6 +128,52 @@
          while (model.blocks.exists(block));
          write_full_block(block, random_block(STYLE_RANDOM));
        end
@@ -193,10 +214,25 @@
 +        while (model.blocks.exists(block));
 +        write_full_block(block, random_block((index % 2 == 0) ? STYLE_RANGE7 : STYLE_RANDOM));
 +      end
++
++      // Partly covered new blocks, each needing a block fill and a line fill
++      RATE_DIRTY_ONCE, RATE_DIRTY_EVEN: begin
++        do
++          block = 27'(random32()) & 27'h3ffffff;
++        while (model.blocks.exists(block));
++        preload_block(block, STYLE_RANDOM);
++        if (stream == RATE_DIRTY_ONCE) begin
++          for (int beat = 0; beat < 16; beat++)
++            write_beat(block, beat, random_beat(), 16'hfffe);
++        end else begin
++          for (int beat = 0; beat < 16; beat += 2)
++            write_beat(block, beat, random_beat(), (16'(random32()) & 16'h7fff) | 16'h0100);
++        end
++      end
        RATE_EIGHT_SET: begin
          block = review_block(EIGHT_TAG + index, PACKED_SET, 3);
          write_full_block(block, random_block(STYLE_RANGE7));
-@@ -193,6 +246,16 @@
+@@ -193,6 +263,16 @@
        fail($sformatf("%0d beats per kcycle, below %0d", rate, required));
    endtask
  
@@ -213,7 +249,7 @@
    // Every block of a dirty-set stream leaves as one packet and evicts one
    // dirty line. Both must keep pace with the blocks taken in the window, and
    // with the blocks that the stream's rate bound takes, because a design
-@@ -393,4 +456,58 @@
+@@ -393,4 +473,73 @@
      rate_check(rate, 1000);
      update_pace_check(1000);
      rate_wait_blocks(20000, "eight-beat blocks");
@@ -241,6 +277,21 @@
 +    rate_check(rate, 1000);
 +    update_pace_check(1000);
 +    rate_wait_blocks(20000, "raw and eight-beat blocks");
++
++    // Partly covered new blocks over the dirty sets, each taking a block
++    // fill and a line fill: 16 beats, then the even beats alone, against
++    // b / 27 beats a cycle less one block cut by the window's edge. Such
++    // blocks leave by the capacity flush, so the second case starts behind
++    // the first one's collecting blocks and the flush command ends both.
++    start_case("dirty_sets_partial_stream");
++    rate_measure(RATE_DIRTY_ONCE, 0, DIRTY_WARMUP, rate);
++    rate_check_tenths(rate, 5915);
++    fill_spacing_check(0);
++
++    start_case("dirty_sets_even_beat_stream");
++    rate_measure(RATE_DIRTY_EVEN, 0, DIRTY_WARMUP, rate);
++    rate_check_tenths(rate, 2955);
++    fill_spacing_check(0);
 +    rate_drain();
 +
 +    // The same 100 partly covered blocks in turn, each needing a fill on
