@@ -804,7 +804,7 @@ pwc-critical: $(RESULTS)/7_eco.odb
 	$(PYTHON_EXE) checks/spare_reach.py $(RESULTS)/7_eco.def $(CELL_LEFS) --critical $(REPORTS)/critical_cells.tsv
 
 runs/spare_list.tsv: $(RESULTS)/7_eco.odb flow/spare_list.py
-	$(PYTHON_EXE) flow/spare_list.py $(REPORTS)/spare_cells.tsv $(REPORTS)/spare_groups.tsv $@ --release 1.5
+	$(PYTHON_EXE) flow/spare_list.py $(REPORTS)/spare_cells.tsv $(REPORTS)/spare_groups.tsv $@ --release 1.6
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -34,15 +34,20 @@ set port_registers [place_port_registers]
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# The chains reach the scan inputs only now, and buffer_ports passes by
-# inputs under case analysis, so each scan input gets its buffer here.
+# The chains reach the scan ports only now, and buffer_ports passes by
+# inputs under case analysis, so each scan port gets its buffer here. A
+# chain's last flop also drives logic, so the output's buffer drives the
+# port alone.
 set block [ord::get_db_block]
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
         -buffer_name scan_in_buffer -net_name scan_in_net
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports "scan_out\[$chain\]"] \
+        -buffer_name scan_out_buffer -net_name scan_out_net
 }
 hold_port_buffers
+hold_scan_out_buffers
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement

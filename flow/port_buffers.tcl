@@ -3,9 +3,10 @@
 # ============================================================================
 
 # scan_en and scan_mode are held by case analysis in both modes and never
-# switch. Each scan output leaves from its chain's last flop, on a net that
-# also feeds logic, and sign-off takes these ports as inserted by the layout.
+# switch. The scan outputs are tied low until the chains are stitched, and
+# get their buffers only then (hold_scan_out_buffers).
 set ::unbuffered_ports {scan_en scan_mode scan_out*}
+set ::unchecked_ports  {scan_en scan_mode}
 
 # ----------------------------------------------------------------------------
 # Ports and their nets
@@ -30,8 +31,11 @@ proc is_buffer_inst {inst} {
     return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
 }
 
-proc is_unbuffered_port {name} {
-    foreach pattern $::unbuffered_ports {
+proc is_unbuffered_port {name {patterns ""}} {
+    if {$patterns eq ""} {
+        set patterns $::unbuffered_ports
+    }
+    foreach pattern $patterns {
         if {[string match $pattern $name]} {
             return 1
         }
@@ -65,6 +69,24 @@ proc hold_port_buffers {} {
     puts "port buffers: $held buffers held dont_touch"
 }
 
+# The buffer that drives each stitched scan output alone
+proc hold_scan_out_buffers {} {
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[is_buffer_inst $inst] && ![$inst isDoNotTouch]} {
+                set_dont_touch [get_cells [$inst getName]]
+                incr held
+            }
+        }
+    }
+    puts "port buffers: $held scan output buffers held dont_touch"
+}
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
@@ -77,8 +99,8 @@ proc check_port_buffers {stage} {
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
         set net [$bterm getNet]
-        if {[$bterm getSigType] ni {SIGNAL CLOCK} || $name in $clock_ports || [is_unbuffered_port $name]
-            || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+        if {[$bterm getSigType] ni {SIGNAL CLOCK} || $name in $clock_ports
+            || [is_unbuffered_port $name $::unchecked_ports] || $net eq "NULL" || [llength [$net getITerms]] == 0} {
             continue
         }
         incr checked

@@ -8,7 +8,8 @@ Joins the spare stage's record of cells with that of groups. Every spare of
 release 1.3's layout is free: its inputs are on its group's tie nets and
 its output is open. After a metal-only change, --left names the stage's
 list of the spares left, and only those are written, for the next change.
---release names the release of another level's record (1.4, pwc_e64).
+--release names the release of another level's record (1.4, pwc_e64, or
+the delivered block's).
 """
 
 import sys
@@ -40,7 +41,8 @@ def main(argv):
     groups = {row["group"]: row for row in read_table(argv[1], ["group", "kind", "region", "x_um", "y_um"])}
     release, target = "1.3", "make handoff-spare"
     if "--release" in options and "--left" not in options:
-        release, target = options["--release"], "make handoff-e64"
+        release = options["--release"]
+        target = "make handoff-e64" if release == "1.4" else "make handoff"
     if "--left" in options:
         left = {row["cell"]: row for row in read_table(options["--left"], ["group", "slot", "cell", "master"])}
         known = {row["cell"]: row for row in cells}
