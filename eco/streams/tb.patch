@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -93,6 +93,19 @@
+@@ -93,6 +93,20 @@
                                                               reset_both_sweep_counter, reset_both_sweep_done
     random        Random traffic, settings, flushes and       random_traffic
                   resets
@@ -16,11 +16,22 @@
 +                                                             dirty_sets_even_beat_stream,
 +                                                             reused_bank0_stream, reused_rotating_bank_stream,
 +                                                             reused_bank_pair_stream,
-+                                                             reused_rotating_pair_stream
++                                                             reused_rotating_pair_stream,
++                                                             reused_pair_after_backpressure
     ============  ==========================================  ==================================================
  
  Every run ends with ``final_flush``, which checks memory and the metadata
-@@ -340,3 +353,101 @@
+@@ -322,7 +336,8 @@
+    Staging     u_staging.u_unit_icg    The core is at rest
+    Flush       u_flush.u_icg           The core is at rest
+    Encoder     u_encoder.u_icg         The core is at rest
+-   Writeback   u_wb.u_icg              The core is at rest
++   Writeback   u_wb.u_icg              The metadata cache is idle, since its lines pass through the unit's
++                                       skid buffer
+    Metadata    u_meta.u_icg            The core is at rest, 272 edges have passed since the core reset,
+                                        64 cycles since the last block packet ended and 8 since the last
+                                        line transfer, and no APB reset came after the last command that
+@@ -340,3 +355,109 @@
  giving the count for each unit. Without the plus argument the bench skips
  that wait and those checks. With the enable of bank 0's gate or of any one
  unit's gate held at 1, each of the 12 runs fails.
@@ -72,6 +83,8 @@
 +   reused_rotating_bank_stream       100 blocks in turn, one bank rotating        189.5, fills 21   4,000
 +   reused_bank_pair_stream           100 blocks in turn, banks 0 and 1            378, fills 21     4,000
 +   reused_rotating_pair_stream       100 blocks in turn, bank pair rotating       378, fills 21     4,000
++   reused_pair_after_backpressure    Banks 0 and 1 again, after 200 blocks with   378, fills 21     4,000
++                                     wb_ready high on half the cycles
 +   ================================  ===========================================  ================  ========
 +
 +The reused cases write blocks B to B + 99 in turn, again and again, each
@@ -122,6 +135,27 @@
 +by the capacity flush, so the second case starts behind the first one's
 +collecting blocks, and the flush command after it ends both.
 +
++The last case writes 200 blocks of the pair stream at other addresses with
++``wb_ready`` high on half the cycles, lets them leave, and then measures the
++pair stream again with ``wb_ready`` high. The due fill beat is kept off
++while the writeback port refuses beats, so the case shows that the rule
++comes back once the port is ready again.
++
+--- a/tb/pwc_tb_gates.sv
++++ b/tb/pwc_tb_gates.sv
+@@ -149,7 +149,11 @@
+     pwc_gate_pkg::idle[pwc_gate_pkg::GATE_TRACKER] = drained;
+     pwc_gate_pkg::idle[pwc_gate_pkg::GATE_STAGING] = drained;
+     pwc_gate_pkg::idle[pwc_gate_pkg::GATE_ENCODER] = drained;
+-    pwc_gate_pkg::idle[pwc_gate_pkg::GATE_WB]      = drained;
++
++    // Metadata lines leave through the writeback unit, which takes each into
++    // its skid buffer, so that unit is idle only with the metadata cache
++    pwc_gate_pkg::idle[pwc_gate_pkg::GATE_WB]      = meta_idle;
++
+     pwc_gate_pkg::idle[pwc_gate_pkg::GATE_FLUSH]   = drained;
+     pwc_gate_pkg::idle[pwc_gate_pkg::GATE_META]    = meta_idle;
+     pwc_gate_pkg::idle[pwc_gate_pkg::GATE_CDC]     = meta_idle && gate_cycle - gate_link_cycle >= 4
 --- a/tb/pwc_tb_rates.sv
 +++ b/tb/pwc_tb_rates.sv
 @@ -16,6 +16,17 @@
@@ -249,7 +283,7 @@
    // Every block of a dirty-set stream leaves as one packet and evicts one
    // dirty line. Both must keep pace with the blocks taken in the window, and
    // with the blocks that the stream's rate bound takes, because a design
-@@ -393,4 +473,73 @@
+@@ -393,4 +473,88 @@
      rate_check(rate, 1000);
      update_pace_check(1000);
      rate_wait_blocks(20000, "eight-beat blocks");
@@ -319,6 +353,21 @@
 +
 +    start_case("reused_rotating_pair_stream");
 +    rate_measure(RATE_REUSED_PAIRS, RATE_REUSED_BASE + 27'h180, REUSED_WARMUP, rate);
++    rate_check_tenths(rate, 3780);
++    fill_spacing_check(0);
++    rate_drain();
++
++    // The pair stream once more after blocks have left with wb_ready low on
++    // half the cycles. The due beat's back-pressure counts start again at
++    // each block fill, so they must not keep it off once the port is ready.
++    start_case("reused_pair_after_backpressure");
++    wb_ready_percent = 50;
++    for (int index = 0; index < 2 * REUSED_BLOCKS; index++)
++      rate_queue_block(RATE_REUSED_PAIR, RATE_REUSED_BASE + 27'h300, index);
++    wait_writes(20000);
++    wb_ready_percent = 100;
++    rate_drain();
++    rate_measure(RATE_REUSED_PAIR, RATE_REUSED_BASE + 27'h200, REUSED_WARMUP, rate);
 +    rate_check_tenths(rate, 3780);
 +    fill_spacing_check(0);
 +    rate_drain();
