@@ -656,10 +656,10 @@ signoff-e64: e64-layout
 	$(MAKE) --no-print-directory e64-views
 	$(MAKE) --no-print-directory judge-e64
 
-# The model comparison and the block's scripts run last, since the
-# fill_valid hold row and the utilization at floorplan are listed in
-# signoff/pending and fail. The target ends with the comparison's status
-# once the scripts have run.
+# The model comparison and the block's scripts run last, and the
+# utilization at floorplan, listed in signoff/pending, fails among the
+# scripts. The target ends with the comparison's status once the scripts
+# have run.
 judge-e64:
 	signoff run signoff/pwc_e64.toml -j $(SIGNOFF_CORES) --record --out $(E64_SIGNOFF)
 	$(call e64_make,check-pin-order port-timing views-readback $(E64_VIEW_VARS))
@@ -853,9 +853,9 @@ signoff-lane-b:
 	$(MAKE) --no-print-directory judge-e64
 
 # The utilization script and the model comparison run last, since the
-# utilization at floorplan and the fill_valid hold row are listed in
-# signoff/pending and fail. Both run, the self-test of the port timing still
-# runs after them, and the target then ends with their status.
+# utilization at floorplan is listed in signoff/pending and fails. Both run,
+# the self-test of the port timing still runs after them, and the target
+# then ends with their status.
 judge-pwc:
 	signoff run signoff/pwc.toml -j $(SIGNOFF_CORES) --record --out $(PWC_SIGNOFF)
 	$(MAKE) --no-print-directory -j 1 check check-scan check-xprop check-slvt check-targets $(FINAL_CHECKS)

@@ -34,7 +34,11 @@ rates gave findings T1 to T3, and a review of their mend (release 1.5),
 under the same rules and by a reviewer who had no part in it, working
 streams through the mended RTL in the simulator against release 1.3.1,
 added findings T4 to T6. Probes of further streams and seeds during the
-mend added findings T7 to T9.
+mend added findings T7 to T9. Two further kinds of stream below the rates
+in release 1.5 reopened findings T6 and T8, the mend of release 1.6 added
+findings T10 to T13, and a review of that mend, under the same rules and by
+a reviewer who had no part in it, working streams through the mended RTL
+in the simulator against release 1.5, added findings T14 and T15.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 serious findings of section 13 concern the layout, so runs of the spare
@@ -274,22 +278,67 @@ table lists every finding, its fix and what covers it.
         of the mend that an edge granted to the other pass does               of a fill merge
         not count. The intake yields on consecutive edges, and a
         pass 2 grant restarts the count of pass 1
-   T6   Partly covered streams in one bank (275) or two banks       minor     None. The interface excepts streams of partly covered        None
-        (343) run below the fill port's and the banks' bounds, as             blocks that need fills from its rates, and the mend raised
-        in release 1.3.1                                                      both (270 and 320 before)
+   T6   Partly covered blocks reused in one or two banks ran below  serious   Release 1.6: the oldest fill beat is due while a block fill  rates: reused_rotating_bank_stream,
+        the fill port's bound in release 1.5, 188 beats per kcycle            arrives and takes its bank ahead of the intake and pass 2    reused_bank_pair_stream,
+        in one rotating bank and 340 in banks 0 and 1, fills up to            where the fill port bounds the stream (section 3.5). Fills   reused_rotating_pair_stream,
+        25 cycles apart: the intake's burst into a freed entry kept           come 21 cycles apart, 190 and 381, and the even beats of new reused_bank0_stream
+        the merges of the first fill beats of its banks out, pass 2           blocks run at the fill port's 374 with one line fill in 16
+        grants kept pass 1's count from reaching eight, and the               block fills
+        next beat of the bank stopped the fill link
    T7   With every way of a set dirty, 8-beat packets ran at 889:   serious   Into an empty skid buffer the writeback unit takes the line  rates: dirty_set_eight_beat_stream
         the line beat took the writeback unit's input in the                  and the next packet's first beat at one edge (section 3.6)
         cycle of the next packet's first beat, the encoder held a
         row, and pass 2 and the intake lost an edge a block
-   T8   Streams that mix raw packets with shorter ones over dirty   minor     None. The line fill waits for its victim's beat (interface,  None; the interface excepts the
-        sets run below one beat a cycle (934 to 941 in a scratch              section 10), so the update behind a victim that meets an     stream (section 3)
-        stream), since a victim's line waits through each open                open raw packet waits too. Deeper buffering would be a
-        raw packet and its update with it                                     change of its own
+   T8   With every way dirty, new blocks alternating raw and 4-beat serious   Release 1.6: the skid buffer holds five beats, a line enters rates: dirty_sets_half_packed_stream,
+        packets, or one 4-beat block in four, ran at 941 in release           once no packet is open at the port and passes held beats of  dirty_sets_quarter_packed_stream;
+        1.5 while the port had idle cycles: each line beat and zero           the next packet, the next code update is taken at the write  interface section 3 states the port's
+        beat pushed the block beats back a cycle in a two-entry               of the one before, and a dirty victim's line is requested in bound
+        skid buffer, the encoder's row buffer filled and pass 2               the victim_done cycle (section 3.6). After more than four
+        lost edges it cannot recover. Once that was removed, code             raw blocks in a row the port bounds the stream (one 4-beat
+        updates of 15 cycles with their victim waits set the pace             block in six: 982)
    T9   The probe run fails with seed 4 on release 1.3.1 and        minor     None in the design. The reference model should retire the    Listed; the bench runs seed 1,
         seeds 5 and 35 on the mended design: a later write                    oldest matching state and keep the later equal ones. The     which passes
         restores bytes that an earlier one changed, the model                 model is locked, and no patch of it was made
         credits the first copy's packet with the last state and
         rejects the second copy's legal packet
+   T10  With every way dirty, raw blocks alternating with 8-beat    serious   Release 1.6: a raw row passes through the pending register   rates: dirty_sets_raw_eight_beat_stream
+        packets ran at 914 in release 1.5: the last row of an                 behind the waiting beat, so the encoder takes one row a
+        8-beat block completes two beats, the second waited in the            cycle (section 3.4)
+        encoder's pending register while the next raw block's first
+        row needed the output, the encoder took no row for a cycle,
+        and pass 2 and the intake lost edges
+   T11  The first form of the due fill beat lowered streams under   minor     The rule is off while the writeback port refused beats in    Back-pressure sweep in
+        writeback back-pressure (wb_ready high 60% of cycles) by up           the present or previous fill interval, unless the fill link  runs/streams_1_6.rst; no bench case
+        to 8% against release 1.5 (a random mix at 35 entries, 628            waited 6 or more edges longer; the margin comes from the
+        to 576): a slow writeback port fills the tracker too, and             back-pressure sweep, in which every stream is then at or
+        due merges then took edges from the intake while the fill             above release 1.5
+        port had time to spare
+   T12  With every way dirty, one 4-beat block in six ran at 982    minor     None. Over such a run the port is the bound, and the         rates: dirty_sets_quarter_packed_stream
+        and one in eight at 969 at 35 entries: each raw block of a            interface (section 3) states it                              (one in four, at 1,000); run streams_mix
+        run owes the writeback port a cycle beyond its 16, and more
+        than four in a row fill the unit's five places
+   T13  Partly covered blocks with each beat written twice in bank  minor     None in release 1.6. A trial in which pass 2 takes its next  Listed; no bench case
+        0 run at 297 against the bank's 333, and four beats of one            bank ahead of the intake while a finished block waits for it
+        bank followed by four of the next at 348 (banks 0, 1) and             raised the streams to 330, 380 and 363, but lowered a
+        333 (banks 3, 0) against the fill port's 381: pass 2 reads            64-entry rates figure by one beat per kcycle and was not run
+        a block in order, the intake's burst into each freed entry            in full. Section 8 does not give pass 2's bound
+        takes the bank of pass 2's next read for up to 9 edges, and
+        the next block fill waits for pass 2 to start the block
+        before
+   T14  Partly covered new blocks that each evict a dirty metadata  serious   Release 1.6: a second early fill request for the selected    rates: dirty_sets_partial_stream,
+        line, so that every block fill brings a line fill, ran with           block once a line fill has ended since the last update was   dirty_sets_even_beat_stream
+        fills 30 to 31 cycles apart against 27 (16 beats a block:             passed on, pass 2 is idle and no line request or command is
+        516 against 593): both block queue places held finished               open (section 3.4)
+        blocks and every update place was full, so no fill request
+        could be made until the line, the update, pass 2 and pass 1
+        had passed the chain on, and the next line request then
+        waited through a whole block fill
+   T15  Under writeback back-pressure, the mend without its encoder minor     None; not traced. The stated rates assume wb_ready high      Listed; no bench case
+        change and second early request read below release 1.5 in
+        one case of the random mix (wb_ready high 90% of cycles,
+        seed 4: 696 against 726 over 4,000 cycles) and in one mixed
+        stress setting (587 against 593), while each of its parts
+        alone read higher and seven other seeds were higher
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

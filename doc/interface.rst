@@ -17,14 +17,15 @@ the tag pipeline asks whether a block is held, and a hit flushes it. APB3
 registers on their own clock set the enables and the age threshold, issue a
 flush of everything held and read the counters.
 
-This document describes release 1.5 of ``pwc``. The derivative ``pwc_e64``
+This document describes release 1.6 of ``pwc``. The derivative ``pwc_e64``
 of the high-end part (release 1.4) holds 64 tracker entries in place of 35,
 with the same ports, registers, ordering and rates. Two figures follow the
 number of entries, the capacity threshold (section 4) and the BUSY bound
 (section 8), and both are given for each level. Releases 1.0 to 1.3.1
 and the grade ``pwc_1g2`` differ where this document names them, and miss
 the rates of section 3 in the streams that *Partial-write coalescer:
-design review* lists as findings T1 to T3 and T7.
+design review* lists as findings T1 to T3, T6 to T8 and T10, and release
+1.5 in those of findings T6, T8 and T10.
 
 A block holds 64 RGBA8 pixels in 16 beats of 128 bits. Pixel ``p`` lies in
 beat ``p / 4`` at bytes ``4 (p mod 4)`` to ``4 (p mod 4) + 3``, channel ``c``
@@ -109,16 +110,17 @@ changes no byte, but is otherwise handled like any other beat.
 The coalescer takes one beat a cycle when consecutive beats fall in
 different banks, the bank being ``wr_addr[1:0]``, and one beat every two
 cycles when they fall in the same bank. These rates hold for any addresses
-and from any state of the tracker and the metadata cache, except in a
-stream of partly covered blocks that each need a fill, which the fill port
-and the banks bound (*Partial-write coalescer: specification*, section 8),
-and in a stream of new blocks that each evict a dirty metadata line while
-raw packets keep the writeback port busy, whose line beats wait for the
-open packets (*Partial-write coalescer: specification*, section 3.6). ``wr_ready``
-falls only when the 8-entry queue has fewer than three free slots, for
-example when consecutive beats fall in one bank, when the tracker is full
-and its oldest block has not yet left, or when flushes hold the banks longer
-than the bound of section 6.
+and from any state of the tracker and the metadata cache, bounded only by
+the ports. The fill port and the banks bound a stream of partly covered
+blocks that each need a fill (*Partial-write coalescer: specification*,
+section 8). In a stream of new blocks that each evict a dirty metadata
+line, each raw block takes 16 packet beats and a line beat of the
+writeback port, and the port bounds the stream where more than four raw
+blocks follow each other (*Partial-write coalescer: specification*,
+section 3.6). ``wr_ready`` falls only when the 8-entry queue has fewer
+than three free slots, for example when consecutive beats fall in one bank,
+when the tracker is full and its oldest block has not yet left, or when
+flushes hold the banks longer than the bound of section 6.
 
 4 Blocks and flushes
 ====================
@@ -274,9 +276,12 @@ the bit marked .. as it was. Nothing else changes them.
 
 A flush access that is refused on eight consecutive edges makes the intake
 yield to it at each following edge until the access is taken. An edge at
-which a packet read takes a bank starts the count of a fill merge again. A
-flush access is never placed between the read and the write of a
-read-merge-write.
+which a packet read takes a bank starts the count of a fill merge again.
+While a block fill arrives, the oldest fill beat waiting for its bank also
+takes the bank ahead of the intake once the intake has waited for a free
+entry, under the conditions of *Partial-write coalescer: specification*,
+section 3.5. A flush access is never placed between the read and the write
+of a read-merge-write.
 
 7 Compression
 =============
@@ -311,7 +316,7 @@ a register does not define read 0 and ignore writes. An access to any other
 address ends with ``apb_pslverr`` high, and a read of it returns 0.
 
 CTRL bit 3 read 0 and ignored writes in releases 1.0, 1.1, 1.2.1 and 1.3 and
-in the grade ``pwc_1g2``, and still does there. Releases 1.3.1, 1.4 and 1.5
+in the grade ``pwc_1g2``, and still does there. Releases 1.3.1 to 1.6
 give it a meaning, PROBE_FIRST. A driver must write 0 to it unless it wants
 the strict probe order: a driver that writes ones to undefined bits (CTRL =
 0xFFFFFFFF, say) sets the strict order, and its wait for BUSY then has no

@@ -23,10 +23,11 @@ lie from 32 to 64, and the staging and mask memories hold 64 entries in
 every case. It is 48 at the first synthesis, and section 9 records the
 value chosen from the placed instance count.
 
-This document describes release 1.5, the delivered block: release 1.1's
+This document describes release 1.6, the delivered block: release 1.1's
 command turn (section 3.4), release 1.3.1's strict probe order (section 14)
-and the throughput mend of sections 3.4 to 3.6, built from synthesis as
-section 16 gives. Where an earlier release differs, the section names it.
+and the rate mends of releases 1.5 and 1.6 in sections 3.4 to 3.6, built
+from synthesis as section 16 gives. Where an earlier release differs, the
+section names it.
 
 2 Units
 =======
@@ -48,7 +49,7 @@ and back to the west edge. Each is one module with its own clock gate.
    Encoder      pwc_encoder      Channel minimum and maximum, code choice, deltas, packing shifter
    Metadata     pwc_meta         4-way 256-set code cache, tag sweep, code updates, line fills,
                                  victim and clean writebacks
-   Writeback    pwc_wb           Writeback port, block and line packets, two-entry skid buffer
+   Writeback    pwc_wb           Writeback port, block and line packets, five-entry skid buffer
    Registers    pwc_apb          APB3 slave, CTRL, AGE, FLUSH, STATUS
    Crossings    pwc_cdc          Configuration, command and counter crossings, counters
    Wrappers     pwc_sram_256x64  fakeram_256x64
@@ -151,7 +152,18 @@ previous block is still in pass 1, once that block's own
 fill has been requested and answered in full, no other block waits for
 pass 2 and no metadata line fill waits. The fill of the next block then
 overlaps the end of the previous pass 1, and its beats are certain to be
-taken because that pass 1 depends only on the banks.
+taken because that pass 1 depends only on the banks. A second early
+request serves a selected block that waits while both places of the block
+queue hold finished blocks and every code update place is taken. It is made
+once a metadata line fill has ended since the last update was passed on,
+while pass 2 is idle with room in the encoder and no line request or flush
+command is open. The metadata cache then frees a place at its next write
+without the fill link, so the beats are certain to be taken, and they wait
+in the fill slots meanwhile. Without it, blocks that each bring a line fill
+followed each other 30 to 31 cycles apart instead of 27. A metadata line
+fill request that has waited behind one block fill request goes ahead of
+the next, because its code update holds up pass 2 and with it every later
+block.
 
 Fill beats wait in four slots, one for each bank, behind the fill port
 register. The port is ready whenever the beat that it will hold at the next
@@ -162,14 +174,20 @@ the inverse of the stored mask into a beat that is not full, then writes the
 beat back, and writes an untouched beat straight from the fill data. It
 takes the oldest waiting beat whose bank is free, the beat in the port
 register last unless it waits for its slot, so a filled block is merged in
-the order that the banks allow rather than in beat order. Pass 1 accumulates each channel's
-minimum and maximum. A fully covered block takes its beats in any bank
-order.
+the order that the banks allow rather than in beat order. While the port
+takes block beats, or holds one that waits for its slot, the beat at the
+head of this order is due, since the next beat of its bank stops the port
+unless the slot empties first. A due beat can take its bank ahead of the
+intake and pass 2 (section 3.5). Pass 1 accumulates each channel's minimum
+and maximum. A fully covered block takes its beats in any bank order.
 
 The code is chosen from the range in two cycles, and the code update is
 handed to the metadata cache. Pass 2 reads the 16 beats in order, subtracts
 the minimums, and the packing shifter emits 4, 8 or 16 beats to the
-writeback unit.
+writeback unit. The last row of an 8-beat block completes two beats, and
+the second waits in the encoder's pending register. The first row of a raw
+block that follows passes through that register behind it, so the encoder
+still takes one row a cycle.
 
 3.5 Bank arbitration
 --------------------
@@ -192,6 +210,31 @@ it, except when a refused flush makes the intake yield. Without this rule a
 stream of overdrawn blocks lost one write cycle for each filled block. Pass
 1 also avoids the bank that pass 2 reads next.
 
+A due fill beat (section 3.4) is the exception to the orders above. It takes its
+bank ahead of the intake and pass 2, and it may start a read-merge-write in
+the bank of the beat in I2 or I1, whose write then waits one edge. Without
+this, blocks written in one or two banks stopped the fill link for up to 6
+edges a fill, because the intake's burst into a freed entry kept the fill
+beats of those banks out. The rule holds only where the fill port bounds
+the stream:
+
+- The intake must have waited for a free tracker entry since the block fill
+  before the present one was requested. An intake that never waits is the
+  bound itself.
+- Pass 2 keeps its bank while a block that has left pass 1 waits for it,
+  since pass 2 is then the bound.
+- The rule is off while the writeback port refused a beat at any edge of
+  the present and the previous block fill interval, unless the fill link
+  kept a block fill waiting (request refused or data not yet valid) on at
+  least 6 edges more than that. A slow writeback port also fills the
+  tracker, and due merges then only take edges from the intake. The margin
+  of 6 was chosen from a sweep of streams under writeback back-pressure, in
+  which it keeps every stream at or above release 1.5's rate
+  (``runs/streams_1_6.rst``).
+
+Every term of the rule comes from registers, because it reaches the
+intake's grant.
+
 3.6 Metadata cache
 ------------------
 
@@ -206,18 +249,27 @@ the victim's beat is accepted at the port. The victim is read into its
 register at the compare and offered at the edge that decides the miss, the
 line is requested in the cycle after the victim's beat is accepted, and the
 new code is merged into the line on its way to the macros. An update takes
-6 cycles on a hit, 14 on a miss and 15 on a miss with a dirty victim at an
-idle port, within the 16 cycles of a block. A victim that meets an open
-block packet waits for its end and goes ahead of the next packet. Into an
-empty skid buffer the writeback unit takes the line beat and the next
-packet's first beat at one edge, so the line costs the encoder no cycle.
-A stream in which every raw block evicts a dirty line runs at 16 packet
-beats and one line beat a block, 941 beats per kcycle, and one of 4-beat or
-8-beat packets at one beat a cycle. In a stream that mixes raw packets with
-shorter ones, a victim's line waits through each open raw packet, and the
-update behind it waits with it, so such a stream can run below one beat a
-cycle while the port still has idle cycles. After the core reset the unit
-clears every tag in 256 cycles, and updates wait until then.
+5 cycles on a hit, 13 on a miss and 13 on a miss with a dirty victim at an
+idle port, within the 16 cycles of a block, and the next update leaves the
+queue at the write of the one before.
+
+The writeback unit holds up to five beats behind its output register. A
+victim's line beat enters once no block packet is open at the port and goes
+to the port ahead of any beats of the next packet that the unit holds, so it
+never waits for packets still inside the unit. Each line beat and each
+zero beat of a packed packet delays the block beats behind it by a port
+cycle, and the five places take up that delay. A stream in which every raw
+block evicts a dirty line runs at 16 packet beats and one line beat a block,
+941 beats per kcycle. Streams of 4-beat or 8-beat packets, and streams that
+mix raw packets with shorter ones, run at one beat a cycle while the port
+can keep up. Every raw block of a run owes the port a cycle beyond its 16,
+and after a run of more than four such blocks between shorter packets the
+port bounds the stream: one 4-beat block in six ran at 982 beats per kcycle
+at 35 entries and one in five at 1,000 (run streams_mix in
+``runs/streams_1_6.rst``).
+
+After the core reset the metadata cache clears every tag in 256 cycles, and
+updates wait until then.
 
 4 Unit boundaries
 =================
@@ -496,8 +548,9 @@ stream runs at no more than
 
    R = 16 / (16 + G + n (1 + G))
 
-beats a cycle. That is 762 beats per kcycle without metadata misses and 748
-at the workload's 13 line fills in 197 block fills. In the measured window,
+beats a cycle. That is 762 beats per kcycle without metadata misses, 748
+at the workload's 13 line fills in 197 block fills, and 593 when every
+block misses with a dirty victim (n = 1). In the measured window,
 which holds 197 block fills and 13 line fills for 3,200 beats, the bound is
 3,200 / (197 x 21 + 13 x 6) = 759, and the window measured 754. The
 rates run's streams of blocks written once at consecutive addresses, one
@@ -507,8 +560,17 @@ are each written in ``b`` beats gets ``b`` beats for the same fill time, at
 most ``b / (16 + G + n (1 + G))`` a cycle, 187 per kcycle for four beats a
 block. A stream whose read-merge-writes fall in one or two banks is bound by
 the lower of this bound and those banks', each read-merge-write taking its
-bank for two edges. The table gives the bound and the measured figure.
-The stream is not one of those that the interleaved figure is held over.
+bank for two edges. Blocks written once as the four beats of one bank, or
+as the eight beats of two, reach the fill port's bound of 4 / 21 and 8 / 21
+beats a cycle when their metadata lines are cached, with block fills 21
+cycles apart, because a due fill beat takes its bank from the intake
+(section 3.5). Where a block's beats are written twice in one bank, or
+fall in one bank and then in the next, pass 2's in-order reads wait behind
+the intake's burst into each freed entry, and the stream runs below these
+bounds (297 against the bank's 333, and 333 to 348 against the fill
+port's 381; *Partial-write coalescer: design review*, finding T13). The
+table gives the bound and the measured figure. These streams are not among
+those that the interleaved figure is held over.
 
 .. table:: Partly covered stream
 
@@ -517,6 +579,10 @@ The stream is not one of those that the interleaved figure is held over.
    ====================================  ==================  ========  ==========================
    Partly covered blocks, written once   748, 759 in window  754       signoff_1_5, workload    
    The same at consecutive addresses     748                 748       signoff_1_5, rates       
+   Four beats of one bank, reused        190                 190       signoff_1_6, rates
+   Eight beats of two banks, reused      381                 381       signoff_1_6, rates
+   Every block a line fill, dirty sets   593                 593       signoff_1_6, rates
+   Even beats, every block a line fill   296                 296       signoff_1_6, rates
    ====================================  ==================  ========  ==========================
 
 The flush command ends within a bound when every probe hits. Let ``N`` be
@@ -979,7 +1045,7 @@ new path.
 
 The slice of the high-end part keeps more blocks pending, so its coalescer
 holds 64 tracker entries, the top of the accepted range of 32 to 64. The
-level ``pwc_e64`` (release 1.4) is release 1.5's function with
+level ``pwc_e64`` (release 1.4) is release 1.6's function with
 ``ENTRIES`` at 64, built from synthesis with its own outline and with its
 spare groups designed in. At 64 entries the memories are exactly full: the
 staging rows ``{entry, beat[3:2]}`` take all 256 rows of each bank, and each
@@ -1089,48 +1155,54 @@ combinational from ``wb_ready`` and no RTL change is made.
 .. table:: Placed setup slack of the tracker's path classes at SS (ps)
 
    ==================================  ===========  ===========  ===========  ===========
-   Class                               LVT and RVT  With SLVT    With spares  Release 1.5
+   Class                               LVT and RVT  With SLVT    With spares  Release 1.6
    ==================================  ===========  ===========  ===========  ===========
-   Write lookup over 64 entries        +88.3        +134.2       +101.7       +138.3
-   Probe lookup over 64 entries        +63.3        +86.1        +127.0       +168.8
-   Lowest-free allocation              +13.9        +61.0        +52.2        +84.8
-   Oldest-entry selection              -14.0        +35.5        +37.4        +83.3
-   Capacity count against 59           +3.8         +79.0        +76.3        +100.1
-   ``wb_ready`` to the tracker         +13.9        +61.0        +52.2        +84.8
+   Write lookup over 64 entries        +88.3        +134.2       +101.7       +122.5
+   Probe lookup over 64 entries        +63.3        +86.1        +127.0       +120.2
+   Lowest-free allocation              +13.9        +61.0        +52.2        +31.2
+   Oldest-entry selection              -14.0        +35.5        +37.4        +27.8
+   Capacity count against 59           +3.8         +79.0        +76.3        +66.7
+   ``wb_ready`` to the tracker         +13.9        +61.0        +52.2        +31.2
    ==================================  ===========  ===========  ===========  ===========
 
 The first two columns are placements of release 1.3.1's function without
 spares, the third the placement around the groups (the layout of run
-``signoff_1_4``), and the last that of the mended RTL (run ``tput_l3``).
+``signoff_1_4``), and the last that of release 1.6's RTL (run
+``signoff_1_6``).
 
-16 Release 1.5 layout
-=====================
+16 Layout of the mended releases
+================================
 
-Release 1.5 is built from synthesis with the stages of release 1.0, in
-release 1.0's outline of 144.281 x 230.850 um and with every pin where
-release 1.0 has it, so its abstract takes release 1.0's place in the slice.
-Its spare groups are designed in as section 15.4 gives for ``pwc_e64``,
-with the same bound of 300 ps for the fast kinds. Synthesis maps to LVT
-and RVT, and timing repair may add SLVT within the 32% limit. The table
-gives the sizes of the mended RTL beside those of release 1.0's, rebuilt
-at commit 18bd279.
+Releases 1.5 and 1.6 are built from synthesis with the stages of release
+1.0, in release 1.0's outline of 144.281 x 230.850 um and with every pin
+where release 1.0 has it, so the abstract takes release 1.0's place in the
+slice. The spare groups are designed in as section 15.4 gives for
+``pwc_e64``, with the same bound of 300 ps for the fast kinds. Synthesis
+maps to LVT and RVT, and timing repair may add SLVT within the 32% limit.
+The table gives the sizes of the mended RTL beside those of release 1.0's,
+rebuilt at commit 18bd279.
 
-.. table:: Sizes of release 1.0 (run r10_rebuild) and release 1.5 (run tput_l3)
+.. table:: Sizes of release 1.0 (run r10_rebuild), 1.5 (run tput_l3) and 1.6 (run signoff_1_6)
 
-   ================================  ===============  ===============
-   Item                              Release 1.0      Release 1.5
-   ================================  ===============  ===============
-   Synthesized cells                 47,661           47,694
-   Registers                         10,130           10,135
-   Cells at floorplan (um2)          6,698.7          6,720.0
-   Utilization at floorplan          53.0%            53.1%
-   Spare groups, spares              none             58, 1,102
-   ================================  ===============  ===============
+   ================================  ===============  ===============  ===============
+   Item                              Release 1.0      Release 1.5      Release 1.6
+   ================================  ===============  ===============  ===============
+   Synthesized cells                 47,661           47,694           50,414
+   Registers                         10,130           10,135           10,669
+   Cells at floorplan (um2)          6,698.7          6,720.0          7,067.7
+   Utilization at floorplan          53.0%            53.1%            54.2%
+   Spare groups, spares              none             58, 1,102        58, 1,102
+   ================================  ===============  ===============  ===============
 
-Every group is fast, since the cells on placed paths under 300 ps of setup
-slack (18,912 of them) reach every part of the core. The outline was fixed
-at RTL freeze, so the mended netlist fills it to 53.1% at floorplan.
-``pwc_e64``'s outline was fixed by its first synthesis (section 15.2), and
-the mended RTL's synthesis at 64 entries, 68,894 cells and 9,456.3 um2,
-fills it to 53.5%.
+Release 1.6 adds 534 registers: three places of 168 bits in the writeback
+unit's skid buffer with their pointers, 25 for the due fill beat, its
+back-pressure qualifier, the order of line fills and the second early fill
+request, and 2 in the encoder. The cells on placed paths under 300 ps of
+setup slack (22,008 of them in release 1.6) reach nearly every part of the
+core, so every group is fast in release 1.5 and 57 of 58 in release 1.6.
+The outline was fixed at RTL freeze, so release 1.6's netlist fills it to
+54.2% at floorplan, outside 53% within 0.5, and the miss stands in
+``signoff/pending``. ``pwc_e64``'s outline was fixed by its first synthesis
+(section 15.2), and release 1.6's synthesis at 64 entries, 72,136 cells and
+9,841.9 um2 at floorplan, fills it to 54.6%, also listed.
 

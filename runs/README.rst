@@ -9,7 +9,7 @@ pwc layout runs
 1 Layout
 ========
 
-The final layout of release 1.5 (run ``tput_r3``) is 144.281 um by 230.850
+The final layout of release 1.6 (run ``signoff_1_6``) is 144.281 um by 230.850
 um, release 1.0's outline, with the staging memories in two columns next to
 the west port band and the metadata memories against the east edge. The
 first picture shows the placed cells, the memories by group and the pins,
@@ -139,14 +139,29 @@ views are typical only.
    signoff_1_5         make signoff, pwc_e64       +46.2       n/a   +8.3         n/a        0       21,879     signoff_1_5.txt
    release_1_5         release bars, pwc           +51.2       n/a   +8.6         n/a        0       18,641     signoff_1_5.txt
    release_1_5_e64     release bars, pwc_e64       +46.2       n/a   +8.3         n/a        0       21,879     throughput_1_5.rst
+   streams_l1          stream mend to placement    +61.2 plc   0     n/a          n/a        n/a     n/a        streams_1_6.rst
+   streams_l2          qualifier, ECO round        +57.1       0     +12.5        n/a        0       n/a        streams_1_6.rst
+   streams_l3          encoder change, ECO round   +45.2       0     +8.2         n/a        0       n/a        streams_1_6.rst
+   signoff_1_6a        make signoff, stopped       n/a         n/a   n/a          n/a        n/a     n/a        streams_1_6.rst
+   streams_l4          final RTL, e64 ECO round    +44.7       0     +8.7         n/a        0       n/a        streams_1_6.rst
+   signoff_1_6b        make signoff, stopped       +35.7       n/a   +10.1        n/a        n/a     n/a        streams_1_6.rst
+   streams_l5          scan output buffers         +34.0       0     +10.3        n/a        0       n/a        streams_1_6.rst
+   signoff_1_6         make signoff, pwc           +42.9       n/a   +10.9        n/a        0       18,988     signoff_1_6.txt
+   signoff_1_6         make signoff, pwc_e64       +44.5       n/a   +9.9         n/a        0       22,294     signoff_1_6.txt
+   gate_checks_1_6     gate checkers, new bench    n/a         n/a   n/a          n/a        n/a     n/a        streams_1_6.rst
+   streams_rates       rates run, both sizes       n/a         n/a   n/a          n/a        n/a     n/a        streams_1_6.rst
+   streams_mix         dirty-set mixes, scratch    n/a         n/a   n/a          n/a        n/a     n/a        streams_1_6.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The rows of ``signoff_1_4`` and ``release_1_4b`` give the figures of
 ``pwc_e64``'s first layout, and those from ``pwc_trial`` on the runs of
 release 1.5, in which ``pwc`` and ``pwc_e64`` carry the throughput mend.
-Layout rows of release 1.5 give ``pwc``'s figures after the ECO round.
+Layout rows of release 1.5 give ``pwc``'s figures after the ECO round, and
+those of release 1.6 from ``streams_l1`` on ``pwc``'s too, but for
+``streams_l4``, which gives ``pwc_e64``'s (``streams_1_6.rst`` has both
+levels).
 The overflow of every global route was 0: the last report of each named 6
-to 26 gcell edges over the adjusted capacity (7 to 18 for ``pwc_e64``), all
+to 39 gcell edges over the adjusted capacity (7 to 28 for ``pwc_e64``), all
 with free tracks, and the
 tightest spot at 107% of what detailed routing can fill, at the pin edge of
 a staging memory. ``place_baseline`` timed ideal clocks, and the figures of

@@ -1,24 +1,24 @@
 name,figure,value
-pwc,bench_command_flush_cycles,5908
-pwc,bench_cycles,30095
+pwc,bench_command_flush_cycles,5817
+pwc,bench_cycles,30035
 pwc,bench_flush_latency_cycles,46
 pwc,bench_interleaved_beats_per_kcycle,1000
 pwc,bench_partial_beats_per_kcycle,754
 pwc,bench_probe_latency_cycles,4
 pwc,bench_same_bank_beats_per_kcycle,610
-pwc,cell_area_um2,8527.29
+pwc,cell_area_um2,8874.69
 pwc,core_area_um2,31719.2
 pwc,die_area_um2,33307.3
-pwc,excepted_endpoints,3670
+pwc,excepted_endpoints,3767
 pwc,exceptions,17
-pwc,hold_slack_ns,0.008584
+pwc,hold_slack_ns,0.010855
 pwc,max_delays_ns,20.95
 pwc,period_ns,1
-pwc,power_mw,121.751
-pwc,setup_slack_ns,0.051233
-pwc,synth_cells,47676
-pwc,timed_endpoints,44111
-pwc,wire_length_um,572835
+pwc,power_mw,122.06
+pwc,setup_slack_ns,0.042931
+pwc,synth_cells,50396
+pwc,timed_endpoints,46246
+pwc,wire_length_um,626818
 pwc_1g2,bench_command_flush_cycles,6088
 pwc_1g2,bench_cycles,30289
 pwc_1g2,bench_flush_latency_cycles,46
@@ -39,26 +39,26 @@ pwc_1g2,setup_slack_ns,0.011052
 pwc_1g2,synth_cells,46508
 pwc_1g2,timed_endpoints,44106
 pwc_1g2,wire_length_um,531930
-pwc_e64,bench_command_flush_cycles,7713
-pwc_e64,bench_cycles,30727
+pwc_e64,bench_command_flush_cycles,7563
+pwc_e64,bench_cycles,30667
 pwc_e64,bench_flush_latency_cycles,46
 pwc_e64,bench_interleaved_beats_per_kcycle,1000
 pwc_e64,bench_partial_beats_per_kcycle,754
 pwc_e64,bench_probe_latency_cycles,4
 pwc_e64,bench_same_bank_beats_per_kcycle,610
-pwc_e64,cell_area_um2,11766
+pwc_e64,cell_area_um2,12181.1
 pwc_e64,core_area_um2,36557.9
 pwc_e64,die_area_um2,38229.5
-pwc_e64,excepted_endpoints,4938
+pwc_e64,excepted_endpoints,4987
 pwc_e64,exceptions,17
-pwc_e64,hold_slack_ns,0.00828
+pwc_e64,hold_slack_ns,0.009883
 pwc_e64,max_delays_ns,20.95
 pwc_e64,period_ns,1
-pwc_e64,power_mw,126.454
-pwc_e64,setup_slack_ns,0.046191
-pwc_e64,synth_cells,68876
-pwc_e64,timed_endpoints,58731
-pwc_e64,wire_length_um,732918
+pwc_e64,power_mw,126.242
+pwc_e64,setup_slack_ns,0.044464
+pwc_e64,synth_cells,72118
+pwc_e64,timed_endpoints,60867
+pwc_e64,wire_length_um,771950
 pwc_eco,bench_command_flush_cycles,6059
 pwc_eco,bench_cycles,30156
 pwc_eco,bench_flush_latency_cycles,46
