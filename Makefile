@@ -74,11 +74,12 @@ $(PLATFORM)/.ready: $(call stamp,flow/tech_setup.sh)
 # rtl/, tb/ and the reference model stay as release 1.0 froze them. The
 # design is built from a copy with the patches of eco/ applied in release
 # order: release 1.1's, release 1.3.1's probe order, release 1.5's
-# throughput mend and release 1.6's stream mend. The copy's file lists and
-# description name the copy.
+# throughput mend, release 1.6's stream mend and release 1.7's pass 2 mend.
+# The copy's file lists and description name the copy.
 SRC_INPUTS  := $(sort $(wildcard rtl/* tb/* model/pwc_ref_pkg.sv model/macros/*)) design.json
 SRC_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/probe_first/*.patch)) \
-               $(sort $(wildcard eco/throughput/*.patch)) $(sort $(wildcard eco/streams/*.patch))
+               $(sort $(wildcard eco/throughput/*.patch)) $(sort $(wildcard eco/streams/*.patch)) \
+               $(sort $(wildcard eco/pass2/*.patch))
 
 # $(call patched_copy,folder,patches)
 define patched_copy
@@ -804,7 +805,7 @@ pwc-critical: $(RESULTS)/7_eco.odb
 	$(PYTHON_EXE) checks/spare_reach.py $(RESULTS)/7_eco.def $(CELL_LEFS) --critical $(REPORTS)/critical_cells.tsv
 
 runs/spare_list.tsv: $(RESULTS)/7_eco.odb flow/spare_list.py
-	$(PYTHON_EXE) flow/spare_list.py $(REPORTS)/spare_cells.tsv $(REPORTS)/spare_groups.tsv $@ --release 1.6
+	$(PYTHON_EXE) flow/spare_list.py $(REPORTS)/spare_cells.tsv $(REPORTS)/spare_groups.tsv $@ --release 1.7
 
 # ----------------------------------------------------------------------------
 # Sign-off
