@@ -121,7 +121,7 @@
  
  The reused cases write blocks B to B + 99 in turn, again and again, each
  block once a pass with mask 0x0FF0. Every block then needs a fill on every
-@@ -461,3 +498,56 @@
+@@ -461,3 +498,58 @@
  while the writeback port refuses beats, so the case shows that the rule
  comes back once the port is ready again.
  
@@ -171,9 +171,11 @@
 +cases therefore also hold the lag from the last accepted beat of each block
 +to the last beat of its packet. A stream that is carried repeats its runs,
 +so the mean lag over whole runs is the same at both ends of the window. The
-+mean lag of the last 10 whole runs whose beats all fall in the window may
-+exceed that of the first 10 by at most 16 cycles, the time of one more block
-+held in the tracker, and the growth is printed as
++blocks whose last beat falls in the window are taken in the order of those
++beats, and each ``r + 1`` of them in a row hold one whole run. The mean lag
++of the last 10 whole runs may exceed that of the first 10 by at most 16
++cycles, the time of one more block held in the tracker, and the growth is
++printed as
 +``CASE name lag_growth_cycles N``. The lag of a carried stream settles within
 +a few runs, so a warm-up of 3,000 cycles is enough. The block packets and
 +line writebacks are counted as in the other dirty-set cases.
@@ -298,7 +300,7 @@
      rate_beats           = cnt_beats - beats_before;
      rate_packets         = cnt_blocks - blocks_before;
      rate_line_writebacks = cnt_line_wb - lines_before;
-@@ -347,6 +415,60 @@
+@@ -347,6 +415,72 @@
                       FILL_SPACING));
    endtask
  
@@ -311,29 +313,41 @@
 +  // more block held in the tracker at the end of the window than at its
 +  // start.
 +  task automatic packet_lag_check();
-+    longint    run_lags [$];
-+    longint    lag;
-+    longint    first;
-+    longint    last;
-+    longint    growth;
-+    int        period;
-+    bit        whole;
-+    bit [26:0] block;
++    longint lags [longint];
++    longint run_lags [$];
++    longint lag;
++    longint first;
++    longint last;
++    longint growth;
++    int     period;
++    int     count;
++    int     missing;
 +
-+    period = rate_run + 1;
-+    for (int start = 0; start + period <= rate_blocks.size(); start += period) begin
-+      whole = 1;
-+      lag   = 0;
-+      for (int index = start; index < start + period; index++) begin
-+        block = rate_blocks[index];
-+        if (!last_beat_cycle.exists(block) || !packet_done_cycle.exists(block) ||
-+            last_beat_cycle[block] <= rate_window_start || last_beat_cycle[block] > rate_window_end)
-+          whole = 0;
++    // Blocks of the window by the cycle of their last beat, which is the
++    // order of the stream
++    missing = 0;
++    foreach (last_beat_cycle[address])
++      if (last_beat_cycle[address] > rate_window_start && last_beat_cycle[address] <= rate_window_end) begin
++        if (packet_done_cycle.exists(address) && packet_done_cycle[address] > last_beat_cycle[address])
++          lags[last_beat_cycle[address]] = packet_done_cycle[address] - last_beat_cycle[address];
 +        else
-+          lag += packet_done_cycle[block] - last_beat_cycle[block];
++          missing++;
 +      end
-+      if (whole)
++    if (missing > 0)
++      fail($sformatf("bench: %0d blocks of the window have no packet after their last beat", missing));
++
++    // Any r + 1 blocks in a row hold one whole run
++    period = rate_run + 1;
++    count  = 0;
++    lag    = 0;
++    foreach (lags[beat_cycle]) begin
++      lag += lags[beat_cycle];
++      count++;
++      if (count == period) begin
 +        run_lags.push_back(lag);
++        count = 0;
++        lag   = 0;
++      end
 +    end
 +    if (run_lags.size() < 2 * LAG_RUNS) begin
 +      fail($sformatf("bench: only %0d whole runs in the window", run_lags.size()));
@@ -359,7 +373,7 @@
    // Every block of the stream written back, with no flush command
    task automatic rate_wait_blocks(int timeout, string what);
      longint limit;
-@@ -371,13 +493,13 @@
+@@ -371,13 +505,13 @@
    // Four lines of new fully covered blocks in every set, left to leave by
    // cover, so that every way holds a dirty line. The sets are clean after a
    // flush command, so each block must take a line fill of its own.
@@ -375,7 +389,7 @@
          write_full_block(rate_blocks[$], random_block(STYLE_RANDOM));
        end
      end
-@@ -396,6 +518,8 @@
+@@ -396,6 +530,8 @@
    task automatic run_rates();
      int     rate;
      longint limit;
@@ -384,7 +398,7 @@
  
      // Overdrawn blocks, bytes 12 to 15 of every beat left to the fill
      start_case("overdraw_stream_empty_tracker");
-@@ -557,4 +681,111 @@
+@@ -557,4 +693,111 @@
      rate_check_tenths(rate, 3780);
      fill_spacing_check(0);
      rate_drain();
