@@ -8,7 +8,15 @@
    logic [3:0]   p1_merge;
    logic [3:0]   p1_banks;
    logic [3:0]   p1_due;
-@@ -331,6 +332,7 @@
+@@ -196,6 +197,7 @@
+   logic [3:0]   upd_code;
+   logic         line_req_valid;
+   logic         line_req_ready;
++  logic         line_req_held;
+   logic [22:0]  line_req_addr;
+   logic         line_fill_valid;
+   logic [63:0]  line_fill_data;
+@@ -331,6 +333,7 @@
      .p1_fill_data  (p1_fill_data),
      .p1_grant      (p1_grant),
      .bank_reserved (bank_reserved),
@@ -16,7 +24,7 @@
      .p1_row_valid  (p1_row_valid),
      .p1_row_tag    (p1_row_tag),
      .p1_row_data   (p1_row_data),
-@@ -374,6 +376,7 @@
+@@ -374,6 +377,7 @@
      .p1_fill_data    (p1_fill_data),
      .p1_grant        (p1_grant),
      .bank_reserved   (bank_reserved),
@@ -24,6 +32,62 @@
      .i2_next_banks   (i2_next_banks),
      .p1_row_valid    (p1_row_valid),
      .p1_row_last     (p1_row_tag[1]),
+@@ -472,29 +476,33 @@
+     .count_block  (count_block)
+   );
+ 
++  // Line fill request still in the fill request port's register
++  assign line_req_held = fill_req_valid && fill_req_kind;
++
+   pwc_meta u_meta (
+-    .clk             (clk_core),
+-    .rst_n           (core_rst_n),
+-    .scan_en         (scan_en),
+-    .upd_valid       (upd_valid),
+-    .upd_ready       (upd_ready),
+-    .upd_addr        (upd_addr),
+-    .upd_code        (upd_code),
+-    .line_req_valid  (line_req_valid),
+-    .line_req_ready  (line_req_ready),
+-    .line_req_addr   (line_req_addr),
+-    .line_fill_valid (line_fill_valid),
+-    .line_fill_data  (line_fill_data),
+-    .victim_valid    (victim_valid),
+-    .victim_ready    (victim_ready),
+-    .victim_addr     (victim_addr),
+-    .victim_data     (victim_data),
+-    .victim_done     (victim_done),
+-    .clean_start     (clean_start),
+-    .clean_busy      (clean_busy),
+-    .sweep_busy      (sweep_busy),
+-    .count_miss      (count_meta_miss),
+-    .count_evict     (count_meta_evict)
++    .clk               (clk_core),
++    .rst_n             (core_rst_n),
++    .scan_en           (scan_en),
++    .upd_valid         (upd_valid),
++    .upd_ready         (upd_ready),
++    .upd_addr          (upd_addr),
++    .upd_code          (upd_code),
++    .line_req_valid    (line_req_valid),
++    .line_req_ready    (line_req_ready),
++    .line_req_held     (line_req_held),
++    .line_req_addr     (line_req_addr),
++    .line_fill_valid   (line_fill_valid),
++    .line_fill_data    (line_fill_data),
++    .victim_valid      (victim_valid),
++    .victim_ready      (victim_ready),
++    .victim_addr       (victim_addr),
++    .victim_data       (victim_data),
++    .victim_done       (victim_done),
++    .clean_start       (clean_start),
++    .clean_busy        (clean_busy),
++    .sweep_busy        (sweep_busy),
++    .count_miss        (count_meta_miss),
++    .count_evict       (count_meta_evict)
+   );
+ 
+   // ==========================================================================
 --- a/rtl/pwc_flush.sv
 +++ b/rtl/pwc_flush.sv
 @@ -31,6 +31,7 @@
@@ -51,7 +115,15 @@
  
 --- a/rtl/pwc_meta.sv
 +++ b/rtl/pwc_meta.sv
-@@ -240,12 +240,25 @@
+@@ -14,6 +14,7 @@
+ 
+   output logic        line_req_valid,
+   input  logic        line_req_ready,
++  input  logic        line_req_held,
+   output logic [22:0] line_req_addr,
+   input  logic        line_fill_valid,
+   input  logic [63:0] line_fill_data,
+@@ -240,12 +241,25 @@
  
    logic [2:0]  plru_table [256];
  
@@ -78,7 +150,7 @@
    end
  
    always_comb begin
-@@ -293,7 +306,65 @@
+@@ -293,7 +307,68 @@
    end
  
    assign any_free = way_valid != 4'hf;
@@ -91,11 +163,14 @@
 +
 +  // While a line fill is outstanding the macros are idle, so the next update
 +  // reads its set, compares and offers its victim, whose line fill still
-+  // waits for the beat at the port. It starts once the line request has been
-+  // taken, so that misses are still counted one at a time ahead of their
-+  // requests. An update of the set being filled, or one behind a clean
-+  // request, takes the normal sequence. The read is issued from a register
-+  // to keep the queue compare off the macro address.
++  // waits for the beat at the port. It starts only once the present line
++  // request has left the fill request port's register, accepted by the
++  // slice, not merely taken by the fill unit, so that at most one counted
++  // miss waits for its request and META_MISS stays within one of the line
++  // requests accepted. Both terms are registers. An update
++  // of the set being filled, or one behind a clean request, takes the normal
++  // sequence. The read is issued from a register to keep the queue compare
++  // off the macro address.
 +  localparam logic [2:0] AHEAD_IDLE    = 3'd0;
 +  localparam logic [2:0] AHEAD_READ    = 3'd1;
 +  localparam logic [2:0] AHEAD_CAPTURE = 3'd2;
@@ -104,8 +179,8 @@
 +
 +  assign head_tag      = queue_addr[queue_head][26:12];
 +  assign head_set      = queue_addr[queue_head][11:4];
-+  assign ahead_start   = state == S_FILL && ahead_q == AHEAD_IDLE && !line_req_valid_q && !line_fill_valid
-+                      && queue_count != '0 && !clean_busy_q && head_set != work_set;
++  assign ahead_start   = state == S_FILL && ahead_q == AHEAD_IDLE && !line_req_valid_q && !line_req_held
++                      && !line_fill_valid && queue_count != '0 && !clean_busy_q && head_set != work_set;
 +  assign ahead_compare = ahead_q == AHEAD_COMPARE;
 +  assign ahead_used    = state == S_WRITE && ahead_q == AHEAD_DONE && queue_pop;
 +  assign compare_tag   = ahead_compare ? head_tag : work_tag;
@@ -145,7 +220,7 @@
  
    // ==========================================================================
    // Sequencer
-@@ -374,10 +445,24 @@
+@@ -374,10 +449,24 @@
            if (line_fill_valid) begin
              state <= S_WRITE;
            end
@@ -171,7 +246,7 @@
          end
  
          S_CLEAN_READ: begin
-@@ -506,7 +591,7 @@
+@@ -506,7 +595,7 @@
    end
  
    always_ff @(posedge gated_clk) begin
@@ -180,7 +255,7 @@
        tag_word[0]  <= tag_rdata[0];
        tag_word[1]  <= tag_rdata[1];
        code_line[0] <= code_rdata[0];
-@@ -517,6 +602,8 @@
+@@ -517,6 +606,8 @@
  
      if (state == S_READ) begin
        plru_bits <= plru_table[work_set];
@@ -189,7 +264,7 @@
      end
  
      if (state == S_DECIDE && hit_found) begin
-@@ -535,6 +622,9 @@
+@@ -535,6 +626,9 @@
      if (state == S_COMPARE) begin
        victim_addr <= {way_tag[plru_way], work_set};
        victim_data <= code_line[plru_way];
@@ -199,7 +274,7 @@
      end else if (state == S_CLEAN_NEXT && dirty_left != '0) begin
        victim_addr <= {way_tag[first_dirty], set_index};
        victim_data <= code_line[first_dirty];
-@@ -579,7 +669,7 @@
+@@ -579,7 +673,7 @@
    logic clean_writing;
  
    assign sweeping      = state == S_SWEEP && !reset_q;
@@ -208,7 +283,7 @@
    assign writing       = state == S_WRITE;
    assign clean_writing = state == S_CLEAN_WRITE;
  
-@@ -587,6 +677,8 @@
+@@ -587,6 +681,8 @@
      tag_addr = work_set;
      if (sweeping || state == S_CLEAN_READ || clean_writing) begin
        tag_addr = set_index;
@@ -217,7 +292,7 @@
      end
      code_addr = tag_addr;
    end
-@@ -614,7 +706,7 @@
+@@ -614,7 +710,7 @@
        count_miss  <= 1'b0;
        count_evict <= 1'b0;
      end else begin
@@ -236,7 +311,7 @@
    output logic                 p1_row_valid,
    output logic [1:0]           p1_row_tag,
    output logic [127:0]         p1_row_data,
-@@ -79,8 +80,11 @@
+@@ -79,8 +80,12 @@
    logic [3:0]  flush_reserved_q;
    logic [3:0]  reserved;
    logic        force_q;
@@ -245,10 +320,11 @@
    logic        intake_yield;
 +  logic [3:0]  intake_last_q;
 +  logic [3:0]  intake_turn;
++  logic [3:0]  intake_stays;
    logic [3:0]  intake_use;
    logic [3:0]  p2_use;
    logic [3:0]  p1_free;
-@@ -93,18 +97,36 @@
+@@ -93,18 +98,46 @@
    // banks come from registers, so that neither the pass 1 choice nor the
    // writeback room reaches the intake's grant.
    always_comb begin
@@ -262,11 +338,15 @@
  
    assign intake_yield = force_q && |force_bank_free;
  
-+  // The intake takes no bank on two edges in a row, counting the write of
-+  // its read-merge-write, while a flush access waits for it. Pass 2 and the
-+  // fill beats in their slots are held to their banks, so a burst of the
-+  // intake into one bank would otherwise stop both, and with them the fill
-+  // link, until a forced turn.
++  // Turn of the flush engine in a bank that the intake stays in. While the
++  // intake can claim no other bank at the next edge (the beat in I1 falls in
++  // the bank of I2, or I1 is empty), it takes that bank on no two edges in a
++  // row, counting the write of its read-merge-write, if a flush access waits
++  // there. Pass 2 and the fill beats in their slots are held to their banks,
++  // so such a burst would otherwise stop both, and with them the fill link,
++  // until a forced turn. An intake that moves between banks leaves edges to
++  // the flush engine anyway, and a turn there would only part a beat's write
++  // from its merge.
 +  always_ff @(posedge clk) begin
 +    if (reset_q) begin
 +      intake_last_q <= '0;
@@ -275,7 +355,13 @@
 +    end
 +  end
 +
-+  assign intake_turn = intake_last_q & flush_waits;
++  always_comb begin
++    for (int bank = 0; bank < 4; bank++) begin
++      intake_stays[bank] = i2_next_banks == 4'(1 << bank);
++    end
++  end
++
++  assign intake_turn = intake_last_q & flush_waits & intake_stays;
 +
    always_comb begin
      intake_use = '0;
@@ -288,7 +374,7 @@
      end
    end
  
-@@ -121,12 +143,12 @@
+@@ -121,12 +154,12 @@
  
    // Pass 1 takes a preferred bank left over, else any. Its read-merge-write
    // also holds the next edge, so it leaves alone a bank that the intake can
