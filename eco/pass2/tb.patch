@@ -1,5 +1,14 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
+@@ -72,7 +72,7 @@
+                                                              meta_update_during_fill, meta_fill_after_victim,
+                                                              meta_victim_wb_held,
+                                                              murphi_fill_before_packet_start, meta_many_sets,
+-                                                             meta_partial_with_fills
++                                                             meta_partial_with_fills, meta_miss_count_fill_held
+    apb           Register access, errors, STATUS and         apb_reset_values, apb_read_write, apb_unmapped,
+                  counters                                    status_after_flush_write, apb_counters,
+                                                              apb_compress_off, apb_full_en_off
 @@ -93,8 +93,8 @@
                                                               reset_both_sweep_counter, reset_both_sweep_done
     random        Random traffic, settings, flushes and       random_traffic
@@ -36,7 +45,23 @@
     ============  ==========================================  ==================================================
  
  Every run ends with ``final_flush``, which checks memory and the metadata
-@@ -376,36 +392,57 @@
+@@ -190,6 +206,15 @@
+ shared address and data pins while its macros are not enabled, and the block
+ must be written back intact.
+ 
++meta_miss_count_fill_held resets the core and then writes 1,500 full blocks
++in sets 0x31 and 0x56 in turn, with tags drawn from six, while the slice
++takes a fill request on one cycle in ten. Most updates miss with a dirty
++victim, and META_MISS is read throughout, 1 to 10 cycles after each read
++ends. Every value is held to the range of section 4, so a miss that is
++counted while the line fill request before it still waits at the port
++fails the run. The line fills and line writebacks of both sets must also
++come in the order of the reference model's pseudo-LRU bits.
++
+ 3 Measurements
+ ==============
+ 
+@@ -376,36 +401,57 @@
  block cut by the window's edge).
  
  The table gives the bound and warm-up of each case. A bound marked "fills
@@ -121,7 +146,7 @@
  
  The reused cases write blocks B to B + 99 in turn, again and again, each
  block once a pass with mask 0x0FF0. Every block then needs a fill on every
-@@ -461,3 +498,58 @@
+@@ -461,3 +507,58 @@
  while the writeback port refuses beats, so the case shows that the rule
  comes back once the port is ready again.
  
@@ -180,6 +205,88 @@
 +a few runs, so a warm-up of 3,000 cycles is enough. The block packets and
 +line writebacks are counted as in the other dirty-set cases.
 +
+--- a/tb/pwc_tb_cases.sv
++++ b/tb/pwc_tb_cases.sv
+@@ -1407,6 +1407,25 @@
+   // Four rounds fill every set, the rest update it
+   localparam int META_ROUNDS = 8;
+ 
++  // Updates of the held fill request case
++  localparam int META_HELD_UPDATES = 1500;
++
++  bit meta_miss_reads_on;
++  bit meta_miss_reads_done;
++  int meta_miss_reads;
++
++  // META_MISS reads, each held to its range by the counter check
++  task automatic read_meta_miss_loop();
++    bit [31:0] value;
++    bit        error;
++    while (meta_miss_reads_on) begin
++      apb_read(REG_META_MISS, value, error);
++      meta_miss_reads++;
++      step(random_range(1, 10));
++    end
++    meta_miss_reads_done = 1;
++  endtask
++
+   task automatic run_meta();
+     bit [26:0]       block;
+     bit [31:0]       value;
+@@ -1674,6 +1693,53 @@
+     wait_writes();
+     fill_gap_percent = 0;
+     flush_all();
++
++    // Updates over two sets in turn from six tags, so most miss with a dirty
++    // victim, while the slice takes a fill request on one cycle in ten.
++    // META_MISS may run at most one ahead of the line fill requests
++    // accepted, so a second miss decided while the first line request still
++    // waits at the port fails the counter check.
++    start_case("meta_miss_count_fill_held");
++    core_reset_pulse();
++    wait_core_running();
++    step(300);
++    cache = new();
++    expected_fills.delete();
++    expected_wbs.delete();
++    first_fill             = line_fill_log.size();
++    first_wb               = line_wb_log.size();
++    fill_req_ready_percent = 10;
++    meta_miss_reads        = 0;
++    meta_miss_reads_done   = 0;
++    meta_miss_reads_on     = 1;
++    fork
++      read_meta_miss_loop();
++    join_none
++    for (int index = 0; index < META_HELD_UPDATES; index++) begin
++      set     = (index % 2 == 0) ? 8'h31 : 8'h56;
++      block   = meta_block(8'hb0 + random_range(0, 5), set, random_range(0, 15));
++      outcome = cache.update(block[26:4]);
++      if (!outcome.hit)
++        expected_fills[set].push_back(block[26:4]);
++      if (outcome.evicts)
++        expected_wbs[set].push_back(outcome.victim);
++      write_full_block(block, random_block(index % 4));
++      while (write_queue.size() > 24)
++        step();
++    end
++    wait_writes(40000);
++    wait_quiet(100);
++    meta_miss_reads_on = 0;
++    while (!meta_miss_reads_done)
++      step();
++    fill_req_ready_percent = 100;
++    check_line_order(line_fill_log, first_fill, expected_fills, "line fill");
++    check_line_order(line_wb_log, first_wb, expected_wbs, "line writeback");
++    $display("CASE %s updates %0d line_fills %0d counter_reads %0d", current_case, META_HELD_UPDATES,
++             line_fill_log.size() - first_fill, meta_miss_reads);
++    if (meta_miss_reads < 200)
++      fail($sformatf("only %0d META_MISS reads during the stream", meta_miss_reads));
++    flush_all();
+   endtask
+ 
+   // ==========================================================================
 --- a/tb/pwc_tb_rates.sv
 +++ b/tb/pwc_tb_rates.sv
 @@ -55,6 +55,11 @@
