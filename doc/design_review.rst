@@ -38,7 +38,11 @@ mend added findings T7 to T9. Two further kinds of stream below the rates
 in release 1.5 reopened findings T6 and T8, the mend of release 1.6 added
 findings T10 to T13, and a review of that mend, under the same rules and by
 a reviewer who had no part in it, working streams through the mended RTL
-in the simulator against release 1.5, added findings T14 and T15.
+in the simulator against release 1.5, added findings T14 and T15. The mend
+of release 1.7 answers findings T12 and T13, and a review of that mend, under
+the same rules and by a reviewer who had no part in it, working streams
+through the mended RTL in the simulator against release 1.6, added findings
+T16 to T19.
 Each serious finding has a testbench case (run and case
 name, as the testbench prints them) that fails on the unfixed design. The
 serious findings of section 13 concern the layout, so runs of the spare
@@ -313,18 +317,24 @@ table lists every finding, its fix and what covers it.
         to 576): a slow writeback port fills the tracker too, and             back-pressure sweep, in which every stream is then at or
         due merges then took edges from the intake while the fill             above release 1.5
         port had time to spare
-   T12  With every way dirty, one 4-beat block in six ran at 982    minor     None. Over such a run the port is the bound, and the         rates: dirty_sets_quarter_packed_stream
-        and one in eight at 969 at 35 entries: each raw block of a            interface (section 3) states it                              (one in four, at 1,000); run streams_mix
-        run owes the writeback port a cycle beyond its 16, and more
-        than four in a row fill the unit's five places
-   T13  Partly covered blocks with each beat written twice in bank  minor     None in release 1.6. A trial in which pass 2 takes its next  Listed; no bench case
-        0 run at 297 against the bank's 333, and four beats of one            bank ahead of the intake while a finished block waits for it
-        bank followed by four of the next at 348 (banks 0, 1) and             raised the streams to 330, 380 and 363, but lowered a
-        333 (banks 3, 0) against the fill port's 381: pass 2 reads            64-entry rates figure by one beat per kcycle and was not run
-        a block in order, the intake's burst into each freed entry            in full. Section 8 does not give pass 2's bound
-        takes the bank of pass 2's next read for up to 9 edges, and
-        the next block fill waits for pass 2 to start the block
-        before
+   T12  With every way dirty, runs of raw blocks between packed     serious   Release 1.7: the skid buffer holds ten beats, and during a   rates:
+        blocks ran below 1,000 in release 1.6 while the port had              line fill the next update of another set reads its set,      dirty_sets_three_raw_eight_beat_stream,
+        room: three or four raw blocks before an 8-beat block at              compares and offers its victim (section 3.6). Runs of up to  dirty_sets_four_raw_eight_beat_stream,
+        994 and 986, five, seven or four before a 4-beat block at             seven raw blocks run at 1,000, and the interface (section 3) dirty_sets_five_raw_packed_stream,
+        992, 976 and 999. Each line beat and zero beat holds the              states the buffer's limit beyond them and the one-set limit  dirty_sets_seven_raw_packed_stream,
+        block beats back a place, five places filled after three              of three                                                     dirty_sets_four_raw_packed_stream
+        raw blocks and the encoder lost an edge that pass 2 never
+        regains. With more places the victims still came 17 cycles
+        apart, one a packet, so runs of more than three raw blocks
+        were bound by the metadata cache
+   T13  Partly covered blocks with the four beats of one bank each  serious   Release 1.7: while the intake stays in one bank it takes     rates: reused_overdrawn_bank0_stream to
+        written twice ran at 285 to 308 against the bank's 333, and           that bank at no two consecutive edges if a flush access      reused_overdrawn_bank3_stream,
+        the four beats of one bank followed by those of the next at           waits for it, and pass 1 may then start a merge in the bank  reused_repeated_beat_bank0_stream to
+        347 (banks 0, 1) and 333 (banks 3, 0) against the fill                of the beat in I2 (section 3.5). The streams run at 333 and  reused_repeated_beat_bank3_stream,
+        port's 381: the intake's burst into each freed entry took             380 to 381 with fills 24 and 21 cycles apart                 reused_bank_then_next_bank0_stream,
+        the bank of pass 2's next read and of the waiting fill                                                                             reused_bank_then_next_bank3_stream,
+        merge for up to 9 edges, the fill link stopped, and the                                                                            reused_bank_then_next_rotating_stream
+        next block fill waited for pass 2
    T14  Partly covered new blocks that each evict a dirty metadata  serious   Release 1.6: a second early fill request for the selected    rates: dirty_sets_partial_stream,
         line, so that every block fill brings a line fill, ran with           block once a line fill has ended since the last update was   dirty_sets_even_beat_stream
         fills 30 to 31 cycles apart against 27 (16 beats a block:             passed on, pass 2 is idle and no line request or command is
@@ -339,6 +349,28 @@ table lists every finding, its fix and what covers it.
         seed 4: 696 against 726 over 4,000 cycles) and in one mixed
         stress setting (587 against 593), while each of its parts
         alone read higher and seven other seeds were higher
+   T16  The first form of release 1.7's intake turn acted in every  serious   The turn acts only while the intake stays in one bank, the   Review sweep in runs/pass2_1_7.rst; no
+        bank that the intake had held at the last edge, and lowered           beat in I1 in the bank of I2 or I1 empty (section 3.5). Both bench case
+        partly covered blocks whose beats of two banks are each               streams return to release 1.6's figures
+        written twice in a row from 592-615 to 500, and two banks
+        written twice in two passes from 571-604 to 532-538, at 35
+        and 64 entries and fill latencies 4 to 8: it parted each
+        beat's write from its read-merge-write
+   T17  The first form of release 1.7's metadata look-ahead started serious   The look-ahead starts only once the fill request port's      meta: meta_miss_count_fill_held
+        once the fill unit had taken the line request, so with                register no longer holds the line request, from registers
+        fill_req_ready low it decided and counted the next miss               (section 3.6). The review's counter runs pass at
+        while the first request still waited at the port, and                 fill_req_ready 10% and 20%
+        META_MISS read 3 where the interface allows 1 to 2
+   T18  After the rework, 5 of 1,784 figures of the review's sweep  minor     None; not traced. The closest variant, the turn only while   Listed; no bench case
+        stay below release 1.6: the random mix of stream kinds (838           the fill port bounds the stream, also lowered 5 figures,
+        to 836, 786 to 783, and under writeback back-pressure 573             some by more
+        to 552 and 725 to 720 at 64 entries) and partial blocks
+        over dirty sets at wb_ready 50% (117 to 116); 77 are higher
+   T19  Partly covered blocks whose beats of two banks are each     minor     None; not traced                                             Listed; no bench case
+        written twice in a row run at 592 to 615, and two banks
+        written twice in two passes at 571 to 604, against those
+        banks' bound of 16 / 24 beats a cycle (667), in release 1.6
+        as in release 1.7
    ===  =========================================================== ========  ============================================================ ==========================================
 
 The review found sound, by its own recomputation, the outline of about 146

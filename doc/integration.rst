@@ -15,7 +15,7 @@ behaviour are given in *Partial-write coalescer: interface*, and its
 floorplan and clocking in *Partial-write coalescer: specification*. The
 figures of sections 1 to 11 come from release 1.0's final layout, rebuilt
 from a clean checkout by ``make signoff`` in run ``signoff_rel``, which
-sign-off passed, and each names the run that measured it. Release 1.6, the
+sign-off passed, and each names the run that measured it. Release 1.7, the
 block as now delivered, keeps release 1.0's outline, pins and budgets, and
 section 16 gives what differs. Figures that rest on the memories'
 typical-only views are estimates.
@@ -558,7 +558,9 @@ constraints and exceptions of section 6 are unchanged.
 ``pwc_e64`` is the coalescer of the high-end part's slice, with 64 tracker
 entries in place of 35 (specification, section 15). Its ports, port names,
 registers, clocks, modes, budgets and pin order are ``pwc``'s, and its
-function is release 1.6's, CTRL.PROBE_FIRST included. Its outline is its
+function is release 1.6's, CTRL.PROBE_FIRST included, as signed off in run
+signoff_1_6. Release 1.7's function at 64 entries is built and its figures
+measured, but its sign-off has not passed. Its outline is its
 own, so its abstract does not drop into ``pwc``'s place. ``make
 handoff-e64`` builds its views under ``build/pwc_e64/views`` with the same
 file names, one corner and mode a session, compares each timing model with
@@ -595,39 +597,39 @@ A driver of the high-end part must poll BUSY with a time-out of at least
 commands that end legally. The parent's constraints and the exceptions of
 section 6 are ``pwc``'s.
 
-16 Release 1.6
+16 Release 1.7
 ==============
 
-Release 1.6 of ``pwc`` is release 1.3.1's function with the rate mends of
-releases 1.5 and 1.6 (specification, sections 3.4 to 3.6 and 16), built
+Release 1.7 of ``pwc`` is release 1.3.1's function with the rate mends of
+releases 1.5 to 1.7 (specification, sections 3.4 to 3.6 and 16), built
 from synthesis with its spare groups designed in. Its abstract equals
-release 1.0's pin by pin and shape by shape, so it takes the same place in
-the slice, and the parent's constraints and the exceptions of section 6 are
-unchanged. CTRL.PROBE_FIRST is bit 3 of CTRL as in release 1.3.1 (section
-14), and the BUSY bound of 8,936 cycles holds while it is 0. ``make
-handoff`` builds the views under ``build/pwc/views`` with release 1.0's
-file names, and ``runs/spare_list.tsv`` lists the spares for a later
-metal-only change. The table gives what differs from release 1.0 for the
-parent.
+release 1.6's, and so release 1.0's, pin by pin and shape by shape, so it
+takes the same place in the slice, and the parent's constraints and the
+exceptions of section 6 are unchanged. CTRL.PROBE_FIRST is bit 3 of CTRL as
+in release 1.3.1 (section 14), and the BUSY bound of 8,936 cycles holds
+while it is 0. ``make handoff`` builds the views under ``build/pwc/views``
+with release 1.0's file names, and ``runs/spare_list.tsv`` lists the spares
+for a later metal-only change. The table gives what differs from release
+1.0 for the parent.
 
-.. table:: Release 1.6 against release 1.0 (runs signoff_1_6 and signoff_rel)
+.. table:: Release 1.7 against release 1.0 (runs signoff_1_7 and signoff_rel)
 
    ================================  ==========================================================
-   Item                              Release 1.6
+   Item                              Release 1.7
    ================================  ==========================================================
    Rates                             One beat a cycle in different banks also after blocks
-                                     collect and over dirty metadata sets up to four raw
-                                     blocks in a row, partly covered streams at the fill
-                                     port's bound but those of design review finding T13
-                                     (interface, section 3)
-   Placed cells, utilization         61,065, 60.5% of the core (57,947, 59.0%)
-   clk_core insertion at SS          345.6 ps mean at the registers (315.1 ps), skew 15.6 ps
+                                     collect and over dirty metadata sets in runs of up to
+                                     seven raw blocks between packed ones, partly covered
+                                     streams at the fill port's or the banks' bound but
+                                     those of design review finding T19 (interface,
+                                     section 3)
+   Placed cells, utilization         68,153, 62.7% of the core (57,947, 59.0%)
+   clk_core insertion at SS          390.7 ps mean at the registers (315.1 ps), skew 19.9 ps
                                      (19.5 ps)
-   Setup, hold                       +42.9 ps at SS, +10.9 ps at FF in both modes
-   Power, static IR drop             122.1 mW on the workload, 2.4 mW of it leakage
-                                     (estimate); 2.70% on VDD and 2.49% on VSS
-   SLVT cells                        3,124 of 61,083 instances (5.11%; none in release 1.0)
-   Spares                            1,102 in 58 groups, 57 of them fast, 1.80% of the placed
-                                     cells, every cell within 23.90 um of a group
+   Setup, hold                       +50.8 ps at SS, +11.1 ps at FF in both modes
+   Power, static IR drop             123.2 mW on the workload, 2.4 mW of it leakage
+                                     (estimate); 2.69% on VDD and 2.49% on VSS
+   SLVT cells                        5,913 of 68,171 instances (8.67%; none in release 1.0)
+   Spares                            1,102 in 58 groups, all fast, 1.62% of the placed cells,
+                                     every cell within 23.87 um of a group
    ================================  ==========================================================
-

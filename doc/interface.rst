@@ -17,15 +17,16 @@ the tag pipeline asks whether a block is held, and a hit flushes it. APB3
 registers on their own clock set the enables and the age threshold, issue a
 flush of everything held and read the counters.
 
-This document describes release 1.6 of ``pwc``. The derivative ``pwc_e64``
+This document describes release 1.7 of ``pwc``. The derivative ``pwc_e64``
 of the high-end part (release 1.4) holds 64 tracker entries in place of 35,
 with the same ports, registers, ordering and rates. Two figures follow the
 number of entries, the capacity threshold (section 4) and the BUSY bound
 (section 8), and both are given for each level. Releases 1.0 to 1.3.1
 and the grade ``pwc_1g2`` differ where this document names them, and miss
 the rates of section 3 in the streams that *Partial-write coalescer:
-design review* lists as findings T1 to T3, T6 to T8 and T10, and release
-1.5 in those of findings T6, T8 and T10.
+design review* lists as findings T1 to T3, T6 to T8 and T10, release 1.5
+in those of findings T6, T8 and T10, and release 1.6 in those of findings
+T12 and T13.
 
 A block holds 64 RGBA8 pixels in 16 beats of 128 bits. Pixel ``p`` lies in
 beat ``p / 4`` at bytes ``4 (p mod 4)`` to ``4 (p mod 4) + 3``, channel ``c``
@@ -115,8 +116,13 @@ the ports. The fill port and the banks bound a stream of partly covered
 blocks that each need a fill (*Partial-write coalescer: specification*,
 section 8). In a stream of new blocks that each evict a dirty metadata
 line, each raw block takes 16 packet beats and a line beat of the
-writeback port, and the port bounds the stream where more than four raw
-blocks follow each other (*Partial-write coalescer: specification*,
+writeback port. Runs of up to seven raw blocks between 4-beat or 8-beat
+packets are carried at one beat a cycle when consecutive blocks fall in
+different metadata sets, and runs of up to three when they fall in one
+set. Beyond those runs the writeback unit's buffer bounds the stream
+before a 4-beat packet, although the port has room for up to eleven raw
+blocks there, and the port itself bounds runs of more than seven raw
+blocks before an 8-beat packet (*Partial-write coalescer: specification*,
 section 3.6). ``wr_ready`` falls only when the 8-entry queue has fewer
 than three free slots, for example when consecutive beats fall in one bank,
 when the tracker is full and its oldest block has not yet left, or when
@@ -280,8 +286,11 @@ which a packet read takes a bank starts the count of a fill merge again.
 While a block fill arrives, the oldest fill beat waiting for its bank also
 takes the bank ahead of the intake once the intake has waited for a free
 entry, under the conditions of *Partial-write coalescer: specification*,
-section 3.5. A flush access is never placed between the read and the write
-of a read-merge-write.
+section 3.5. While consecutive write beats fall in one bank, the intake
+takes that bank at no two consecutive edges, the write of its
+read-merge-write counting, if a flush access waits for it, so a burst of
+writes into one bank gives every other edge to the flush engine. A flush access is never placed between the read and the
+write of a read-merge-write.
 
 7 Compression
 =============
@@ -316,7 +325,7 @@ a register does not define read 0 and ignore writes. An access to any other
 address ends with ``apb_pslverr`` high, and a read of it returns 0.
 
 CTRL bit 3 read 0 and ignored writes in releases 1.0, 1.1, 1.2.1 and 1.3 and
-in the grade ``pwc_1g2``, and still does there. Releases 1.3.1 to 1.6
+in the grade ``pwc_1g2``, and still does there. Releases 1.3.1 to 1.7
 give it a meaning, PROBE_FIRST. A driver must write 0 to it unless it wants
 the strict probe order: a driver that writes ones to undefined bits (CTRL =
 0xFFFFFFFF, say) sets the strict order, and its wait for BUSY then has no
@@ -391,7 +400,8 @@ edge before ``A``. A probe response is counted from the register that drives
 it, one edge earlier, and a line writeback from the registered beat
 acceptance, one edge later. A miss is counted when the metadata cache
 decides it, at least three edges before its line fill request can be
-accepted, and the cache decides one update at a time. As clk_core runs ten
+accepted, and the cache decides the next update only once the present one
+is written or its line fill request has been accepted. As clk_core runs ten
 times as fast as clk_apb, ``S + 1`` lies at most 3 ns after ``A`` whatever
 the phase of the clocks, so the acknowledge is stable at least 6 ns before
 edge ``A + 1``. It passes the two-stage synchronizer on clk_apb at ``A + 1``

@@ -23,9 +23,9 @@ lie from 32 to 64, and the staging and mask memories hold 64 entries in
 every case. It is 48 at the first synthesis, and section 9 records the
 value chosen from the placed instance count.
 
-This document describes release 1.6, the delivered block: release 1.1's
+This document describes release 1.7, the delivered block: release 1.1's
 command turn (section 3.4), release 1.3.1's strict probe order (section 14)
-and the rate mends of releases 1.5 and 1.6 in sections 3.4 to 3.6, built
+and the rate mends of releases 1.5 to 1.7 in sections 3.4 to 3.6, built
 from synthesis as section 16 gives. Where an earlier release differs, the
 section names it.
 
@@ -49,7 +49,7 @@ and back to the west edge. Each is one module with its own clock gate.
    Encoder      pwc_encoder      Channel minimum and maximum, code choice, deltas, packing shifter
    Metadata     pwc_meta         4-way 256-set code cache, tag sweep, code updates, line fills,
                                  victim and clean writebacks
-   Writeback    pwc_wb           Writeback port, block and line packets, five-entry skid buffer
+   Writeback    pwc_wb           Writeback port, block and line packets, ten-entry skid buffer 
    Registers    pwc_apb          APB3 slave, CTRL, AGE, FLUSH, STATUS
    Crossings    pwc_cdc          Configuration, command and counter crossings, counters
    Wrappers     pwc_sram_256x64  fakeram_256x64
@@ -204,9 +204,24 @@ one only in the bank that the intake leaves, which pass 2 often needs as
 well, so the two passes take turns there, and the turn must not make the
 intake yield.
 
+While the intake stays in one bank, which means that the beat in I1 falls
+in the bank of the beat in I2 or I1 is empty, it takes that bank on no two
+consecutive edges, the write of its read-merge-write counting, if a flush
+access waits for the bank (pass 2's next read, or a bank that pass 1
+offers). The flush access takes that edge, and the intake's beat waits for
+it. Pass 2 and the fill beats are held to one bank at a time, while the
+intake's beats can wait in the queue. Without this rule the intake's burst
+into a freed entry kept pass 2 and the fill merges of one bank out for up
+to nine edges, and blocks written twice in one bank, or in one bank and
+then in the next, ran below their bounds (section 8). An intake that moves
+between banks leaves edges to the flush engine anyway. A first form of the
+rule that also acted there parted each beat's write from its
+read-merge-write and lowered such streams by up to 17%.
+
 A pass 1 read-merge-write holds its bank on the next edge too, so it is
 not started in the bank of the beat in I2 or of the beat in I1 that follows
-it, except when a refused flush makes the intake yield. Without this rule a
+it, except when a refused flush makes the intake yield or the beat in I2
+waits for a flush access by the rule above. Without this rule a
 stream of overdrawn blocks lost one write cycle for each filled block. Pass
 1 also avoids the bank that pass 2 reads next.
 
@@ -232,8 +247,11 @@ the stream:
   which it keeps every stream at or above release 1.5's rate
   (``runs/streams_1_6.rst``).
 
-Every term of the rule comes from registers, because it reaches the
-intake's grant.
+Every term of the due rule comes from registers, because it reaches the
+intake's grant. The term of the intake's turn is a register of the banks
+that the intake held at the last edge, ANDed with the banks of the beats in
+I2 and I1, which are registers, and with the waiting flush access, which is
+the bank compare that the forced turn already brings to the grant.
 
 3.6 Metadata cache
 ------------------
@@ -253,20 +271,54 @@ new code is merged into the line on its way to the macros. An update takes
 idle port, within the 16 cycles of a block, and the next update leaves the
 queue at the write of the one before.
 
-The writeback unit holds up to five beats behind its output register. A
+While an update waits for its line fill the macros are idle, so the next
+update reads its set, compares and offers its victim then. It does so only
+once the present line request has left the fill request port's register,
+accepted by the slice, when it falls in another set and while no clean
+sweep is requested, and at the write of the present update it goes on with
+its way already chosen. Each line fill still waits for its own victim's
+beat. Misses are counted at the compare, so at most one counted miss waits
+for its line request, as META_MISS requires (interface, section 8). A
+look-ahead that started once the fill unit had taken the request counted a
+second miss while ``fill_req_ready`` held the first request at the port. A line beat enters only between packets, so without the
+look-ahead the victims of a run of raw blocks came 17 cycles apart, and runs
+of more than three raw blocks were bound by the metadata cache.
+
+The writeback unit holds up to ten beats behind its output register. A
 victim's line beat enters once no block packet is open at the port and goes
 to the port ahead of any beats of the next packet that the unit holds, so it
 never waits for packets still inside the unit. Each line beat and each
 zero beat of a packed packet delays the block beats behind it by a port
-cycle, and the five places take up that delay. A stream in which every raw
-block evicts a dirty line runs at 16 packet beats and one line beat a block,
-941 beats per kcycle. Streams of 4-beat or 8-beat packets, and streams that
-mix raw packets with shorter ones, run at one beat a cycle while the port
-can keep up. Every raw block of a run owes the port a cycle beyond its 16,
-and after a run of more than four such blocks between shorter packets the
-port bounds the stream: one 4-beat block in six ran at 982 beats per kcycle
-at 35 entries and one in five at 1,000 (run streams_mix in
-``runs/streams_1_6.rst``).
+cycle. After a packed block its zero beat and its line hold the first raw
+block of a run two places back, and each raw block's line adds one, so the
+last of ``r`` raw blocks flows with ``r + 1`` beats held. While a line waits,
+a block beat needs a free place, and the last place is kept for the line.
+The ten places therefore carry ``r + 3 <= 10``, runs of up to seven raw
+blocks between packed blocks, without losing a cycle of pass 2. Pass 2 reads
+one row a cycle, as the intake writes, so a cycle lost there is never
+regained.
+
+A stream in which every raw block evicts a dirty line runs at 16 packet
+beats and one line beat a block, 941 beats per kcycle. Streams of 4-beat or
+8-beat packets run at one beat a cycle, and so do streams that mix them with
+runs of raw blocks as the table gives, every block evicting a dirty line and
+consecutive blocks in different metadata sets. Where consecutive blocks
+fall in one set the look-ahead does not apply, and runs of up to three raw
+blocks are carried (four lost 328 to 488 edges of pass 2 in 20,000 cycles).
+The table gives the runs, measured at 35 entries over 20,000 cycles after
+12,000 of warm-up.
+
+.. table:: Runs of raw blocks over dirty sets (run pass2_runs)
+
+   ============  =================  ============  ===============================================
+   Packed block  Port has room for  Carried       Longer runs
+   ============  =================  ============  ===============================================
+   4 beats       ``r <= 11``        ``r <= 7``    Bound by the writeback unit's ten places. Eight
+                                                  were carried in the phase measured, and nine to
+                                                  eleven lost 165 to 408 edges of pass 2 in 20,000
+                                                  cycles
+   8 beats       ``r <= 7``         ``r <= 7``    Bound by the port (eight lost 184 edges)
+   ============  =================  ============  ===============================================
 
 After the core reset the metadata cache clears every tag in 256 cycles, and
 updates wait until then.
@@ -564,11 +616,14 @@ bank for two edges. Blocks written once as the four beats of one bank, or
 as the eight beats of two, reach the fill port's bound of 4 / 21 and 8 / 21
 beats a cycle when their metadata lines are cached, with block fills 21
 cycles apart, because a due fill beat takes its bank from the intake
-(section 3.5). Where a block's beats are written twice in one bank, or
-fall in one bank and then in the next, pass 2's in-order reads wait behind
-the intake's burst into each freed entry, and the stream runs below these
-bounds (297 against the bank's 333, and 333 to 348 against the fill
-port's 381; *Partial-write coalescer: design review*, finding T13). The
+(section 3.5). Blocks whose four beats of one bank are each written twice
+are bound by that bank's 24 edges a block, 8 / 24 beats a cycle, and blocks
+written as the four beats of one bank and then those of the next by the
+fill port's 8 / 21. Both reach their bounds, because the intake gives a
+waiting flush access every other edge of its bank (section 3.5). Blocks
+whose beats of two banks are each written twice in a row, or written in
+two passes, stay below those banks' 16 / 24 beats a cycle (571 to 615
+against 667, *Partial-write coalescer: design review*, finding T19). The
 table gives the bound and the measured figure. These streams are not among
 those that the interleaved figure is held over.
 
@@ -583,6 +638,8 @@ those that the interleaved figure is held over.
    Eight beats of two banks, reused      381                 381       signoff_1_6, rates
    Every block a line fill, dirty sets   593                 593       signoff_1_6, rates
    Even beats, every block a line fill   296                 296       signoff_1_6, rates
+   Four beats of one bank written twice  333                 333       pass2_rates
+   Four beats of a bank, then the next   381                 380       pass2_rates
    ====================================  ==================  ========  ==========================
 
 The flush command ends within a bound when every probe hits. Let ``N`` be
@@ -1045,7 +1102,7 @@ new path.
 
 The slice of the high-end part keeps more blocks pending, so its coalescer
 holds 64 tracker entries, the top of the accepted range of 32 to 64. The
-level ``pwc_e64`` (release 1.4) is release 1.6's function with
+level ``pwc_e64`` (release 1.4) is release 1.7's function with
 ``ENTRIES`` at 64, built from synthesis with its own outline and with its
 spare groups designed in. At 64 entries the memories are exactly full: the
 staging rows ``{entry, beat[3:2]}`` take all 256 rows of each bank, and each
@@ -1173,7 +1230,7 @@ spares, the third the placement around the groups (the layout of run
 16 Layout of the mended releases
 ================================
 
-Releases 1.5 and 1.6 are built from synthesis with the stages of release
+Releases 1.5 to 1.7 are built from synthesis with the stages of release
 1.0, in release 1.0's outline of 144.281 x 230.850 um and with every pin
 where release 1.0 has it, so the abstract takes release 1.0's place in the
 slice. The spare groups are designed in as section 15.4 gives for
@@ -1182,17 +1239,17 @@ maps to LVT and RVT, and timing repair may add SLVT within the 32% limit.
 The table gives the sizes of the mended RTL beside those of release 1.0's,
 rebuilt at commit 18bd279.
 
-.. table:: Sizes of release 1.0 (run r10_rebuild), 1.5 (run tput_l3) and 1.6 (run signoff_1_6)
+.. table:: Sizes of release 1.0 (run r10_rebuild), 1.5 (run tput_l3), 1.6 (run signoff_1_6) and 1.7 (run pass2_l1)
 
-   ================================  ===============  ===============  ===============
-   Item                              Release 1.0      Release 1.5      Release 1.6
-   ================================  ===============  ===============  ===============
-   Synthesized cells                 47,661           47,694           50,414
-   Registers                         10,130           10,135           10,669
-   Cells at floorplan (um2)          6,698.7          6,720.0          7,067.7
-   Utilization at floorplan          53.0%            53.1%            54.2%
-   Spare groups, spares              none             58, 1,102        58, 1,102
-   ================================  ===============  ===============  ===============
+   ================================  ===============  ===============  ===============  ===============
+   Item                              Release 1.0      Release 1.5      Release 1.6      Release 1.7
+   ================================  ===============  ===============  ===============  ===============
+   Synthesized cells                 47,661           47,694           50,414           55,424
+   Registers                         10,130           10,135           10,669           11,524
+   Cells at floorplan (um2)          6,698.7          6,720.0          7,067.7          7,724.0
+   Utilization at floorplan          53.0%            53.1%            54.2%            56.2%
+   Spare groups, spares              none             58, 1,102        58, 1,102        58, 1,102
+   ================================  ===============  ===============  ===============  ===============
 
 Release 1.6 adds 534 registers: three places of 168 bits in the writeback
 unit's skid buffer with their pointers, 25 for the due fill beat, its
@@ -1200,9 +1257,13 @@ back-pressure qualifier, the order of line fills and the second early fill
 request, and 2 in the encoder. The cells on placed paths under 300 ps of
 setup slack (22,008 of them in release 1.6) reach nearly every part of the
 core, so every group is fast in release 1.5 and 57 of 58 in release 1.6.
-The outline was fixed at RTL freeze, so release 1.6's netlist fills it to
-54.2% at floorplan, outside 53% within 0.5, and the miss stands in
-``signoff/pending``. ``pwc_e64``'s outline was fixed by its first synthesis
-(section 15.2), and release 1.6's synthesis at 64 entries, 72,136 cells and
-9,841.9 um2 at floorplan, fills it to 54.6%, also listed.
+Release 1.7 adds 855 registers: five more skid places of 168 bits with a
+wider pointer and count, 9 for the metadata cache's look-ahead and 4 for
+the intake's turn. Its placed paths under 300 ps of setup slack hold 24,875
+cells, and all 58 groups are fast. The outline was fixed at RTL freeze, so
+release 1.7's netlist fills it to 56.2% at floorplan, outside 53% within
+0.5, and the miss stands in ``signoff/pending``. ``pwc_e64``'s outline was
+fixed by its first synthesis (section 15.2), and release 1.7's synthesis at
+64 entries, 73,572 cells and 10,216.3 um2 at floorplan, fills it to 55.6%,
+also listed.
 

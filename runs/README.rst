@@ -9,7 +9,7 @@ pwc layout runs
 1 Layout
 ========
 
-The final layout of release 1.6 (run ``signoff_1_6``) is 144.281 um by 230.850
+The final layout of release 1.7 (run ``signoff_1_7``) is 144.281 um by 230.850
 um, release 1.0's outline, with the staging memories in two columns next to
 the west port band and the metadata memories against the east edge. The
 first picture shows the placed cells, the memories by group and the pins,
@@ -151,6 +151,14 @@ views are typical only.
    gate_checks_1_6     gate checkers, new bench    n/a         n/a   n/a          n/a        n/a     n/a        streams_1_6.rst
    streams_rates       rates run, both sizes       n/a         n/a   n/a          n/a        n/a     n/a        streams_1_6.rst
    streams_mix         dirty-set mixes, scratch    n/a         n/a   n/a          n/a        n/a     n/a        streams_1_6.rst
+   pass2_l1            first form, ECO round       +51.2       0     +6.5         0          0       n/a        pass2_1_7.rst
+   signoff_1_7a        make signoff, bench failed  n/a         n/a   n/a          n/a        0       n/a        pass2_1_7.rst
+   review_1_7          review of the first form    n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
+   pass2_l2            rework, to floorplan        n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
+   signoff_1_7         make signoff, pwc           +50.8       n/a   +11.1        n/a        0       19,899     signoff_1_7.txt
+   signoff_1_7         make signoff, pwc_e64       +43.7       n/a   +2.8         n/a        0       23,141     signoff_1_7.txt
+   pass2_rates         rates run, both sizes       n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
+   pass2_runs          run lengths, scratch        n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================
 
 The rows of ``signoff_1_4`` and ``release_1_4b`` give the figures of
@@ -159,9 +167,10 @@ release 1.5, in which ``pwc`` and ``pwc_e64`` carry the throughput mend.
 Layout rows of release 1.5 give ``pwc``'s figures after the ECO round, and
 those of release 1.6 from ``streams_l1`` on ``pwc``'s too, but for
 ``streams_l4``, which gives ``pwc_e64``'s (``streams_1_6.rst`` has both
-levels).
+levels), and those of release 1.7 from ``pass2_l1`` on ``pwc``'s
+(``pass2_1_7.rst`` has both levels).
 The overflow of every global route was 0: the last report of each named 6
-to 39 gcell edges over the adjusted capacity (7 to 28 for ``pwc_e64``), all
+to 52 gcell edges over the adjusted capacity (7 to 45 for ``pwc_e64``), all
 with free tracks, and the
 tightest spot at 107% of what detailed routing can fill, at the pin edge of
 a staging memory. ``place_baseline`` timed ideal clocks, and the figures of

@@ -1,24 +1,24 @@
 name,figure,value
-pwc,bench_command_flush_cycles,5817
+pwc,bench_command_flush_cycles,5727
 pwc,bench_cycles,30035
 pwc,bench_flush_latency_cycles,46
 pwc,bench_interleaved_beats_per_kcycle,1000
 pwc,bench_partial_beats_per_kcycle,754
 pwc,bench_probe_latency_cycles,4
 pwc,bench_same_bank_beats_per_kcycle,610
-pwc,cell_area_um2,8874.69
+pwc,cell_area_um2,9785.31
 pwc,core_area_um2,31719.2
 pwc,die_area_um2,33307.3
-pwc,excepted_endpoints,3767
+pwc,excepted_endpoints,3740
 pwc,exceptions,17
-pwc,hold_slack_ns,0.010855
+pwc,hold_slack_ns,0.011126
 pwc,max_delays_ns,20.95
 pwc,period_ns,1
-pwc,power_mw,122.06
-pwc,setup_slack_ns,0.042931
-pwc,synth_cells,50396
-pwc,timed_endpoints,46246
-pwc,wire_length_um,626818
+pwc,power_mw,123.232
+pwc,setup_slack_ns,0.050797
+pwc,synth_cells,55696
+pwc,timed_endpoints,49667
+pwc,wire_length_um,614909
 pwc_1g2,bench_command_flush_cycles,6088
 pwc_1g2,bench_cycles,30289
 pwc_1g2,bench_flush_latency_cycles,46
@@ -39,26 +39,22 @@ pwc_1g2,setup_slack_ns,0.011052
 pwc_1g2,synth_cells,46508
 pwc_1g2,timed_endpoints,44106
 pwc_1g2,wire_length_um,531930
-pwc_e64,bench_command_flush_cycles,7563
+pwc_e64,bench_command_flush_cycles,7352
 pwc_e64,bench_cycles,30667
 pwc_e64,bench_flush_latency_cycles,46
 pwc_e64,bench_interleaved_beats_per_kcycle,1000
 pwc_e64,bench_partial_beats_per_kcycle,754
 pwc_e64,bench_probe_latency_cycles,4
 pwc_e64,bench_same_bank_beats_per_kcycle,610
-pwc_e64,cell_area_um2,12181.1
+pwc_e64,cell_area_um2,13027.2
 pwc_e64,core_area_um2,36557.9
 pwc_e64,die_area_um2,38229.5
-pwc_e64,excepted_endpoints,4987
-pwc_e64,exceptions,17
-pwc_e64,hold_slack_ns,0.009883
-pwc_e64,max_delays_ns,20.95
+pwc_e64,hold_slack_ns,0.002752
 pwc_e64,period_ns,1
-pwc_e64,power_mw,126.242
-pwc_e64,setup_slack_ns,0.044464
-pwc_e64,synth_cells,72118
-pwc_e64,timed_endpoints,60867
-pwc_e64,wire_length_um,771950
+pwc_e64,power_mw,127.94
+pwc_e64,setup_slack_ns,0.043704
+pwc_e64,synth_cells,76218
+pwc_e64,wire_length_um,883905
 pwc_eco,bench_command_flush_cycles,6059
 pwc_eco,bench_cycles,30156
 pwc_eco,bench_flush_latency_cycles,46
