@@ -157,6 +157,7 @@ views are typical only.
    pass2_l2            rework, to floorplan        n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
    signoff_1_7         make signoff, pwc           +50.8       n/a   +11.1        n/a        0       19,899     signoff_1_7.txt
    signoff_1_7         make signoff, pwc_e64       +43.7       n/a   +2.8         n/a        0       23,141     signoff_1_7.txt
+   signoff_1_7e        four e64 checks, stopped    n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
    pass2_rates         rates run, both sizes       n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
    pass2_runs          run lengths, scratch        n/a         n/a   n/a          n/a        n/a     n/a        pass2_1_7.rst
    ==================  ==========================  ==========  ====  ===========  =========  ======  =========  ======================

@@ -197,8 +197,11 @@ whose block beat now also loads ten skid places. The worst hold path of
    SIGNOFF FAIL pwc_e64 (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
 
 The four checks of ``pwc_e64`` that timed out were started again on the
-same build with ``--only`` and their own output folder, with the machine
-less loaded, and had not ended when this record was written. The clock
+same build with ``--only`` and their own output folder (run
+``signoff_1_7e``). Its audit was still in its per-port part after 25
+minutes and was stopped so that the release could be recorded. The audit's
+time, not a failed item, keeps ``pwc_e64`` from a sign-off. Its cause was
+not traced. The clock
 report of the level gives 410.9 ps mean at the registers at SS (390.7 ps on
 ``pwc``), and its latency and skew rows are n/a above because the clocks
 check did not end.
